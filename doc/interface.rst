@@ -1,0 +1,314 @@
+Bismite-SFA interface
+=====================
+
+The block sits between the FFT front end, which delivers resource elements on
+``clk``, and the report processor, which takes records on ``clk``.  Both share
+the core clock.  Software reaches the block over APB on ``pclk``.  This
+document gives what is seen at the ports and in the registers, fully enough to
+verify from.  The arithmetic behind each field is in the specification
+(doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low, at least 40 ns
+   * - ``re_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - one resource element this cycle
+   * - ``re_i``, ``re_q``
+     - in
+     - 10 each
+     - clk
+     - west
+     - element, two's complement
+   * - ``re_symbol_start``
+     - in
+     - 1
+     - clk
+     - west
+     - first element of a symbol (subcarrier 0)
+   * - ``re_subframe_start``
+     - in
+     - 1
+     - clk
+     - west
+     - first element of a subframe (symbol 0, subcarrier 0)
+   * - ``rpt_valid``, ``rpt_data``
+     - out
+     - 1, 64
+     - clk
+     - east
+     - report record
+   * - ``rpt_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - report processor accepts
+   * - ``apb_pclk``, ``apb_presetn``
+     - in
+     - 1 each
+     -
+     - north
+     - APB clock (100 MHz) and reset (active low, at least 40 ns)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - north
+     - APB control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - pclk
+     - north
+     - byte address (bits 1:0 ignored) and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - pclk
+     - north
+     - APB response
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - static
+     - south
+     - shift enable, test mode (both 0 in function)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - clk or pclk
+     - south
+     - chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+
+``scan_out`` is tied low in the RTL and driven by the chains after scan
+insertion.  In ``scan_mode`` the reset synchronizers are bypassed and each
+domain's reset comes straight from its port.
+
+Element input
+-------------
+
+A beat is a cycle with ``re_valid`` high.  There is no backpressure.  The beat
+rules (start, short, long and misaligned subframes, overrun, disabled core)
+are given in the specification, section Capture and subframe buffers.  Beats
+are ignored while the core is in reset and for three cycles after ``rst_n``
+rises.
+
+Report output
+-------------
+
+``rpt_valid`` and ``rpt_data`` follow valid/ready rules: a record moves on a
+cycle with both ``rpt_valid`` and ``rpt_ready`` high, and ``rpt_data`` is
+stable while ``rpt_valid`` is high and ``rpt_ready`` low.  Records leave in the
+order of their subframes and, within a subframe, of their first block.
+
+.. list-table:: Record fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 6:0
+     - ``START``
+     - first block, 0 to 99
+   * - 13:7
+     - ``NBLOCKS``
+     - number of blocks, 1 to 100; 0 for an empty subframe
+   * - 18:14
+     - ``U0``
+     - slot 0 sequence group
+   * - 19
+     - ``V0``
+     - slot 0 base sequence number
+   * - 23:20
+     - ``CS0``
+     - slot 0 cyclic shift, 0 to 11
+   * - 28:24
+     - ``U1``
+     - slot 1 sequence group
+   * - 29
+     - ``V1``
+     - slot 1 base sequence number
+   * - 33:30
+     - ``CS1``
+     - slot 1 cyclic shift
+   * - 35:34
+     - ``MOD``
+     - 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+   * - 43:36
+     - ``EVM``
+     - mean error power in units of 1/4096 of the unit power, at most 255
+   * - 51:44
+     - ``SHARE``
+     - peak share in units of 1/256 (lower of the two slots)
+   * - 52
+     - ``SINGLE``
+     - present in one slot only: not equalized, ``MOD`` and ``EVM`` zero
+   * - 53
+     - ``SLOT``
+     - with ``SINGLE``, the slot that holds the run; the other slot's fields are zero
+   * - 54
+     - ``UNCONFIRMED``
+     - peak share below ``SHARE_THRESHOLD`` after the split search
+   * - 55
+     - ``JOINT``
+     - the two slots were searched jointly
+   * - 59:56
+     - ``SUBFRAME``
+     - processed-subframe count, modulo 16
+   * - 60
+     - ``LAST``
+     - last record of its subframe
+   * - 63:61
+     -
+     - zero
+
+Registers
+---------
+
+APB transfers take no wait state, except twiddle writes, which wait for the
+core's acknowledge (at most 20 ``pclk`` cycles).  Reads of unused addresses
+return zero, and writes to them are ignored.  Core-side registers are read from
+a snapshot that the core sends continuously, at most about 10 ``pclk`` cycles
+old.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - side
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - APB
+     - 0x5FA0_0L01
+     - constant; bits 11:8 give ``LANES``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - APB
+     - 0x000A_0000
+     - 0 ``ENABLE``; 1 ``JOINT``; 11:8 ``PUCCH_BLOCKS``; 19:16 ``PILOT_SHIFT`` (6 to 13; other values read back as written and act as the nearest bound)
+   * - 0x008
+     - ``DET_THRESHOLD``
+     - RW
+     - APB
+     - 0x0001_0000
+     - 22:0 block-energy threshold
+   * - 0x00C
+     - ``SHARE_THRESHOLD``
+     - RW
+     - APB
+     - 0x0000_00FD
+     - 7:0 peak-share threshold (1/256)
+   * - 0x010
+     - ``SPLIT_BUDGET``
+     - RW
+     - APB
+     - 0x0000_0100
+     - 15:0 prefix-search cycles a subframe, in units of 1,024
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - APB
+     - 0x0000_0001
+     - 0 ``CORE_RESET`` (core in reset); 1 ``CORE_IDLE`` (disabled and idle, from the snapshot); 2 ``SYNC_PENDING`` (settings not yet acknowledged by the core); 3 ``SATURATED``, reserved, reads 0
+   * - 0x018
+     - ``OVERRUN_COUNT``
+     - RO
+     - core
+     - 0
+     - 15:0 subframes lost for want of a free buffer
+   * - 0x01C
+     - ``FRAME_ERROR_COUNT``
+     - RO
+     - core
+     - 0
+     - 15:0 short, long or misaligned subframes
+   * - 0x020
+     - ``SUBFRAME_COUNT``
+     - RO
+     - core
+     - 0
+     - 15:0 subframes processed
+   * - 0x024
+     - ``RECORD_COUNT``
+     - RO
+     - core
+     - 0
+     - 15:0 records written to the FIFO
+   * - 0x028
+     - ``LAST_CYCLES``
+     - RO
+     - core
+     - 0
+     - 20:0 ``clk`` cycles from taking the last processed buffer to freeing it
+   * - 0x400 to 0x7FC
+     - ``TWIDDLE[0..255]``
+     - WO
+     - core
+     -
+     - twiddle table word ``(address - 0x400) / 4``; reads return zero
+
+Counters saturate at 0xFFFF.  ``ID`` reads ``0x5FA0_0001 | (LANES << 8)``.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - APB access during core reset
+     - core-side registers and the twiddle table: completes in the access phase with ``apb_pslverr`` and no effect; APB-side registers: as usual
+   * - core reset during a twiddle write's wait
+     - the write completes with ``apb_pslverr``; the table word may or may not have been written
+   * - twiddle write while enabled or processing
+     - rejected: completes with ``apb_pslverr`` and no effect
+   * - settings written during processing
+     - take effect at the next subframe that processing takes after the core acknowledges them
+   * - two settings writes before the first is acknowledged
+     - the core receives the later values; intermediate values may never reach it
+   * - subframe start with both buffers busy
+     - overrun counted, subframe ignored
+   * - short subframe (start before element 16,799)
+     - frame error counted, same buffer reused for the new subframe
+   * - long subframe (beats after element 16,799)
+     - one frame error counted; the subframe is processed
+   * - symbol marker misplaced or missing
+     - frame error counted, subframe dropped
+   * - report FIFO full
+     - processing stalls; nothing is dropped
+   * - markers during core reset
+     - ignored
+   * - ``ENABLE`` cleared while filling
+     - the filling subframe is dropped, full buffers not yet taken are freed, the subframe in processing completes

@@ -1,0 +1,626 @@
+Bismite-SFA specification
+=========================
+
+Bismite-SFA (level and top module ``sfa``) analyzes one 20 MHz LTE uplink carrier.
+It captures the frequency-domain resource elements of each subframe, finds the
+PUSCH allocations from the energy of their demodulation reference symbols,
+identifies each allocation's base sequence and cyclic shift blindly, equalizes
+and inverts its data symbols, classifies the modulation and measures the error
+vector magnitude.  One 64-bit record per allocation leaves on a valid/ready
+interface.  The core runs on ``clk`` at 1.06 GHz (943 ps).  Control and status
+use APB on ``pclk`` (port ``apb_pclk``), 100 MHz and asynchronous to ``clk``.
+
+Ports, registers and the record format are given in the interface description
+(doc/interface.rst).  This document gives the function, the arithmetic that the
+reference model and the RTL share, the microarchitecture, the floorplan and the
+clocking.
+
+Frame
+-----
+
+A subframe has 14 symbols of 1,200 subcarriers (normal cyclic prefix, 100
+resource blocks of 12 subcarriers).  Elements arrive symbol by symbol, each
+symbol from subcarrier 0 to 1,199, one element per beat with ``re_valid``
+high.  Element ``c`` of a subframe (0 to 16,799) is subcarrier ``c mod 1200``
+of symbol ``c / 1200``.  Symbols 3 and 10 carry the reference signals (slot 0
+and slot 1).  Symbols 0, 1, 2, 4, 5, 6 carry slot 0's data and 7, 8, 9, 11,
+12, 13 slot 1's.  Extended cyclic prefix and SRS symbols are not supported.
+
+Arithmetic conventions
+----------------------
+
+All values are two's complement integers.  The following operators are used
+throughout, and the model implements them literally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operator
+     - definition
+   * - ``rnd(v, s)``
+     - ``v`` for ``s = 0``, else ``floor((v + 2**(s-1)) / 2**s)`` (round half up)
+   * - ``shf(v, s)``
+     - ``rnd(v, s)`` for ``s >= 0``, else ``v * 2**(-s)``
+   * - ``sat(v, b)``
+     - ``v`` clamped to ``[-2**(b-1), 2**(b-1) - 1]``
+   * - ``rint(x)``
+     - ``floor(x + 0.5)`` of a real number
+   * - complex product
+     - ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``, exact, then rounded per component
+
+A phasor ``P(a)`` for an angle index ``a`` (1,024 steps per turn) is
+``rint(16384 cos(2 pi a / 1024)) + j rint(16384 sin(2 pi a / 1024))``.  It is
+one table shared by the sequence generator and the channel estimator.
+
+Allocation sizes
+----------------
+
+An allocation has ``m`` resource blocks, ``M = 12 m`` subcarriers, and ``m`` is
+one of the 34 valid sizes ``2^a 3^b 5^c`` up to 100.  The size index ``z`` (0 to
+33) numbers them in increasing order.  ``N_ZC`` is the largest prime below
+``M`` (for ``M >= 36``).  ``M = N1 N2 N3`` with ``N1 = 2^a``, ``N2 = 3^b``,
+``N3 = 5^c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - z
+     - m
+     - M
+     - N_ZC
+     - N1, N2, N3
+   * - 0
+     - 1
+     - 12
+     - (table)
+     - 4, 3, 1
+   * - 1
+     - 2
+     - 24
+     - (table)
+     - 8, 3, 1
+   * - 2
+     - 3
+     - 36
+     - 31
+     - 4, 9, 1
+   * - 3
+     - 4
+     - 48
+     - 47
+     - 16, 3, 1
+   * - 4
+     - 5
+     - 60
+     - 59
+     - 4, 3, 5
+   * - 5
+     - 6
+     - 72
+     - 71
+     - 8, 9, 1
+   * - 6
+     - 8
+     - 96
+     - 89
+     - 32, 3, 1
+   * - 7
+     - 9
+     - 108
+     - 107
+     - 4, 27, 1
+   * - 8
+     - 10
+     - 120
+     - 113
+     - 8, 3, 5
+   * - 9
+     - 12
+     - 144
+     - 139
+     - 16, 9, 1
+   * - 10
+     - 15
+     - 180
+     - 179
+     - 4, 9, 5
+   * - 11
+     - 16
+     - 192
+     - 191
+     - 64, 3, 1
+   * - 12
+     - 18
+     - 216
+     - 211
+     - 8, 27, 1
+   * - 13
+     - 20
+     - 240
+     - 239
+     - 16, 3, 5
+   * - 14
+     - 24
+     - 288
+     - 283
+     - 32, 9, 1
+   * - 15
+     - 25
+     - 300
+     - 293
+     - 4, 3, 25
+   * - 16
+     - 27
+     - 324
+     - 317
+     - 4, 81, 1
+   * - 17
+     - 30
+     - 360
+     - 359
+     - 8, 9, 5
+   * - 18
+     - 32
+     - 384
+     - 383
+     - 128, 3, 1
+   * - 19
+     - 36
+     - 432
+     - 431
+     - 16, 27, 1
+   * - 20
+     - 40
+     - 480
+     - 479
+     - 32, 3, 5
+   * - 21
+     - 45
+     - 540
+     - 523
+     - 4, 27, 5
+   * - 22
+     - 48
+     - 576
+     - 571
+     - 64, 9, 1
+   * - 23
+     - 50
+     - 600
+     - 599
+     - 8, 3, 25
+   * - 24
+     - 54
+     - 648
+     - 647
+     - 8, 81, 1
+   * - 25
+     - 60
+     - 720
+     - 719
+     - 16, 9, 5
+   * - 26
+     - 64
+     - 768
+     - 761
+     - 256, 3, 1
+   * - 27
+     - 72
+     - 864
+     - 863
+     - 32, 27, 1
+   * - 28
+     - 75
+     - 900
+     - 887
+     - 4, 9, 25
+   * - 29
+     - 80
+     - 960
+     - 953
+     - 64, 3, 5
+   * - 30
+     - 81
+     - 972
+     - 971
+     - 4, 243, 1
+   * - 31
+     - 90
+     - 1080
+     - 1069
+     - 8, 27, 5
+   * - 32
+     - 96
+     - 1152
+     - 1151
+     - 128, 9, 1
+   * - 33
+     - 100
+     - 1200
+     - 1193
+     - 16, 3, 25
+
+Capture and subframe buffers
+----------------------------
+
+Capture packs the 12 elements of one resource block of one symbol into a
+240-bit word.  Element position ``p = subcarrier mod 12`` occupies bits
+``20p+9:20p`` (I) and ``20p+19:20p+10`` (Q).  The word address is
+``symbol * 100 + block`` (0 to 1,399), the bank is ``address / 256`` and the row
+``address mod 256``.  Bits 255:240 of the macro word are written as zero.
+Each of the two buffers (A = 0, B = 1) is six 256x256 banks and is in one of
+four states: free, filling, full or processing.
+
+Beats are handled as follows while the core is enabled.
+
+* A beat with ``re_subframe_start`` starts a subframe at element 0 (it implies
+  ``re_symbol_start``).  If a subframe is being filled and is short, one frame
+  error is counted and the same buffer is reused at once.  Otherwise the free
+  buffer with the lower index is taken.  With none free, one overrun is
+  counted and beats are ignored until the next start.
+* A beat without ``re_subframe_start`` while filling is element ``c``.  Its
+  ``re_symbol_start`` must be high exactly when ``c mod 1200 = 0``.  A mismatch
+  counts one frame error, frees the buffer and ignores beats until the next
+  start.
+* Element 16,799 completes the subframe: the buffer becomes full.  Beats that
+  arrive after it and before the next start are ignored, and the first of them
+  counts one frame error.  The completed subframe is still processed.
+* Beats with no subframe in progress are ignored.
+
+While the core is disabled (``CTRL.ENABLE`` low), beats are ignored, a
+subframe that is being filled is dropped (its buffer is freed) and full
+buffers that processing has not taken are freed.  A subframe in processing is
+finished.  Processing takes the full buffer that was filled first, and frees it
+when the subframe's last record has been written to the report FIFO.
+
+Processing settings
+-------------------
+
+The detection threshold, the share threshold, the split budget, the PUCCH
+width, the joint mode and the pilot shift are latched together when processing
+takes a full buffer, and are held until that subframe is finished.  A new
+value written over APB therefore takes effect at the first subframe taken
+after it has reached the core.
+
+Allocation detection
+--------------------
+
+For slot ``s`` (symbol ``3`` for slot 0, ``10`` for slot 1) and block ``b``
+the block energy is ``E_s(b) = sum over the 12 elements of (I^2 + Q^2)``
+(23 bits).  Block ``b`` is on in slot ``s`` when ``E_s(b) > DET_THRESHOLD``
+and ``P <= b < 100 - P``, where ``P`` is ``CTRL.PUCCH_BLOCKS``.
+
+A block is two-slot when it is on in both slots, and single-slot (slot 0 only
+or slot 1 only) when it is on in one.  A class run is a maximal sequence of
+consecutive blocks of the same class.  A class run is cut at level steps: a
+new segment begins at block ``b`` when, for a slot that the class uses,
+``max(E_s(b), E_s(b-1)) > 2 min(E_s(b), E_s(b-1))``.  Each segment of ``n``
+blocks is cut from its left edge into pieces of the largest valid size that
+is not above what remains (7 becomes 6 + 1, 11 becomes 10 + 1).  The pieces are
+the runs, handled in increasing order of their first block.
+
+Base sequences
+--------------
+
+For group ``u`` (0 to 29) and sequence ``v`` the base sequence ``r(n)``,
+``n = 0 .. M-1``, is a phasor from ``P``.
+
+* ``M = 12`` and ``M = 24``: ``r(n) = P(128 phi(n) mod 1024)`` with ``phi`` from
+  the tables of 3GPP TS 36.211, section 5.5.1.2 (Tables 5.5.1.2-1 and
+  5.5.1.2-2), ``v = 0`` only.
+* ``M >= 36``: ``q_bar = N_ZC (u+1) / 31``,
+  ``q = floor(q_bar + 1/2) + v (-1)^floor(2 q_bar)``, computed in integers as
+  ``q = floor((2 N_ZC (u+1) + 31) / 62) + v (1 - 2 (floor(2 N_ZC (u+1) / 31) mod 2))``.
+  With ``k = n mod N_ZC`` and ``p(k) = q k (k+1) / 2 mod N_ZC``,
+  ``r(n) = P((1024 - ((p(k) R + 2048) >> 12)) mod 1024)`` where
+  ``R = rint(2^22 / N_ZC)``.  ``v = 1`` is allowed only for ``m >= 6``.
+
+The generator forms ``p`` incrementally (``p(k+1) = p(k) + q (k+1) mod N_ZC``)
+and delivers one phasor a cycle.
+
+Hypothesis search
+-----------------
+
+A hypothesis is ``h = 2u + v``.  Slot ``s`` of an allocation at first block
+``b0`` is searched over ``u = 0 .. 29`` and ``v = 0`` (``m < 6``) or ``v = 0, 1``
+(``m >= 6``), in increasing ``h``.  Each hypothesis is one pilot pass.
+
+Pilot pass.  With ``y(n)`` the element of the slot's reference symbol at
+subcarrier ``12 b0 + n``, the IDFT input is
+``x(n) = sat(rnd(y(n) conj(r(n)), PILOT_SHIFT), 16)`` per component
+(``PILOT_SHIFT`` from ``CTRL``, reset value 10).
+
+IDFT.  ``X = IDFT(x)`` as defined below.  The delay-domain energy of sample
+``k`` is ``e(k) = X_I(k)^2 + X_Q(k)^2`` (32 bits unsigned).
+
+Metric.  Sample ``k`` belongs to window ``w = k / m`` (0 to 11).  The metric
+``G(h, w)`` (32 bits, index ``12 h + w``, 720 metrics) is the sum of ``e(k)``
+over its window, modulo 2^32 (the sum wraps).  The first sample of a window
+writes ``e(k)`` in place of the sum, except in slot 1 in joint mode
+(``CTRL.JOINT``), where every sample adds to the value that slot 0 left.
+
+Peak search.  After the last pass of a slot (or, in joint mode, after slot 1
+only) the metrics of the slot's hypotheses are scanned in increasing ``h`` and
+``w``.  The best ``(h*, w*)`` is the first strict maximum.  ``T`` is the sum of
+the twelve metrics of ``h*`` (36 bits).  The slot's result is ``u* = h* / 2``,
+``v* = h* mod 2``, the cyclic shift ``cs* = (12 - w*) mod 12`` and the peak share
+``min(255, floor(256 G(h*, w*) / T))`` (0 when ``T = 0``).  In joint mode both
+slots take the joint result.
+
+The IDFT is used rather than the forward transform so that the delay of the
+channel moves the peak to later samples of the window that starts at the
+shift's position.
+
+Confirmation and the split search
+---------------------------------
+
+A two-slot run is confirmed when its peak share (the lower of the two slots,
+or the joint one) is at least ``SHARE_THRESHOLD``.  A run that is not confirmed
+is searched again from its left edge:
+
+.. code-block:: text
+
+   run(b, n):
+     loop
+       R = search(b, n)
+       if R is confirmed: report(b, n, R); return
+       for each valid size k < n, largest first, while the budget lasts:
+         Rk = search(b, k)
+         if Rk is confirmed:
+           report(b, k, Rk)
+           cut (b + k, n - k) from its left edge into valid sizes
+           handle each piece as run(piece); return
+       report(b, n, R) with the unconfirmed flag; return
+
+The split budget is ``SPLIT_BUDGET * 1024`` cycles a subframe, counted over
+the cycles spent in prefix searches.  A prefix search is not started once it
+is spent.  Single-slot runs are searched in their own slot only, are never
+split, and report the unconfirmed flag when their share is below the
+threshold.  Every record of a two-slot run is equalized and classified,
+confirmed or not.
+
+The base sequences of one group nest across lengths: for ``M >= 36`` the root
+``q`` is close to ``N_ZC (u + 1) / 31``, so the first samples of every length
+are nearly the same chirp.  A prefix of ``k`` blocks that holds the whole first
+user of ``m`` blocks and part of an equal-level neighbour therefore shows a
+share of about ``256 m / k``, and a prefix no longer than the user shows the
+user's own share.  Trying the longest prefix first, the first one confirmed
+is the user itself when ``SHARE_THRESHOLD`` lies above ``256 (1 - 1/81)``
+(252.8, the closest pair of valid sizes, 80 and 81) and below the share of a
+single user.  The reset value 0xFD suits flat channels at 25 dB or more, where
+a single user's share is 254 or 255.  A lower threshold trades the split of
+equal-level neighbours for tolerance of delay spread.
+
+The split budget bounds the cost.  A prefix search costs as much as a search of
+that length, so four equal-level users of 24 blocks take about 4.7 million
+cycles to separate at ``LANES = 2``, far beyond the default budget; such runs are
+reported unconfirmed once the budget is spent.  A budget of 0 allows no prefix
+search.
+
+In joint mode, single-slot runs are searched in their own slot with metrics
+written afresh, as in the normal mode, and their records carry ``JOINT = 0``.
+Joint mode assumes that both slots use the same cyclic shift.
+
+Channel estimate and equalization
+---------------------------------
+
+For slot ``s`` with result ``(u_s, v_s, cs_s)``:
+
+1. Least squares: ``l(n) = sat(rnd(y(n) conj(r(n)), 10), 16)``, then
+   ``h(n) = rnd(l(n) C12((12 - (cs_s n mod 12)) mod 12), 14)`` per component,
+   where ``C12(t) = rint(16384 cos(2 pi t / 12)) + j rint(16384 sin(2 pi t / 12))``.
+2. Smoothing: ``g(n) = rnd(h(n-1) + 2 h(n) + h(n+1), 2)`` with
+   ``h(-1) = h(0)`` and ``h(M) = h(M-1)``.
+3. Coefficient: ``d = g_I^2 + g_Q^2``; ``f = floor(2^46 / d)`` (``f = 0`` when
+   ``d = 0``); ``a = conj(g) f``.
+4. Storage: subcarriers ``5j .. 5j+4`` share word ``j`` of the estimate
+   memory.  Their exponent ``t`` is the least ``t >= 0`` for which every
+   component of ``rnd(a, t)`` lies in ``[-2048, 2047]``; the word holds the
+   five mantissas ``rnd(a, t)`` (12-bit I in bits ``24i+11:24i``, 12-bit Q in
+   ``24i+23:24i+12``), ``t`` in bits 125:120 and zero elsewhere.  Positions
+   beyond ``M - 1`` hold zero.
+
+Frequency correction.  Slot 0's coefficients are written first.  Slot 1's
+smoothed estimate ``g1`` is then streamed once against them:
+``C = sum over n of shf(g1(n) c0(n), 34 - t0(n))`` per component (48 bits),
+where ``c0`` and ``t0`` are the stored mantissa and exponent.  The angle
+``A = rint(1024 atan2(C_Q, C_I) / (2 pi)) mod 1024`` is reduced modulo half a
+turn, ``A_s = ((A + 256) mod 512) - 256``, so that the pilots' orthogonal
+cover code ``[1 -1]`` reads as no offset.  A data symbol ``l`` of slot ``s``
+with reference symbol ``p_s`` (3 or 10) is rotated by
+``t_l = floor((2 A_s (l - p_s) + 7) / 14)`` steps back.  When ``C = 0``,
+``A_s = 0``.
+
+Equalization.  For data symbol ``l`` of slot ``s``, with the slot's stored
+coefficients:
+``x(n) = sat(shf(y(n) c(n), 30 - t(n)), 16)``, then
+``x'(n) = sat(rnd(x(n) P((1024 - t_l) mod 1024), 14), 16)``.  The IDFT of
+``x'`` gives the data symbols.
+
+Order of work for a two-slot record: estimate slot 0, correlate slot 1,
+equalize and invert slot 0's six data symbols, estimate slot 1 (overwriting
+the memory), equalize and invert slot 1's six data symbols.
+
+Classification
+--------------
+
+For the IDFT output ``D(k)`` of all twelve data symbols (``N = 12 M``
+samples) and each order ``Q`` (QPSK, 16-, 64- and 256-QAM, with ``K = 2, 4, 8,
+16`` levels per axis and ``sigma_Q = sqrt(2 (K^2 - 1) / 3)``):
+
+* ``A_M = sqrt(M) 2^(12 - S_M)`` is the nominal amplitude, where ``S_M`` is the
+  IDFT's total shift.  ``W_M = rint(512 A_M)`` and
+  ``DELTA_{M,Q} = rint(512 A_M / sigma_Q)`` are table constants.
+* Per axis, ``X = 512 D``, the level is
+  ``i = #{ j in 1 .. K-1 : X >= (2j - K) DELTA }``, the error is
+  ``X - (2i - K + 1) DELTA``.
+* ``E_Q`` is the sum of the squared errors of both axes of all samples.
+
+The decided order is the ``Q`` of least ``E_Q`` (the lower order on a tie).  A
+denser grid always leaves a smaller error once the noise fills its cells, so
+the decision holds from about 28 dB of signal-to-noise ratio up; below that a
+QPSK user can be called 256-QAM.  The measured error is
+``EVM = min(255, floor(4096 E_Q / (N W_M^2)))``, the mean error power as a
+fraction of 1/4096 of the unit power.
+
+The IDFT
+--------
+
+``X = IDFT(x)`` of ``M`` points is computed in fixed point by a prime-factor
+map between ``N1``, ``N2`` and ``N3`` and a decimation-in-frequency transform
+inside each factor.  The result approximates
+``sum over n of x(n) exp(+j 2 pi n k / M)`` divided by ``2^S_M``.
+
+Index maps.  ``B[n1][n2][n3] = x((n1 M/N1 + n2 M/N2 + n3 M/N3) mod M)``.  The
+transforms run along ``n1`` (all ``n2, n3``), then along ``n2``, then along
+``n3``.  The result is read as
+``X((k1 (M/N1) t1 + k2 (M/N2) t2 + k3 (M/N3) t3) mod M) = B[k1][k2][k3]``, where
+``t_i`` is the inverse of ``M/N_i`` modulo ``N_i`` (1 when ``N_i = 1``).
+
+Radix lists.  ``N1 = 4^e`` uses ``[4] * e``, ``N1 = 2 * 4^e`` uses
+``[4] * e + [2]``, ``N2 = 3^b`` uses ``[3] * b`` and ``N3 = 5^c`` uses ``[5] * c``.
+Stage shifts are 1 for radix 2 and 2 for radix 3, 4 and 5; ``S_M`` is their
+sum.
+
+Stages.  A transform of length ``N`` with radices ``r_1 .. r_S`` works in place
+on a vector ``v``.  With ``span = N`` at the start, stage ``s`` has radix ``r``,
+``L = span / r`` and ``G = span``.  For every group ``g`` and ``j = 0 .. L-1``,
+its inputs are ``x_m = v[gG + j + mL]`` (``m = 0 .. r-1``), and
+
+* ``y_q = sat(rnd(sum over m of x_m c_r(m q mod r), 14 + shift_r), 16)`` per
+  component, with ``c_r(i) = rint(16384 cos(2 pi i / r)) + j rint(16384 sin(2 pi i / r))``;
+* ``v[gG + j + qL] = y_q`` when ``j q mod G = 0``, else
+  ``sat(rnd(y_q W, 14), 16)`` with ``W = W_G^(jq)``.
+
+Then ``span = L``.  Frequency ``k = d_1 + r_1 (d_2 + r_2 (d_3 + ...))`` ends at
+position ``d_1 N / r_1 + d_2 N / (r_1 r_2) + ... + d_S``.
+
+Twiddles.  ``W_G^e`` is taken from the twiddle table, which software loads
+over APB.  Word ``w`` holds ``rint(16384 cos(2 pi k / N))`` in bits 15:0 and
+``rint(16384 sin(2 pi k / N))`` in bits 31:16 for ``N = 256, k = w`` (words 0
+to 64), ``N = 243, k = w - 65`` (words 65 to 186) and ``N = 25, k = w - 187``
+(words 187 to 199).  Words 200 to 255 are unused.  The table of a factor has
+length ``T = 256``, 243 or 25 (for powers of two, three and five), whatever the
+factor's own size, and ``W_G^e`` has the exponent ``E = e T / G`` in units of
+``T``.
+
+* Powers of two: ``E`` in quadrant ``E / 64`` with ``k = E mod 64`` and the
+  word's ``(c, s)``: quadrant 0 gives ``(c, s)``, 1 gives ``(-s, c)``, 2 gives
+  ``(-c, -s)``, 3 gives ``(s, -c)``.
+* 243 and 25: ``E <= (T - 1) / 2`` gives the word of ``k = E``, otherwise the
+  word of ``k = T - E`` gives ``(c, -s)``.
+
+Scaling.  A coherent input of amplitude ``a`` gives a peak of
+``M a / 2^S_M``, from 0.24 ``a`` (``M = 972``) to 1.17 ``a`` (``M = 1200``).  No
+intermediate stage grows a coherent input by more than 1.56, so pilot inputs
+up to 11,600 do not saturate.
+
+Records
+-------
+
+A record is written for every run reported by the split search, in order, and
+the last record of a subframe carries the last flag.  A subframe with no run
+gives one record with ``NBLOCKS = 0`` and the last flag, in which every other
+field is zero but ``SUBFRAME``.  ``SUBFRAME`` is the number of subframes
+processed before this one since the core's reset, modulo 16.  Single-slot records
+carry the searched slot's result, and zero modulation and EVM.  Processing
+stalls, and drops nothing, while the eight-entry report FIFO is full.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain.  Each is
+synchronized, assertion and release, by two flops in its own domain before it
+reaches any register or clock gate, and by two more into the other domain.
+Both must be held low for at least 40 ns (four ``pclk`` cycles), which covers
+the synchronizers of both domains, the clock gates' latency and one full
+handshake of the slower clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Buffers freed, report FIFO emptied, counters cleared, processing stopped, the core's copy of the settings returned to reset values (disabled).  ``rpt_valid`` falls within three ``clk`` cycles of ``rst_n`` falling (a record accepted before then is complete).  Beats are ignored until three cycles after release.  APB registers keep their values and ``STATUS.CORE_RESET`` is set.  After release the APB side sends every setting again, so the core resumes with the programmed settings.
+   * - ``apb_presetn`` alone
+     - APB registers return to their reset values (disabled).  The core's copy of the settings returns to reset values at once, so the core stops taking subframes and finishes the one in processing.  Core counters are kept.  After release the reset values are sent again.
+   * - both
+     - Everything above.  The twiddle table's contents are kept by both resets.
+
+Either reset clears both halves of every clock-domain handshake.  While the
+core is in reset (``STATUS.CORE_RESET``), an APB access to a core-side register
+or to the twiddle table completes at once with ``apb_pslverr`` and no effect.
+APB-side registers work as usual.
+
+Clock gates
+-----------
+
+Every clock gate is an ``sfa_clock_gate``.  Its enable is the function's
+enable OR the domain's reset OR ``scan_en``, so registers behind a closed gate
+still see the edges that reset them.
+
+Microarchitecture
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - capture
+     - ``sfa_capture``
+     - beat rules, packing, buffer states, overrun and frame-error counts
+   * - subframe buffers
+     - ``sfa_subframe_buffer`` x2
+     - six 256x256 banks each, read latency two cycles (macro, then the combine register at the channel mouth)
+   * - allocation detector
+     - ``sfa_alloc_detect``
+     - 200 reads, block energies, on and step flags, run walker
+   * - job control
+     - ``sfa_control``
+     - subframe sequencing, split search, budgets, record assembly, the core's copy of the settings, status snapshot
+   * - sequence generator
+     - ``sfa_seqgen``
+     - base sequence phasors, one a cycle
+   * - channel estimate
+     - ``sfa_chest``
+     - pilot loading, estimate, coefficients, frequency correction, equalization; estimate memory
+   * - IDFT engine
+     - ``sfa_idft``, ``sfa_idft_lane`` x LANES, ``sfa_idft_perm``
+     - the transform in place in six working banks, with the twiddle table
+   * - metric
+     - ``sfa_metric``
+     - energy, one-cycle read-modify-write of the four metric banks, peak search
+   * - classifier
+     - ``sfa_classify``
+     - slicers, error energies, decision, EVM
+   * - report
+     - ``sfa_report``
+     - eight-entry FIFO, ``rpt_*`` ports
+   * - APB registers
+     - ``sfa_apb``
+     - registers, status, twiddle writes, on ``pclk``
+   * - crossings
+     - ``sfa_sync``, ``sfa_cdc_handshake``, ``sfa_reset_sync``
+     - two-flop synchronizer, request/acknowledge handshake, reset synchronizer
+   * - wrappers
+     - ``sfa_clock_gate``, ``sfa_sram_256x256``, ``sfa_rf_128x64``, ``sfa_sram_256x128``, ``sfa_sram_256x32``
+     - the only modules that name library cells and macros
+
+Passes stream through the chain chest, IDFT, then metric (pilot passes) or
+classifier (data passes), one element a cycle at each end, with a 16-bit tag
+that travels with the pass.  The IDFT accepts the load of the next pass while
+it transforms and drains the current one, as far as the working banks allow.
+
+Clock domains and crossings
+---------------------------
+
+Three ``sfa_cdc_handshake`` instances cross between the clocks: the settings
+(``pclk`` to ``clk``, sent after every write and after either reset), the
+twiddle writes (``pclk`` to ``clk``, acknowledged with an accept or reject
+bit; the core accepts only while it is disabled and idle), and the status
+snapshot (``clk`` to ``pclk``, sent continuously).  Each holds its data stable
+from request to acknowledge, and each request and acknowledge crosses through
+an ``sfa_sync``.
