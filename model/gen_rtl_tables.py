@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+"""Write rtl/sfa_pkg.sv, the constants and tables shared by the RTL units.
+
+Every value follows the formulas of the Bismite-SFA specification (sections
+Arithmetic conventions, Allocation sizes, Base sequences, Channel estimate and
+equalization, Classification and The IDFT).  Rounded values are computed in
+exact integer arithmetic where the formula allows it, and the floating-point
+ones are checked to lie well away from a rounding boundary.
+
+Usage: gen_rtl_tables.py [--check] [OUTPUT]
+With --check the file is compared with OUTPUT instead of written, and the
+script fails when they differ.
+"""
+
+import math
+import os
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ts36211_tables import PHI_12, PHI_24  # noqa: E402
+
+SCALE = 16384
+TURN = 1024
+ORDERS = (2, 4, 8, 16)
+
+
+def rint_real(value):
+    """floor(value + 0.5) of a float, refusing values too close to a tie."""
+    if abs(value + 0.5 - round(value + 0.5)) < 1e-6:
+        raise ValueError(f"{value!r} is too close to a rounding tie")
+    return math.floor(value + 0.5)
+
+
+def rint_fraction(value):
+    return math.floor(value + Fraction(1, 2))
+
+
+def rint_sqrt(value):
+    """rint(sqrt(value)) of a non-negative rational, exactly."""
+    value = Fraction(value)
+    twice = math.isqrt(math.floor(4 * value))
+    return (twice + 1) // 2
+
+
+def is_prime(number):
+    if number < 2:
+        return False
+    return all(number % d for d in range(2, math.isqrt(number) + 1))
+
+
+def valid_blocks():
+    sizes = []
+    for m in range(1, 101):
+        rest = m
+        for p in (2, 3, 5):
+            while rest % p == 0:
+                rest //= p
+        if rest == 1:
+            sizes.append(m)
+    return sizes
+
+
+def factor_power(value, base):
+    power = 1
+    while value % base == 0:
+        value //= base
+        power *= base
+    return power
+
+
+def radices(n1, n2, n3):
+    fours = 0
+    rest = n1
+    while rest % 4 == 0:
+        rest //= 4
+        fours += 1
+    stages = [4] * fours + ([2] if rest == 2 else [])
+    stages += [3] * round(math.log(n2, 3)) if n2 > 1 else []
+    stages += [5] * round(math.log(n3, 5)) if n3 > 1 else []
+    return stages
+
+
+def stage_shift(radix):
+    return 1 if radix == 2 else 2
+
+
+def size_table():
+    rows = []
+    for m in valid_blocks():
+        subcarriers = 12 * m
+        n1 = factor_power(subcarriers, 2)
+        n2 = factor_power(subcarriers, 3)
+        n3 = factor_power(subcarriers, 5)
+        assert n1 * n2 * n3 == subcarriers
+        if subcarriers >= 36:
+            nzc = max(p for p in range(2, subcarriers) if is_prime(p))
+            ratio = rint_fraction(Fraction(2**22, nzc))
+        else:
+            nzc = 0
+            ratio = 0
+        shift = sum(stage_shift(r) for r in radices(n1, n2, n3))
+        # A_M = sqrt(M) 2^(12 - S_M), so 512 A_M = sqrt(M 4^(21 - S_M))
+        amplitude_sq = Fraction(subcarriers) * Fraction(4) ** (21 - shift)
+        weight = rint_sqrt(amplitude_sq)
+        deltas = []
+        for levels in ORDERS:
+            sigma_sq = Fraction(2 * (levels * levels - 1), 3)
+            deltas.append(rint_sqrt(amplitude_sq / sigma_sq))
+        rows.append(dict(m=m, M=subcarriers, nzc=nzc, R=ratio, n1=n1, n2=n2,
+                         n3=n3, shift=shift, weight=weight, deltas=deltas))
+    return rows
+
+
+def check_size_table(rows):
+    assert len(rows) == 34
+    expected_nzc = {36: 31, 48: 47, 96: 89, 120: 113, 540: 523, 900: 887,
+                    1080: 1069, 1200: 1193}
+    for row in rows:
+        if row["M"] in expected_nzc:
+            assert row["nzc"] == expected_nzc[row["M"]], row
+        # floating-point forms of the same constants
+        amplitude = math.sqrt(row["M"]) * 2.0 ** (12 - row["shift"])
+        assert rint_real(512 * amplitude) == row["weight"], row
+        for levels, delta in zip(ORDERS, row["deltas"]):
+            sigma = math.sqrt(2 * (levels * levels - 1) / 3)
+            assert rint_real(512 * amplitude / sigma) == delta, row
+        if row["nzc"]:
+            assert rint_real(2**22 / row["nzc"]) == row["R"], row
+    by_m = {row["M"]: row for row in rows}
+    assert by_m[972]["shift"] == 12 and by_m[1200]["shift"] == 10
+
+
+def phasor(angle):
+    theta = 2 * math.pi * angle / TURN
+    return (rint_real(SCALE * math.cos(theta)),
+            rint_real(SCALE * math.sin(theta)))
+
+
+def quarter_table():
+    return [phasor(a)[0] for a in range(TURN // 4 + 1)]
+
+
+def phasor_from_quarter(quarter, angle):
+    """The RTL's reconstruction of P(angle) from the quarter-wave table."""
+    turn = angle // 256
+    step = angle % 256
+    near = quarter[step]
+    far = quarter[256 - step]
+    if turn == 0:
+        return near, far
+    if turn == 1:
+        return -far, near
+    if turn == 2:
+        return -near, -far
+    return far, -near
+
+
+def check_phasors(quarter):
+    for angle in range(TURN):
+        assert phasor_from_quarter(quarter, angle) == phasor(angle), angle
+
+
+def c12_table():
+    table = []
+    for t in range(12):
+        theta = 2 * math.pi * t / 12
+        table.append((rint_real(SCALE * math.cos(theta)),
+                      rint_real(SCALE * math.sin(theta))))
+    return table
+
+
+CORDIC_STEPS = 36
+CORDIC_BITS = 40
+
+
+def cordic_table():
+    """atan(2^-i) in units of 2^-40 turn."""
+    table = []
+    for i in range(CORDIC_STEPS):
+        table.append(rint_real(math.atan(2.0 ** -i) / (2 * math.pi) * 2 ** CORDIC_BITS))
+    assert table[0] == 2 ** (CORDIC_BITS - 3)
+    return table
+
+
+def check_phi():
+    for table, length in ((PHI_12, 12), (PHI_24, 24)):
+        assert len(table) == 30
+        for row in table:
+            assert len(row) == length
+            assert all(value in (-3, -1, 1, 3) for value in row)
+
+
+def bits_unsigned(values):
+    return max(1, max(values).bit_length())
+
+
+def sv_list(values, width, per_line=12, indent="    "):
+    items = [f"{width}'d{v}" for v in values]
+    lines = []
+    for start in range(0, len(items), per_line):
+        lines.append(indent + ", ".join(items[start:start + per_line]))
+    return ",\n".join(lines)
+
+
+def sv_signed_list(values, width, per_line=12, indent="    "):
+    items = []
+    for v in values:
+        items.append(f"{width}'sd{v}" if v >= 0 else f"-{width}'sd{-v}")
+    lines = []
+    for start in range(0, len(items), per_line):
+        lines.append(indent + ", ".join(items[start:start + per_line]))
+    return ",\n".join(lines)
+
+
+def size_array(lines, name, rows, key, comment):
+    values = [row[key] for row in rows]
+    width = bits_unsigned(values)
+    lines.append(f"  // {comment}")
+    lines.append(f"  localparam logic [{width - 1}:0] {name} [NUM_SIZES] = '{{")
+    lines.append(sv_list(values, width))
+    lines.append("  };")
+    lines.append("")
+    return width
+
+
+def render():
+    rows = size_table()
+    check_size_table(rows)
+    quarter = quarter_table()
+    check_phasors(quarter)
+    c12 = c12_table()
+    check_phi()
+
+    lines = [
+        "// generated by model/gen_rtl_tables.py, do not edit",
+        "",
+        "package sfa_pkg;",
+        "",
+        "  // every unit reads only some of these tables",
+        "  // verilator lint_off UNUSEDPARAM",
+        "",
+        "  localparam int NUM_SIZES = 34;",
+        "",
+    ]
+    size_array(lines, "SIZE_BLOCKS", rows, "m", "valid allocation sizes m in resource blocks, by size index")
+    size_array(lines, "SIZE_M", rows, "M", "subcarriers M = 12 m")
+    size_array(lines, "SIZE_NZC", rows, "nzc", "Zadoff-Chu length, zero for the tabulated sizes")
+    size_array(lines, "SIZE_R", rows, "R", "R = rint(2^22 / N_ZC)")
+    size_array(lines, "SIZE_N1", rows, "n1", "power-of-two factor N1")
+    size_array(lines, "SIZE_N2", rows, "n2", "power-of-three factor N2")
+    size_array(lines, "SIZE_N3", rows, "n3", "power-of-five factor N3")
+    size_array(lines, "SIZE_SHIFT", rows, "shift", "total IDFT shift S_M")
+    size_array(lines, "SIZE_W", rows, "weight", "W_M = rint(512 A_M)")
+
+    deltas = [d for row in rows for d in row["deltas"]]
+    width = bits_unsigned(deltas)
+    lines.append("  // DELTA_{M,Q} for QPSK, 16-, 64- and 256-QAM")
+    lines.append(f"  localparam logic [{width - 1}:0] SIZE_DELTA [NUM_SIZES][4] = '{{")
+    entries = []
+    for row in rows:
+        entries.append("    '{" + ", ".join(f"{width}'d{d}" for d in row["deltas"]) + "}")
+    lines.append(",\n".join(entries))
+    lines.append("  };")
+    lines.append("")
+
+    lines.append("  // rint(16384 cos(2 pi a / 1024)) for a = 0 .. 256, the first quarter turn of P")
+    lines.append("  localparam logic [14:0] PHASOR_QUARTER [257] = '{")
+    lines.append(sv_list(quarter, 15, per_line=10))
+    lines.append("  };")
+    lines.append("")
+
+    lines.append("  // C12(t) = rint(16384 cos(2 pi t / 12)) + j rint(16384 sin(2 pi t / 12))")
+    lines.append("  localparam logic signed [15:0] C12_I [12] = '{")
+    lines.append(sv_signed_list([c[0] for c in c12], 16))
+    lines.append("  };")
+    lines.append("")
+    lines.append("  localparam logic signed [15:0] C12_Q [12] = '{")
+    lines.append(sv_signed_list([c[1] for c in c12], 16))
+    lines.append("  };")
+    lines.append("")
+
+    atan = cordic_table()
+    lines.append("  // atan(2^-i) / (2 pi) in units of 2^-40 turn, the angle steps of the channel estimate's CORDIC")
+    lines.append(f"  localparam int CORDIC_STEPS = {CORDIC_STEPS};")
+    lines.append(f"  localparam logic [{CORDIC_BITS - 1}:0] CORDIC_ATAN [CORDIC_STEPS] = '{{")
+    lines.append(sv_list(atan, CORDIC_BITS, per_line=4))
+    lines.append("  };")
+    lines.append("")
+
+    for name, table, length in (("PHI_12", PHI_12, 12), ("PHI_24", PHI_24, 24)):
+        lines.append(f"  // phi(n) of 3GPP TS 36.211 section 5.5.1.2 for M = {length}, by group u")
+        lines.append(f"  localparam logic signed [2:0] {name} [30][{length}] = '{{")
+        entries = []
+        for row in table:
+            entries.append("    '{" + ", ".join(
+                f"3'sd{v}" if v >= 0 else f"-3'sd{-v}" for v in row) + "}")
+        lines.append(",\n".join(entries))
+        lines.append("  };")
+        lines.append("")
+
+    lines.append("  // verilator lint_on UNUSEDPARAM")
+    lines.append("")
+    lines.append("endpackage")
+    return "\n".join(lines) + "\n"
+
+
+def main(argv):
+    check = "--check" in argv
+    paths = [a for a in argv if not a.startswith("--")]
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    output = paths[0] if paths else os.path.join(root, "rtl", "sfa_pkg.sv")
+    text = render()
+    if check:
+        with open(output) as handle:
+            if handle.read() != text:
+                print(f"{output} differs from the generator's output")
+                return 1
+        return 0
+    with open(output, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
