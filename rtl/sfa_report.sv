@@ -1,0 +1,76 @@
+module sfa_report (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        rec_valid,
+  output logic        rec_ready,
+  input  logic [63:0] rec_data,
+
+  output logic        rpt_valid,
+  output logic [63:0] rpt_data,
+  input  logic        rpt_ready
+);
+
+  // seven stored records and the output register make the eight entries
+  localparam int STORED = 7;
+
+  logic [63:0] entry [STORED];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [2:0]  stored_count;
+  logic        push;
+  logic        load_output;
+  logic        from_storage;
+  logic        bypass;
+
+  assign rec_ready = !(rpt_valid && stored_count == 3'(STORED));
+  assign push = rec_valid && rec_ready;
+  assign load_output = !rpt_valid || rpt_ready;
+  assign from_storage = load_output && (stored_count != 3'd0);
+  assign bypass = load_output && (stored_count == 3'd0) && push;
+
+  always_ff @(posedge clk) begin
+    if (push && !bypass) begin
+      entry[write_pointer] <= rec_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      stored_count <= 3'd0;
+    end else begin
+      if (push && !bypass) begin
+        write_pointer <= (write_pointer == 3'(STORED - 1)) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (from_storage) begin
+        read_pointer <= (read_pointer == 3'(STORED - 1)) ? 3'd0 : read_pointer + 3'd1;
+      end
+      if ((push && !bypass) && !from_storage) begin
+        stored_count <= stored_count + 3'd1;
+      end else if (!(push && !bypass) && from_storage) begin
+        stored_count <= stored_count - 3'd1;
+      end
+    end
+  end
+
+  // output register next to the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpt_valid <= 1'b0;
+      rpt_data <= 64'd0;
+    end else if (load_output) begin
+      if (from_storage) begin
+        rpt_valid <= 1'b1;
+        rpt_data <= entry[read_pointer];
+      end else if (bypass) begin
+        rpt_valid <= 1'b1;
+        rpt_data <= rec_data;
+      end else begin
+        rpt_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

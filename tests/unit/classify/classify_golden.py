@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Writes classifier cases with their expected decision and EVM.
+
+The expected values follow the classification arithmetic of the
+specification literally: per sample and axis X = 512 D, the level count
+against (2j - K) DELTA, the squared error summed in full, the least error
+energy with the lower order on a tie, and EVM = min(255, floor(4096 E / (N W^2))).
+"""
+
+import math
+import random
+import sys
+
+SIZES = [1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36,
+         40, 45, 48, 50, 54, 60, 64, 72, 75, 80, 81, 90, 96, 100]
+LEVELS = [2, 4, 8, 16]
+
+
+def rint(value):
+    return math.floor(value + 0.5)
+
+
+def idft_shift(subcarriers):
+    shift = 0
+    for prime, stage_shift in ((2, 1), (3, 2), (5, 2)):
+        while subcarriers % prime == 0:
+            subcarriers //= prime
+            shift += stage_shift
+    return shift
+
+
+def constants(size_index):
+    subcarriers = 12 * SIZES[size_index]
+    amplitude = math.sqrt(subcarriers) * 2.0 ** (12 - idft_shift(subcarriers))
+    width = rint(512 * amplitude)
+    spacing = [rint(512 * amplitude / math.sqrt(2 * (k * k - 1) / 3)) for k in LEVELS]
+    return amplitude, width, spacing
+
+
+def error_energy(samples, spacing, levels):
+    total = 0
+    for pair in samples:
+        for value in pair:
+            scaled = 512 * value
+            level = sum(1 for j in range(1, levels) if scaled >= (2 * j - levels) * spacing)
+            error = scaled - (2 * level - levels + 1) * spacing
+            total += error * error
+    return total
+
+
+def expected(size_index, samples):
+    _, width, spacing = constants(size_index)
+    energies = [error_energy(samples, spacing[order], LEVELS[order]) for order in range(4)]
+    best = min(range(4), key=lambda order: (energies[order], order))
+    count = 12 * 12 * SIZES[size_index]
+    evm = min(255, (4096 * energies[best]) // (count * width * width))
+    return best, evm
+
+
+def saturate(value):
+    return max(-32768, min(32767, value))
+
+
+def make_samples(rng, size_index, order, noise, scale, mode):
+    amplitude, _, _ = constants(size_index)
+    levels = LEVELS[order]
+    sigma = math.sqrt(2 * (levels * levels - 1) / 3)
+    count = 12 * 12 * SIZES[size_index]
+    _, _, spacing = constants(size_index)
+    boundaries = [-1, 0, 1]
+    for other in range(1, 4):
+        for multiple in range(2, LEVELS[other] - 1, 2):
+            edge = multiple * spacing[other] // 512
+            boundaries += [edge - 1, edge, edge + 1, -edge - 1, -edge, -edge + 1]
+    samples = []
+    for _ in range(count):
+        if mode == "zero":
+            samples.append((0, 0))
+        elif mode == "full":
+            samples.append((rng.choice([-32768, 32767]), rng.choice([-32768, 32767])))
+        elif mode == "boundary":
+            samples.append((rng.choice(boundaries), rng.choice(boundaries)))
+        elif mode == "uniform":
+            samples.append((rng.randint(-32768, 32767), rng.randint(-32768, 32767)))
+        else:
+            pair = []
+            for _ in range(2):
+                point = 2 * rng.randrange(levels) - levels + 1
+                value = scale * amplitude * point / sigma + rng.gauss(0.0, noise * amplitude)
+                pair.append(saturate(rint(value)))
+            samples.append(tuple(pair))
+    return samples
+
+
+def main():
+    seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
+    rng = random.Random(seed)
+    cases = [(0, 0, 0.02, 1.0, "points"), (0, 3, 0.002, 1.0, "points"), (5, 1, 0.01, 1.0, "points"),
+             (9, 2, 0.005, 1.0, "points"), (3, 3, 0.05, 1.0, "points"), (1, 0, 0.0, 1.0, "zero"),
+             (0, 0, 0.0, 1.0, "full"), (2, 0, 0.0, 1.0, "uniform"), (4, 2, 0.2, 1.0, "points"),
+             (6, 1, 0.03, 1.3, "points"), (7, 3, 0.0, 0.8, "points"), (33, 2, 0.004, 1.0, "points"),
+             (0, 3, 0.0, 1.0, "boundary"), (8, 3, 0.0, 1.0, "boundary"), (33, 0, 0.0, 1.0, "full"),
+             (17, 0, 0.0, 1.0, "full")]
+    for _ in range(12):
+        cases.append((rng.randrange(12), rng.randrange(4), rng.choice([0.0, 0.001, 0.01, 0.05, 0.3]),
+                      rng.choice([1.0, 0.9, 1.1]), "points"))
+    for size_index, order, noise, scale, mode in cases:
+        samples = make_samples(rng, size_index, order, noise, scale, mode)
+        best, evm = expected(size_index, samples)
+        _, width, spacing = constants(size_index)
+        print(f"case {size_index} {best} {evm} {len(samples)} {width} {' '.join(map(str, spacing))}")
+        for i, q in samples:
+            print(f"{i} {q}")
+    print("end 0 0 0 0 0 0 0 0 0")
+
+
+if __name__ == "__main__":
+    main()

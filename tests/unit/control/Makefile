@@ -1,0 +1,14 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/unit_control/control
+
+RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_control.sv
+
+.PHONY: test
+test: $(BUILD)/obj/Vcontrol_tb
+	python3 gen_cases.py $(BUILD)
+	cd $(BUILD) && ./obj/Vcontrol_tb +cases=$(BUILD) | tee run.log
+	grep -q "CONTROL PASS" $(BUILD)/run.log
+
+$(BUILD)/obj/Vcontrol_tb: $(RTL) control_tb.sv
+	verilator --binary --timing -j 2 -Wno-fatal --top-module control_tb \
+	  -Mdir $(BUILD)/obj $(RTL) control_tb.sv

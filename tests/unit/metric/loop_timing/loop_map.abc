@@ -1,0 +1,7 @@
+&get -n
+&st
+&nf -p
+&put
+buffer -c
+topo
+upsize -c

@@ -1,0 +1,23 @@
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/unit_chest/seqgen
+RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_seqgen.sv
+
+.PHONY: run lint clean
+
+run: $(BUILD)/obj/Vtb_seqgen $(BUILD)/vectors.txt
+	$(BUILD)/obj/Vtb_seqgen +vectors=$(BUILD)/vectors.txt
+
+$(BUILD)/vectors.txt: seqgen_golden.py $(ROOT)/model/gen_rtl_tables.py $(ROOT)/model/ts36211_tables.py
+	mkdir -p $(BUILD)
+	python3 seqgen_golden.py $@
+
+$(BUILD)/obj/Vtb_seqgen: $(RTL) tb_seqgen.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -Wno-fatal -j 2 -I$(ROOT)/rtl --top-module tb_seqgen \
+	  --Mdir $(BUILD)/obj $(RTL) tb_seqgen.sv
+
+lint:
+	verilator --lint-only -Wall -I$(ROOT)/rtl $(RTL)
+
+clean:
+	rm -rf $(BUILD)
