@@ -138,16 +138,20 @@ def phasor(angle):
             rint_real(SCALE * math.sin(theta)))
 
 
-def quarter_table():
-    return [phasor(a)[0] for a in range(TURN // 4 + 1)]
+def octant_tables():
+    """cos and sin of the first eighth of a turn, a = 0 .. 128."""
+    return ([phasor(a)[0] for a in range(TURN // 8 + 1)],
+            [phasor(a)[1] for a in range(TURN // 8 + 1)])
 
 
-def phasor_from_quarter(quarter, angle):
-    """The RTL's reconstruction of P(angle) from the quarter-wave table."""
+def phasor_from_octant(cosine, sine, angle):
+    """The RTL's reconstruction of P(angle) from the octant tables."""
     turn = angle // 256
     step = angle % 256
-    near = quarter[step]
-    far = quarter[256 - step]
+    if step <= 128:
+        near, far = cosine[step], sine[step]
+    else:
+        near, far = sine[256 - step], cosine[256 - step]
     if turn == 0:
         return near, far
     if turn == 1:
@@ -157,9 +161,9 @@ def phasor_from_quarter(quarter, angle):
     return far, -near
 
 
-def check_phasors(quarter):
+def check_phasors(cosine, sine):
     for angle in range(TURN):
-        assert phasor_from_quarter(quarter, angle) == phasor(angle), angle
+        assert phasor_from_octant(cosine, sine, angle) == phasor(angle), angle
 
 
 def c12_table():
@@ -228,8 +232,8 @@ def size_array(lines, name, rows, key, comment):
 def render():
     rows = size_table()
     check_size_table(rows)
-    quarter = quarter_table()
-    check_phasors(quarter)
+    cosine, sine = octant_tables()
+    check_phasors(cosine, sine)
     c12 = c12_table()
     check_phi()
 
@@ -265,9 +269,13 @@ def render():
     lines.append("  };")
     lines.append("")
 
-    lines.append("  // rint(16384 cos(2 pi a / 1024)) for a = 0 .. 256, the first quarter turn of P")
-    lines.append("  localparam logic [14:0] PHASOR_QUARTER [257] = '{")
-    lines.append(sv_list(quarter, 15, per_line=10))
+    lines.append("  // P(a) for a = 0 .. 128, the first eighth of a turn")
+    lines.append("  localparam logic [14:0] PHASOR_COS [129] = '{")
+    lines.append(sv_list(cosine, 15, per_line=10))
+    lines.append("  };")
+    lines.append("")
+    lines.append("  localparam logic [14:0] PHASOR_SIN [129] = '{")
+    lines.append(sv_list(sine, 15, per_line=10))
     lines.append("  };")
     lines.append("")
 

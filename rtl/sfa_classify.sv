@@ -34,19 +34,29 @@ module sfa_classify
   // n (n + 1) / 2. QPSK has n = 0. The samples feed these sums; the products
   // are formed after finish.
 
-  // allocation constants; N = 12 M samples
+  // allocation constants; N = 12 M = 16 (9 m) samples, and the tables keep
+  // DELTA of order Q below 2^(19 - Q)
   logic [18:0] amplitude;
   logic [18:0] spacing [4];
-  logic [13:0] sample_count;
+  logic [9:0]  sample_sixteenths;
 
   always_ff @(posedge clk) begin
     if (start) begin
       amplitude <= SIZE_W[size_index];
-      for (int order = 0; order < 4; order++) begin
-        spacing[order] <= SIZE_DELTA[size_index][order];
-      end
-      sample_count <= 14'({SIZE_M[size_index], 3'b000}) + 14'({SIZE_M[size_index], 2'b00});
+      sample_sixteenths <= 10'({SIZE_BLOCKS[size_index], 3'b000}) + 10'(SIZE_BLOCKS[size_index]);
     end
+  end
+
+  for (genvar order = 0; order < 4; order++) begin : g_spacing
+    logic [18-order:0] value;
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        value <= (19 - order)'(SIZE_DELTA[size_index][order]);
+      end
+    end
+
+    assign spacing[order] = 19'(value);
   end
 
   // slicer thresholds e DELTA (e = 2, 4, .. K - 2) of 16-, 64- and 256-QAM;
@@ -509,7 +519,7 @@ module sfa_classify
     end else if (next_spread) begin
       mac_sum <= ~(64'(sum_absolute) << 10);
       mac_carry <= ~(64'(sum_product[next_order]) << 11);
-      mac_operand <= 64'({sum_square[next_order], 3'b000}) + 64'({sample_count, 1'b0});
+      mac_operand <= 64'({sum_square[next_order], 3'b000}) + 64'({sample_sixteenths, 5'b00000});
       mac_multiplier <= spacing[next_order];
     end else if (begin_error) begin
       mac_sum <= 64'({sum_energy, 18'd0});

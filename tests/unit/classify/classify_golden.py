@@ -1,11 +1,6 @@
 #!/usr/bin/env python3
-"""Writes classifier cases with their expected decision and EVM.
-
-The expected values follow the classification arithmetic of the
-specification literally: per sample and axis X = 512 D, the level count
-against (2j - K) DELTA, the squared error summed in full, the least error
-energy with the lower order on a tie, and EVM = min(255, floor(4096 E / (N W^2))).
-"""
+"""Classifier cases with the decision and EVM that the specification's
+arithmetic gives, computed sample by sample."""
 
 import math
 import random

@@ -2,12 +2,12 @@ ROOT := $(abspath ../../..)
 RTL := $(ROOT)/rtl
 BUILD := $(ROOT)/build/unit_metric
 VERILATOR ?= verilator
-VFLAGS := --binary --timing -j 2 -Wall -Wno-fatal --x-assign unique --x-initial unique
+VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --x-assign unique --x-initial unique
 RUN_FLAGS := +verilator+rand+reset+2
 
 SOURCES := $(RTL)/sfa_pkg.sv $(RTL)/macros/fakeregfile_128x64.sv $(RTL)/sfa_rf_128x64.sv $(RTL)/sfa_metric.sv
 
-.PHONY: all metric lint
+.PHONY: all metric lint loop-timing
 
 all: lint metric
 
@@ -16,6 +16,7 @@ lint:
 		$(RTL)/macros/fakeregfile_128x64.sv --top-module sfa_metric
 
 $(BUILD)/sim/Vtb_metric: tb_metric.sv $(SOURCES)
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_metric --Mdir $(BUILD)/sim $(SOURCES) tb_metric.sv > $(BUILD)/sim_build.log 2>&1 \
 		|| (tail -30 $(BUILD)/sim_build.log; exit 1)
 
@@ -24,3 +25,7 @@ metric: $(BUILD)/sim/Vtb_metric
 	grep -q '^PASS' $(BUILD)/seed1.log
 	$< $(RUN_FLAGS) +seed=2 | tee $(BUILD)/seed2.log
 	grep -q '^PASS' $(BUILD)/seed2.log
+
+# slow-corner timing estimate of the metric loop, restructured and prior
+loop-timing:
+	loop_timing/run_loop_timing.sh

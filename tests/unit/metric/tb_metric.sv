@@ -38,6 +38,7 @@ module tb_metric;
   logic [63:0] random_state;
   int          errors = 0;
   int          searches = 0;
+  int          longest_search [2] = '{0, 0};
   int          gap_percent = 0;
   int          sparse_position;
 
@@ -170,7 +171,7 @@ module tb_metric;
     for (int window = 0; window < 12; window++) begin
       total = total + 36'(model_metric[12 * expected_h + window]);
     end
-    scaled = {peak, 8'd0};
+    scaled = 44'({peak, 8'd0});
     if (total == '0) begin
       expected_share = '0;
     end else if (scaled / 44'(total) > 44'd255) begin
@@ -197,6 +198,9 @@ module tb_metric;
       end
     end
     searches++;
+    if (wait_cycles > longest_search[two_v]) begin
+      longest_search[two_v] = wait_cycles;
+    end
     if (best_u != 5'(expected_h / 2) || best_v != 1'(expected_h % 2) ||
         best_cs != 4'((12 - expected_w) % 12) || best_share != expected_share) begin
       errors++;
@@ -274,6 +278,8 @@ module tb_metric;
       allocation(size_index, 1'(random_below(3) == 0), random_below(PATTERN_COUNT));
     end
 
+    $display("search_start to search_done: at most %0d cycles (v = 0 only), %0d cycles (v = 0, 1)",
+             longest_search[0] + 1, longest_search[1] + 1);
     if (errors == 0) begin
       $display("PASS %0d searches", searches);
     end else begin

@@ -1,6 +1,5 @@
 #!/bin/bash
-# Timing estimate of the metric loop at the slow corner for the restructured
-# RTL and for the prior revision (the patch applied to a copy).
+# The prior revision is built from the patch in a copy.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../../.." && pwd)
