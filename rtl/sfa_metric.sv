@@ -289,7 +289,7 @@ module sfa_metric
   logic          two_v;
   logic [5:0]    scan_hypothesis;
   logic [2:0]    scan_pair;
-  logic          scan_issue;
+  logic          scan_read;
   logic          scan_last;
   logic [3:0]    scan_bank;
   logic [6:0]    scan_row;
@@ -298,13 +298,13 @@ module sfa_metric
   logic [3:0]    divide_step;
 
   assign accumulating = in_valid || product_valid || square_valid || read_valid || update_valid;
-  assign scan_issue = search_state == SEARCH_SCAN;
+  assign scan_read = search_state == SEARCH_SCAN;
   assign scan_last = scan_pair == 3'd5 && scan_hypothesis == (two_v ? 6'd59 : 6'd58);
   assign scan_bank = 4'b0001 << scan_hypothesis[1:0];
   assign scan_row = 7'({scan_hypothesis[5:2], 2'b00}) + 7'({scan_hypothesis[5:2], 1'b0}) + 7'(scan_pair);
 
-  assign bank_ren = (read_bank & {4{read_valid}}) | (scan_bank & {4{scan_issue}});
-  assign bank_raddr = scan_issue ? scan_row : read_row;
+  assign bank_ren = (read_bank & {4{read_valid}}) | (scan_bank & {4{scan_read}});
+  assign bank_raddr = scan_read ? scan_row : read_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -357,7 +357,7 @@ module sfa_metric
     end
   end
 
-  // scan, read issued
+  // scan, read in flight
   logic       fetch_valid;
   logic       fetch_begin;
   logic       fetch_end;
@@ -369,12 +369,12 @@ module sfa_metric
     if (!rst_n) begin
       fetch_valid <= 1'b0;
     end else begin
-      fetch_valid <= scan_issue;
+      fetch_valid <= scan_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scan_issue) begin
+    if (scan_read) begin
       fetch_begin <= scan_hypothesis == '0 && scan_pair == '0;
       fetch_end <= scan_pair == 3'd5;
       fetch_last <= scan_last;
