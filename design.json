@@ -85,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "Makefile",
     "sdc": [
       "constraints/sfa_func.sdc"
     ]

@@ -1,0 +1,26 @@
+source flow/kit.tcl
+
+set build $::env(FLOW_BUILD)
+read_db $build/3_1_global.odb
+read_sdc constraints/sfa.sdc
+set_kit_parasitics
+source flow/settings.tcl
+
+# port buffers and electrical repair, scan_en's buffer tree among them
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# setup repair before the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v
+
+set stage 3_place
+source flow/report.tcl

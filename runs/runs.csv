@@ -1,0 +1,7 @@
+run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,cells,slvt_pct,commit
+001_first_synthesis,synthesis,1,-74,,,,,,11272,80468,,3fd27fa with RTL not yet committed
+001_first_synthesis,synthesis,2,-64,,,,,,13958,99283,,3fd27fa with RTL not yet committed
+001_first_synthesis,synthesis,3,20,,,,,,16683,119999,,3fd27fa with RTL not yet committed
+002_first_placement,placement,2,-2.2,-4.3,22.5,-5.6,0.100,,16060,111372,13.4,3fd27fa with RTL not yet committed
+002_first_placement,placement,1,-30.7,-231.4,29.9,-5.5,0.099,,13107,91313,11.9,3fd27fa with RTL not yet committed
+003_committed_rtl,placement,1,9.7,0.0,20.7,-5.1,0.099,,13120,90646,11.2,f904978
