@@ -24,6 +24,7 @@ from ts36211_tables import PHI_12, PHI_24  # noqa: E402
 SCALE = 16384
 TURN = 1024
 ORDERS = (2, 4, 8, 16)
+SIZE_ROWS = 64
 
 
 def rint_real(value):
@@ -218,12 +219,17 @@ def sv_signed_list(values, width, per_line=12, indent="    "):
     return ",\n".join(lines)
 
 
+def padded(values, length, fill=0):
+    assert len(values) <= length
+    return list(values) + [fill] * (length - len(values))
+
+
 def size_array(lines, name, rows, key, comment):
     values = [row[key] for row in rows]
     width = bits_unsigned(values)
     lines.append(f"  // {comment}")
-    lines.append(f"  localparam logic [{width - 1}:0] {name} [NUM_SIZES] = '{{")
-    lines.append(sv_list(values, width))
+    lines.append(f"  localparam logic [{width - 1}:0] {name} [SIZE_ROWS] = '{{")
+    lines.append(sv_list(padded(values, SIZE_ROWS), width))
     lines.append("  };")
     lines.append("")
     return width
@@ -247,6 +253,9 @@ def render():
         "",
         "  localparam int NUM_SIZES = 34;",
         "",
+        "  // the size tables have a row for every 6-bit size index, zero past the last size",
+        f"  localparam int SIZE_ROWS = {SIZE_ROWS};",
+        "",
     ]
     size_array(lines, "SIZE_BLOCKS", rows, "m", "valid allocation sizes m in resource blocks, by size index")
     size_array(lines, "SIZE_M", rows, "M", "subcarriers M = 12 m")
@@ -261,47 +270,56 @@ def render():
     deltas = [d for row in rows for d in row["deltas"]]
     width = bits_unsigned(deltas)
     lines.append("  // DELTA_{M,Q} for QPSK, 16-, 64- and 256-QAM")
-    lines.append(f"  localparam logic [{width - 1}:0] SIZE_DELTA [NUM_SIZES][4] = '{{")
+    lines.append(f"  localparam logic [{width - 1}:0] SIZE_DELTA [SIZE_ROWS][4] = '{{")
     entries = []
-    for row in rows:
-        entries.append("    '{" + ", ".join(f"{width}'d{d}" for d in row["deltas"]) + "}")
+    for deltas in padded([row["deltas"] for row in rows], SIZE_ROWS, [0] * len(ORDERS)):
+        entries.append("    '{" + ", ".join(f"{width}'d{d}" for d in deltas) + "}")
     lines.append(",\n".join(entries))
     lines.append("  };")
     lines.append("")
 
-    lines.append("  // P(a) for a = 0 .. 128, the first eighth of a turn")
-    lines.append("  localparam logic [14:0] PHASOR_COS [129] = '{")
-    lines.append(sv_list(cosine, 15, per_line=10))
+    # P(128) has equal parts and stands apart, so that the tables take a 7-bit index
+    eighth = TURN // 8
+    assert cosine[eighth] == sine[eighth]
+    lines.append("  // P(a) for a = 0 .. 127, the first eighth of a turn")
+    lines.append("  localparam logic [14:0] PHASOR_COS [128] = '{")
+    lines.append(sv_list(cosine[:eighth], 15, per_line=10))
     lines.append("  };")
     lines.append("")
-    lines.append("  localparam logic [14:0] PHASOR_SIN [129] = '{")
-    lines.append(sv_list(sine, 15, per_line=10))
+    lines.append("  localparam logic [14:0] PHASOR_SIN [128] = '{")
+    lines.append(sv_list(sine[:eighth], 15, per_line=10))
     lines.append("  };")
+    lines.append("")
+    lines.append("  // cos and sin of P(128)")
+    lines.append(f"  localparam logic [14:0] PHASOR_EIGHTH = 15'd{cosine[eighth]};")
     lines.append("")
 
     lines.append("  // C12(t) = rint(16384 cos(2 pi t / 12)) + j rint(16384 sin(2 pi t / 12))")
-    lines.append("  localparam logic signed [15:0] C12_I [12] = '{")
-    lines.append(sv_signed_list([c[0] for c in c12], 16))
+    lines.append("  // for t = 0 .. 11, and zero above")
+    lines.append("  localparam logic signed [15:0] C12_I [16] = '{")
+    lines.append(sv_signed_list(padded([c[0] for c in c12], 16), 16))
     lines.append("  };")
     lines.append("")
-    lines.append("  localparam logic signed [15:0] C12_Q [12] = '{")
-    lines.append(sv_signed_list([c[1] for c in c12], 16))
+    lines.append("  localparam logic signed [15:0] C12_Q [16] = '{")
+    lines.append(sv_signed_list(padded([c[1] for c in c12], 16), 16))
     lines.append("  };")
     lines.append("")
 
     atan = cordic_table()
     lines.append("  // atan(2^-i) / (2 pi) in units of 2^-40 turn, the angle steps of the channel estimate's CORDIC")
+    lines.append("  // (zero past the last step, for the rest of a 6-bit step count)")
     lines.append(f"  localparam int CORDIC_STEPS = {CORDIC_STEPS};")
-    lines.append(f"  localparam logic [{CORDIC_BITS - 1}:0] CORDIC_ATAN [CORDIC_STEPS] = '{{")
-    lines.append(sv_list(atan, CORDIC_BITS, per_line=4))
+    lines.append(f"  localparam logic [{CORDIC_BITS - 1}:0] CORDIC_ATAN [64] = '{{")
+    lines.append(sv_list(padded(atan, 64), CORDIC_BITS, per_line=4))
     lines.append("  };")
     lines.append("")
 
     for name, table, length in (("PHI_12", PHI_12, 12), ("PHI_24", PHI_24, 24)):
         lines.append(f"  // phi(n) of 3GPP TS 36.211 section 5.5.1.2 for M = {length}, by group u")
-        lines.append(f"  localparam logic signed [2:0] {name} [30][{length}] = '{{")
+        lines.append("  // (zero for u = 30 and 31)")
+        lines.append(f"  localparam logic signed [2:0] {name} [32][{length}] = '{{")
         entries = []
-        for row in table:
+        for row in padded(table, 32, [0] * length):
             entries.append("    '{" + ", ".join(
                 f"3'sd{v}" if v >= 0 else f"-3'sd{-v}" for v in row) + "}")
         lines.append(",\n".join(entries))

@@ -102,6 +102,7 @@ module sfa_chest (
   logic [3:0]   queue_count;
   logic         arrive;
   logic [3:0]   words_total;
+  logic [15:0][19:0] rd_elements;
 
   // issue
   logic         advance;
@@ -259,6 +260,7 @@ module sfa_chest (
   logic         mem_ce;
   logic [7:0]   mem_addr;
   logic [127:0] mem_rdata;
+  logic [7:0][23:0] mem_coefficients;
 
   // commands
 
@@ -425,9 +427,12 @@ module sfa_chest (
     read_element[3] <= read_element[2];
   end
 
+  // twelve elements a word, padded to sixteen for the 4-bit element number
+  assign rd_elements = {80'd0, rd_data};
+
   always_ff @(posedge clk) begin
     if (arrive) begin
-      queue[queue_write] <= rd_data[20*read_element[3] +: 20];
+      queue[queue_write] <= rd_elements[read_element[3]];
     end
   end
 
@@ -526,6 +531,9 @@ module sfa_chest (
     end
   end
 
+  // five coefficients a word, padded to eight for the 3-bit position
+  assign mem_coefficients = {64'd0, mem_rdata};
+
   // stage 2: the operand, conj(r) or the stored coefficient, and the rounding shift
   assign stored_exp = mem_rdata[125:120];
 
@@ -538,8 +546,8 @@ module sfa_chest (
       s2_y_i <= s1_y_i;
       s2_y_q <= s1_y_q;
       if (s1_data) begin
-        s2_o_i <= 16'($signed(mem_rdata[24*s1_position +: 12]));
-        s2_o_q <= 16'($signed(mem_rdata[24*s1_position + 12 +: 12]));
+        s2_o_i <= 16'($signed(mem_coefficients[s1_position][11:0]));
+        s2_o_q <= 16'($signed(mem_coefficients[s1_position][23:12]));
         s2_shift <= (stored_exp > 6'd36) ? 6'd0 : 6'd36 - stored_exp;
       end else begin
         s2_o_i <= s1_r_i;

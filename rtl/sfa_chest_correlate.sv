@@ -35,6 +35,7 @@ module sfa_chest_correlate (
   logic [11:0] coef_q;
   logic [5:0]  shift;
   logic [5:0]  stored_exp;
+  logic [7:0][23:0] coefficients;
   logic [3:0]  bit_index;
   logic        sign_step;
   logic [18:0] acc_i;
@@ -111,13 +112,16 @@ module sfa_chest_correlate (
     end
   end
 
+  // five coefficients a word, padded to eight for the 3-bit position
+  assign coefficients = {64'd0, mem_rdata};
+
   // shf(v, 34 - t) = rnd(4 v, 36 - t), because t never exceeds 36
   assign stored_exp = mem_rdata[125:120];
 
   always_ff @(posedge clk) begin
     if (busy && step == STEP_LOAD) begin
-      coef_i <= mem_rdata[24*item_position +: 12];
-      coef_q <= mem_rdata[24*item_position + 12 +: 12];
+      coef_i <= coefficients[item_position][11:0];
+      coef_q <= coefficients[item_position][23:12];
       shift <= (stored_exp > 6'd36) ? 6'd0 : 6'd36 - stored_exp;
     end else if (busy && step >= STEP_MULTIPLY && step < STEP_SHIFT_I) begin
       coef_i <= coef_i >> 1;

@@ -383,11 +383,13 @@ module sfa_control
   logic [100:0] region_marks;
   logic [6:0]   scan_block;
   logic         region_marks_left;
+  logic         region_mark_found;
   logic         mark_piece;
 
   assign mark_piece = state == ST_FIND && SIZE_BLOCKS[size_index] <= region_end - block
       && SIZE_BLOCKS[size_index] != region_end - block;
   assign region_marks_left = (region_marks & ~(101'd1 << block)) != 101'd0;
+  assign region_mark_found = (region_marks & (101'd1 << scan_block)) != 101'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -478,7 +480,7 @@ module sfa_control
         ST_SCAN_END: begin
           region_end <= scan_block;
           size_index <= LAST_SIZE;
-          if (region_marks[scan_block]) begin
+          if (region_mark_found) begin
             state <= ST_FIND;
           end else begin
             scan_block <= scan_block + 7'd1;

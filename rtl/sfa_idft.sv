@@ -393,9 +393,14 @@ module sfa_idft #(
   logic [5:0][6:0]  bank_waddr;
   logic [5:0][63:0] bank_wdata;
   logic [5:0][1:0]  bank_whalves;
+  logic [7:0]       read_taken;
+  logic [7:0]       write_taken;
 
-  assign drain_read_grant = drain_read_valid && !request_use[drain_read_bank];
-  assign load_write_grant = load_write_valid && !write_use[load_write_bank];
+  // bank numbers are 3 bits wide, so the flags they select are padded to eight
+  assign read_taken = {2'b00, request_use};
+  assign write_taken = {2'b00, write_use};
+  assign drain_read_grant = drain_read_valid && !read_taken[drain_read_bank];
+  assign load_write_grant = load_write_valid && !write_taken[load_write_bank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -425,10 +430,19 @@ module sfa_idft #(
   end
 
   // a read of a word that is written at the same edge returns the old word,
-  // which the stage gaps rule out
+  // which the stage gaps rule out. The check waits for the first reset,
+  // because the enables are unknown before it.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 6; k++) begin
-      assert (!rst_n || !(bank_ren[k] && bank_wen[k] && bank_raddr[k] == bank_waddr[k]));
+      assert (reset_seen !== 1'b1 || !rst_n || !(bank_ren[k] && bank_wen[k] && bank_raddr[k] == bank_waddr[k]));
     end
   end
 

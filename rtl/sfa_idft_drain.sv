@@ -204,10 +204,13 @@ module sfa_idft_drain (
     granted_tag[1] <= granted_tag[0];
   end
 
-  logic [63:0] word;
-  logic [31:0] point;
+  logic [7:0][63:0] bank_words;
+  logic [63:0]      word;
+  logic [31:0]      point;
 
-  assign word = read_words[granted_bank[1]];
+  // six banks, padded to eight for the 3-bit bank number
+  assign bank_words = {128'd0, read_words};
+  assign word = bank_words[granted_bank[1]];
   assign point = granted_half[1] ? word[63:32] : word[31:0];
 
   always_ff @(posedge clk) begin

@@ -70,12 +70,15 @@ module sfa_idft_perm #(
     end
   end
 
-  // read data
+  // read data, the six banks padded to eight for the 3-bit bank number
+  logic [7:0][63:0] bank_words;
   logic [5:0][63:0] rotated;
+
+  assign bank_words = {128'd0, read_words};
 
   always_comb begin
     for (int w = 0; w < 6; w++) begin
-      rotated[w] = read_words[bank_of(read_bank, 3'(w))];
+      rotated[w] = bank_words[bank_of(read_bank, 3'(w))];
     end
   end
 

@@ -126,12 +126,13 @@ module sfa_idft_size (
     return entry;
   endfunction
 
-  typedef entry_t [sfa_pkg::NUM_SIZES-1:0] size_table_t;
+  // a row for every 6-bit size, those past the last size a copy of size 0
+  typedef entry_t [sfa_pkg::SIZE_ROWS-1:0] size_table_t;
 
   function automatic size_table_t make_table();
     size_table_t entries;
-    for (int z = 0; z < sfa_pkg::NUM_SIZES; z++) begin
-      entries[z] = make_entry(6'(z));
+    for (int z = 0; z < sfa_pkg::SIZE_ROWS; z++) begin
+      entries[z] = make_entry(6'(z < sfa_pkg::NUM_SIZES ? z : 0));
     end
     return entries;
   endfunction
@@ -140,7 +141,7 @@ module sfa_idft_size (
 
   entry_t entry;
 
-  assign entry = (size < 6'(sfa_pkg::NUM_SIZES)) ? SIZE_TABLE[size] : SIZE_TABLE[0];
+  assign entry = SIZE_TABLE[size];
 
   assign e1 = entry.e1;
   assign e2 = entry.e2;

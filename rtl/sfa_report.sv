@@ -14,7 +14,8 @@ module sfa_report (
   // seven stored records and the output register make the eight entries
   localparam int STORED = 7;
 
-  logic [63:0] entry [STORED];
+  logic [STORED-1:0][63:0] entry;
+  logic [7:0][63:0]        entry_padded;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [2:0]  stored_count;
@@ -55,6 +56,9 @@ module sfa_report (
     end
   end
 
+  // padded to eight entries for the 3-bit read pointer
+  assign entry_padded = {64'd0, entry};
+
   // output register next to the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +67,7 @@ module sfa_report (
     end else if (load_output) begin
       if (from_storage) begin
         rpt_valid <= 1'b1;
-        rpt_data <= entry[read_pointer];
+        rpt_data <= entry_padded[read_pointer];
       end else if (bypass) begin
         rpt_valid <= 1'b1;
         rpt_data <= rec_data;

@@ -82,6 +82,8 @@ module sfa_seqgen (
   logic [21:0] t2_sum;
   logic [7:0]  octant_index;
   logic        octant_swap;
+  logic [14:0] octant_cos;
+  logic [14:0] octant_sin;
   logic [15:0] near_signed;
   logic [15:0] far_signed;
 
@@ -249,13 +251,17 @@ module sfa_seqgen (
   assign octant_swap = t3_angle[7] && (t3_angle[6:0] != 7'd0);
   assign octant_index = octant_swap ? 8'd0 - t3_angle[7:0] : t3_angle[7:0];
 
+  // the index reaches 128 at most, the one value with bit 7 set
+  assign octant_cos = octant_index[7] ? PHASOR_EIGHTH : PHASOR_COS[octant_index[6:0]];
+  assign octant_sin = octant_index[7] ? PHASOR_EIGHTH : PHASOR_SIN[octant_index[6:0]];
+
   always_ff @(posedge clk) begin
     if (advance) begin
       t4_last <= t3_last;
       t4_lookup <= t3_lookup;
       t4_turn <= t3_angle[9:8];
-      t4_near <= octant_swap ? PHASOR_SIN[octant_index] : PHASOR_COS[octant_index];
-      t4_far <= octant_swap ? PHASOR_COS[octant_index] : PHASOR_SIN[octant_index];
+      t4_near <= octant_swap ? octant_sin : octant_cos;
+      t4_far <= octant_swap ? octant_cos : octant_sin;
     end
   end
 
