@@ -66,6 +66,8 @@
   "bench": {
     "top": "sfa_tb",
     "files": [
+      "tb/sfa_tb_log.sv",
+      "tb/sfa_tb_scoreboard.sv",
       "tb/sfa_tb.sv"
     ],
     "inc": [],
@@ -73,7 +75,21 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=sizes +subframes=11:12",
+      "+test=adjacent +subframes=0:0",
+      "+test=freq_offset",
+      "+test=hopping",
+      "+test=pucch",
+      "+test=backpressure",
+      "+test=markers",
+      "+test=reset_core +seed=2",
+      "+test=reset_apb +seed=3",
+      "+test=reset_both +seed=4",
+      "+test=apb"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/sfa_model.py",
