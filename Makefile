@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place ci-flow ci-eq early check-flow-bad check-floorplan check-floorplan-bad picture clean-flow
+.PHONY: all synth floorplan place cts route final views signoff ci-flow ci-eq early check-flow-bad check-floorplan check-floorplan-bad picture clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -40,6 +40,70 @@ $(BUILD)/3_1_global.odb: $(BUILD)/2_floorplan.odb flow/kit.tcl flow/settings.tcl
 $(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb flow/kit.tcl flow/settings.tcl flow/place.tcl flow/report.tcl \
 		constraints/sfa.sdc
 	$(RUN_PNR) flow/place.tcl > $(BUILD)/3_place.log 2>&1 || (tail -20 $(BUILD)/3_place.log; exit 1)
+
+# clock tree, then timing repair with the port budgets on the built tree
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/kit.tcl flow/settings.tcl flow/cts.tcl flow/report.tcl \
+		constraints/sfa.sdc
+	$(RUN_PNR_WIDE) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 || (tail -20 $(BUILD)/4_cts.log; exit 1)
+
+# global route with repair, then detailed route and fill
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/kit.tcl flow/settings.tcl flow/route.tcl flow/report.tcl \
+		constraints/sfa.sdc
+	$(RUN_PNR_WIDE) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; exit 1)
+
+# final database, DEF, netlist and parasitics, then the GDS merged from the
+# DEF in its own folder
+final: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
+		constraints/sfa.sdc
+	$(RUN_PNR) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/def_to_gds.py
+	cd $(BUILD) && timeout 1800 python3 $(CURDIR)/flow/def_to_gds.py 6_final.def 6_final.gds > 6_final_gds.log 2>&1 \
+		|| (tail -20 6_final_gds.log; exit 1)
+	tail -1 $(BUILD)/6_final_gds.log
+
+# hand-off views: GDS, abstract, netlist, constraints, and Liberty and SPEF
+# for each corner. The models read the constraints without the board's
+# driving cell.
+VIEWS := build/views
+VIEW_CORNERS := slow typical fast
+
+views: $(BUILD)/6_final.gds flow/kit.tcl flow/views.tcl constraints/sfa.sdc constraints/sfa_func.sdc
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/sdc
+	cp constraints/sfa_func.sdc $(VIEWS)/sdc/
+	grep -q '^set_driving_cell' constraints/sfa.sdc
+	grep -v '^set_driving_cell' constraints/sfa.sdc > $(VIEWS)/sdc/sfa.sdc
+	cp $(BUILD)/6_final.gds $(VIEWS)/sfa.gds
+	for corner in common $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(RUN_PNR) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	ls $(VIEWS)
+
+# Sign-off rebuilds every stage from the RTL, runs the sign-off command in
+# full and then the project's own checks. Each of these must exist, and all
+# run before the verdict, so that one report shows every failure.
+OWN_SIGNOFF_CHECKS := four-state scan-shift slvt-share clock-figures check-floorplan
+
+signoff:
+	for target in $(OWN_SIGNOFF_CHECKS); do \
+		$(MAKE) -n $$target > /dev/null 2>&1 || { echo "signoff: no make target $$target"; exit 1; }; \
+	done
+	rm -rf $(BUILD) $(VIEWS)
+	$(MAKE) views
+	status=0; \
+	timeout 7200 signoff run signoff/sfa.toml --out build/signoff/sfa || status=1; \
+	for target in $(OWN_SIGNOFF_CHECKS); do \
+		$(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # continuous integration: through global placement, with the constraint,
 # macro and supply checks and the floorplan targets
@@ -95,3 +159,93 @@ doc/layout.png: $(BUILD)/3_place.odb flow/picture.tcl flow/shrink_picture.py
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# continuous integration: the test command of the README
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-bench ci-early-global
+
+ci: ci-model ci-bench ci-flow
+	$(MAKE) ci-eq EQ_STAGE=3_1_global
+	$(MAKE) ci-early-global
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-bench:
+	timeout 5400 signoff run signoff/sfa.toml --only lock,design,bench --out $(CI_OUT)/bench
+
+ci-early-global: $(BUILD)/3_1_global.odb
+	timeout 3600 signoff run signoff/sfa.toml --early $(BUILD)/3_1_global.def --out $(CI_OUT)/early
+
+# own sign-off scripts: what the sign-off command does not measure, each with
+# a bad case that must fail
+include tools/four_state.mk
+
+CHECKS := build/checks
+NETLIST ?= $(BUILD)/6_final.v
+CHAINS ?= $(BUILD)/scan_chains.tsv
+DEF_OR_NETLIST ?= $(BUILD)/6_final.def
+CLOCK_DEF ?= $(BUILD)/6_final.def
+CLOCK_SPEF ?= $(BUILD)/6_final.spef
+
+.PHONY: own-checks own-checks-bad four-state four-state-bad scan-shift scan-shift-bad slvt-share slvt-share-bad \
+	clock-figures clock-figures-bad
+
+own-checks: four-state scan-shift slvt-share clock-figures
+
+own-checks-bad: four-state-bad scan-shift-bad slvt-share-bad clock-figures-bad
+
+# no control output unknown after both resets, from an unknown start
+four-state:
+	scripts/four_state --simulator "$(RUN_FOUR_STATE)" --out $(CHECKS)/four_state
+
+# The bad case drops the reset of rpt_valid.
+four-state-bad:
+	mkdir -p $(CHECKS)
+	! scripts/four_state --simulator "$(RUN_FOUR_STATE)" --out $(CHECKS)/four_state_bad \
+		--patch tests/cases/four_state_bad/report_valid_reset.patch > $(CHECKS)/four_state_bad.log
+	grep -q "unknown rpt_valid" $(CHECKS)/four_state_bad.log
+	@echo "four-state-bad: the bad case fails as expected"
+
+# every chain flushed in shift mode
+scan-shift:
+	scripts/scan_shift --netlist $(NETLIST) --chains $(CHAINS) --out $(CHECKS)/scan_shift --threads $(NUM_CORES)
+
+# The bad case swaps a link of chain 1 with one of chain 2 and cuts chain 3.
+scan-shift-bad:
+	mkdir -p $(CHECKS)
+	scripts/break_scan_chain --netlist $(NETLIST) --chains $(CHAINS) --links tests/cases/scan_shift_bad/links.txt \
+		--out $(CHECKS)/scan_shift_bad.v
+	! scripts/scan_shift --netlist $(CHECKS)/scan_shift_bad.v --chains $(CHAINS) --out $(CHECKS)/scan_shift_bad \
+		--threads $(NUM_CORES) > $(CHECKS)/scan_shift_bad.log
+	grep -q "scan-shift: FAIL 5 of 8 chains" $(CHECKS)/scan_shift_bad.log
+	@echo "scan-shift-bad: the bad case fails as expected"
+
+# share of SLVT cells
+slvt-share:
+	scripts/slvt_share $(DEF_OR_NETLIST)
+
+# The bad case has three SLVT cells in six.
+slvt-share-bad:
+	mkdir -p $(CHECKS)
+	! scripts/slvt_share tests/cases/slvt_share_bad/layout.def > $(CHECKS)/slvt_share_bad.log
+	grep -q "slvt-share: FAIL 50.0% SLVT cells" $(CHECKS)/slvt_share_bad.log
+	@echo "slvt-share-bad: the bad case fails as expected"
+
+# insertion delay and slew of both trees, every corner and mode; before
+# routing give CLOCK_SPEF= to estimate the wires from placement
+clock-figures:
+	mkdir -p $(CHECKS)
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) timeout 3600 openroad -no_init -threads $(NUM_CORES) \
+		-exit scripts/clock_figures.tcl > $(CHECKS)/clock_figures.log 2>&1; status=$$?; \
+		sed -n '/^clock figures,/,$$p' $(CHECKS)/clock_figures.log | grep . || tail -5 $(CHECKS)/clock_figures.log; \
+		exit $$status
+
+# The bad case runs the core clock through 24 buffers in series.
+clock-figures-bad:
+	mkdir -p $(CHECKS)
+	! CLOCK_DEF=tests/cases/clock_figures_bad/layout.def CLOCK_SPEF= timeout 600 openroad -no_init -threads $(NUM_CORES) \
+		-exit scripts/clock_figures.tcl > $(CHECKS)/clock_figures_bad.log 2>&1
+	grep -q "^clock-figures: FAIL max latency 5[0-9][0-9]" $(CHECKS)/clock_figures_bad.log
+	@echo "clock-figures-bad: the bad case fails as expected"

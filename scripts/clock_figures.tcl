@@ -1,0 +1,298 @@
+set root [file dirname [file dirname [file normalize [info script]]]]
+set kit $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $kit/lib/NLDM
+set macro_masters {fakeram7_256x256 fakeregfile_128x64 fakeram_256x128 fakeram7_256x32}
+set latency_limit 350.0
+set pin_slew_limit 60.0
+
+if {![info exists ::env(CLOCK_DEF)] || ![file exists $::env(CLOCK_DEF)]} {
+    puts "clock-figures: FAIL no layout, set CLOCK_DEF to the DEF of the clock tree or a later stage"
+    exit 1
+}
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+if {$spef ne "" && ![file exists $spef]} {
+    puts "clock-figures: FAIL missing parasitics $spef"
+    exit 1
+}
+
+# technology, cells and macros
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $kit/lef/$master.lef
+}
+
+# Liberty by corner. The first library read sets the units, so the cells
+# come before the macros, whose one typical view serves all three corners.
+proc read_library {file} {
+    set before [get_libs *]
+    read_liberty $file
+    set added {}
+    foreach library [get_libs *] {
+        if {$library ni $before} {
+            lappend added [get_name $library]
+        }
+    }
+    return $added
+}
+foreach {corner tag} {ss SS tt TT ff FF} {
+    set libraries($corner) {}
+    foreach vt {LVT RVT SLVT} {
+        foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                SEQ_${vt}_${tag}_nldm_220123.lib] {
+            lappend libraries($corner) {*}[read_library $lib_dir/asap7sc7p5t_$file]
+        }
+    }
+}
+foreach master $macro_masters {
+    set macro_library [read_library $lib_dir/$master.lib]
+    foreach corner {ss tt ff} {
+        lappend libraries($corner) {*}$macro_library
+    }
+}
+
+read_def $::env(CLOCK_DEF)
+
+# Modes. The SDC's clock-path transition limits are caught on their way in,
+# since the timer offers no query for them.
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+    if {"-clock_path" in $args} {
+        foreach word $args {
+            if {![string match -* $word]} {
+                lappend ::clock_path_limits($::reading_mode) $word
+                break
+            }
+        }
+    }
+    uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+set modes {func shift}
+foreach mode $modes {
+    set reading_mode $mode
+    set clock_path_limits($mode) {}
+    read_sdc -mode $mode $root/constraints/sfa_$mode.sdc
+}
+
+# scenes, with the SPEF where one is given
+set scenes {}
+foreach mode $modes {
+    foreach corner {ss tt ff} {
+        set scene ${corner}_$mode
+        if {$spef ne ""} {
+            define_scene $scene -mode $mode -liberty $libraries($corner) -spef $spef
+        } else {
+            define_scene $scene -mode $mode -liberty $libraries($corner)
+        }
+        lappend scenes [list $scene $mode $corner]
+    }
+}
+if {$spef eq ""} {
+    source $kit/setRC.tcl
+    estimate_parasitics -placement
+    set wires "wires estimated from placement"
+} else {
+    set wires "parasitics from $spef"
+}
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+# The tree of a clock port: the pins of every cell that passes the clock on
+# (buffers, inverters, gates and muxes) and the clock pins where it ends.
+proc clock_tree {port} {
+    set tree_pins {}
+    set leaf_pins {}
+    set buffers 0
+    set gates 0
+    set macro_pins 0
+    set nets [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[get_full_name $net] in $seen} continue
+        lappend seen [get_full_name $net]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+            set name [get_name $cell]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                incr buffers
+            } elseif {[string match ICG* $name]} {
+                incr gates
+            } elseif {[get_property $cell is_memory]} {
+                lappend leaf_pins $pin
+                incr macro_pins
+                continue
+            } elseif {[get_property $pin is_register_clock]} {
+                lappend leaf_pins $pin
+                continue
+            } else {
+                incr gates
+            }
+            lappend tree_pins $pin
+            foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                lappend tree_pins $output
+                lappend nets {*}[get_nets -of_objects $output]
+            }
+        }
+    }
+    return [list $tree_pins $leaf_pins $macro_pins $buffers $gates]
+}
+
+# The latency of a clock pin is the arrival of its rising edge after the
+# clock edge that starts it, so an inverting tree is measured too.
+proc pin_latency {pin scene clock period} {
+    with_output_to_variable report [list report_arrival -scene $scene -digits 3 $pin]
+    set report [string map [list "\n" " "] $report]
+    set latency ""
+    foreach {source edge early late} [regexp -all -inline \
+            "\\($clock (\\^|v)\\) r (\[-0-9.]+|---):(\[-0-9.]+|---)" $report] {
+        if {$late eq "---"} continue
+        set value [expr {$late - ($edge eq "v" ? $period / 2.0 : 0.0)}]
+        if {$latency eq "" || $value > $latency} {
+            set latency $value
+        }
+    }
+    return $latency
+}
+
+# the worse of rise and fall, or nothing where the timer gives no number
+proc pin_slew {pin scene} {
+    set worst ""
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max false 3]
+            if {[string is double -strict $slew] && ($worst eq "" || $slew > $worst)} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+set misses {}
+set worst_latency 0.0
+set worst_latency_pin ""
+puts "clock figures, $wires"
+puts [format "%-9s %-5s %6s %6s %6s %5s %11s %11s %11s" scene clock leaves macros tree gates "latency ps" "tree slew" \
+    "pin slew"]
+foreach clock_port {clk apb_pclk} {
+    lassign [clock_tree $clock_port] tree_pins leaf_pins macro_pins buffers gates
+    if {![llength $leaf_pins]} {
+        lappend misses "$clock_port reaches no clock pin"
+        continue
+    }
+    if {$buffers == 0} {
+        lappend misses "$clock_port has no tree"
+    }
+    foreach entry $scenes {
+        lassign $entry scene mode corner
+        set_mode $mode
+        set clock_name ""
+        foreach clock [all_clocks] {
+            if {$clock_port in [lmap source [get_property $clock sources] { get_full_name $source }]} {
+                set clock_name [get_name $clock]
+                set period [get_property $clock period]
+            }
+        }
+        if {$clock_name eq ""} {
+            lappend misses "$scene: no clock on $clock_port"
+            continue
+        }
+
+        # insertion delay
+        set latency_max ""
+        set latency_pin ""
+        set unclocked {}
+        foreach pin $leaf_pins {
+            set latency [pin_latency $pin $scene $clock_name $period]
+            if {$latency eq ""} {
+                lappend unclocked [get_full_name $pin]
+                continue
+            }
+            if {$latency_max eq "" || $latency > $latency_max} {
+                set latency_max $latency
+                set latency_pin [get_full_name $pin]
+            }
+        }
+        if {[llength $unclocked]} {
+            lappend misses "$scene: [llength $unclocked] clock pins see no rising edge of $clock_name,\
+                such as [lindex $unclocked 0]"
+        }
+        if {$clock_port eq "clk" && $corner eq "ss" && $latency_max ne ""} {
+            if {$latency_max > $worst_latency} {
+                set worst_latency $latency_max
+                set worst_latency_pin $latency_pin
+            }
+            if {$latency_max > $latency_limit} {
+                lappend misses "$scene: latency [format %.1f $latency_max] ps at $latency_pin"
+            }
+        }
+
+        # slew at the tree's pins against the SDC and at the clock pins
+        # against the 60 ps of the typical corner
+        set limits $clock_path_limits($mode)
+        set limit [expr {[llength $limits] ? [tcl::mathfunc::min {*}$limits] : ""}]
+        set tree_slew 0.0
+        set tree_over 0
+        set unread {}
+        foreach pin $tree_pins {
+            set slew [pin_slew $pin $scene]
+            if {$slew eq ""} {
+                lappend unread [get_full_name $pin]
+                continue
+            }
+            set tree_slew [expr {max($tree_slew, $slew)}]
+            if {$limit ne "" && $slew > $limit} {
+                incr tree_over
+            }
+        }
+        set leaf_slew 0.0
+        set leaf_over 0
+        set leaf_worst ""
+        foreach pin $leaf_pins {
+            set slew [pin_slew $pin $scene]
+            if {$slew eq ""} {
+                lappend unread [get_full_name $pin]
+                continue
+            }
+            if {$slew > $leaf_slew} {
+                set leaf_slew $slew
+                set leaf_worst [get_full_name $pin]
+            }
+            if {($limit ne "" && $slew > $limit) || ($corner eq "tt" && $slew > $pin_slew_limit)} {
+                incr leaf_over
+            }
+        }
+        if {[llength $unread]} {
+            lappend misses "$scene: no slew at [llength $unread] pins of the $clock_name tree, such as [lindex $unread 0]"
+        }
+        if {$tree_over} {
+            lappend misses "$scene: $tree_over pins of the $clock_name tree over the clock-path limit of $limit ps,\
+                up to [format %.1f $tree_slew] ps"
+        }
+        if {$leaf_over} {
+            lappend misses "$scene: $leaf_over clock pins of $clock_name over their slew limit,\
+                up to [format %.1f $leaf_slew] ps at $leaf_worst"
+        }
+        puts [format "%-9s %-5s %6d %6d %6d %5d %11s %11.1f %11.1f" $scene $clock_name [llength $leaf_pins] \
+            $macro_pins $buffers $gates [expr {$latency_max eq "" ? "none" : [format %.1f $latency_max]}] \
+            [expr {max($tree_slew, $leaf_slew)}] $leaf_slew]
+    }
+}
+
+foreach miss [lrange $misses 0 19] {
+    puts "miss: $miss"
+}
+if {[llength $misses] > 20} {
+    puts "miss: [expr {[llength $misses] - 20}] more"
+}
+set verdict [expr {[llength $misses] ? "FAIL" : "PASS"}]
+puts "clock-figures: $verdict max latency [format %.1f $worst_latency] ps at SS (at most $latency_limit)\
+    at $worst_latency_pin, [llength $misses] misses"
+exit [expr {[llength $misses] ? 1 : 0}]
