@@ -78,7 +78,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=sizes +subframes=11:12",
+      "+test=sizes +subframes=9,12",
       "+test=adjacent +subframes=0:0",
       "+test=freq_offset",
       "+test=hopping",

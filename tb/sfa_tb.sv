@@ -102,8 +102,7 @@ module sfa_tb;
   longint period_ps = 943;
   real watchdog_ms = 3.0;
   longint progress_limit = 1500000;
-  int subset_first = 0;
-  int subset_last = -1;
+  string subframe_list = "";
   logic [31:0] random_state = 32'h2545_F491;
   longint cycle = 0;
   longint pclk_cycle = 0;
@@ -388,31 +387,61 @@ module sfa_tb;
       select_subframes();
     endfunction
 
-    // a run may take a span of the case's subframes; each must then be whole, so the counts follow
-    int first_group = 0;
-    int last_group = 0;
+    // A run may take some of the case's subframes (+subframes=9,12 or 11:12).  Each
+    // must then be a plain one, and the expected counters follow from its records.
+    bit selected [MAX_SUBFRAMES];
+    int group_of [MAX_SUBFRAMES];
+    bit partial = 0;
+    int groups_expected = 0;
+    int groups_sent = 0;
 
     function void select_subframes();
+      string item;
+      int first;
+      int last;
       int records;
-      if (subset_last < 0 || subset_last >= subframe_total) subset_last = subframe_total - 1;
-      first_group = 0;
-      for (int subframe = 0; subframe < subset_first; subframe++) if (subframe_complete(subframe)) first_group++;
-      last_group = first_group;
-      for (int subframe = subset_first; subframe <= subset_last; subframe++) if (subframe_complete(subframe)) last_group++;
-      if (subset_first == 0 && subset_last == subframe_total - 1) begin
-        last_group = board.group_total;
-        return;
+      int group;
+
+      group = 0;
+      for (int subframe = 0; subframe < subframe_total; subframe++) begin
+        selected[subframe] = subframe_list == "";
+        group_of[subframe] = group;
+        if (subframe_complete(subframe)) group++;
       end
+      groups_expected = board.group_total;
+      partial = subframe_list != "";
+      if (!partial) return;
+
+      item = "";
+      for (int n = 0; n <= subframe_list.len(); n++) begin
+        if (n < subframe_list.len() && subframe_list[n] != ",") item = {item, subframe_list.substr(n, n)};
+        else begin
+          if ($sscanf(item, "%d:%d", first, last) != 2) begin
+            first = item.atoi();
+            last = first;
+          end
+          if (first < 0 || last >= subframe_total || first > last) fail($sformatf("+subframes: no subframes %s in the case", item));
+          else for (int subframe = first; subframe <= last; subframe++) selected[subframe] = 1;
+          item = "";
+        end
+      end
+
       records = 0;
-      for (int subframe = subset_first; subframe <= subset_last; subframe++)
+      groups_expected = 0;
+      for (int subframe = 0; subframe < subframe_total; subframe++) begin
+        if (!selected[subframe]) continue;
         if (!subframe_complete(subframe) || subframe_length[subframe] != ELEMENTS)
           fail($sformatf("subframe %0d is not a plain one and cannot be run alone", subframe));
-      for (int group = first_group; group < last_group && group < board.group_total; group++) records += board.group_length[group];
+        else if (group_of[subframe] < board.group_total) begin
+          records += board.group_length[group_of[subframe]];
+          groups_expected++;
+        end
+      end
       expected_counts[0] = 0;
       expected_counts[1] = 0;
-      expected_counts[2] = last_group - first_group;
+      expected_counts[2] = groups_expected;
       expected_counts[3] = records;
-      $display("subframes %0d to %0d of the case: %0d records", subset_first, subset_last, records);
+      $display("subframes %s of the case: %0d records", subframe_list, records);
     endfunction
 
     function void load_twiddles();
@@ -696,6 +725,7 @@ module sfa_tb;
     task send_case_subframe(input int subframe);
       int slot;
       slot = -1;
+      if (partial) next_group = group_of[subframe];
       if (!subframe_complete(subframe)) slot = -1;
       else if (allow_overrun && board.pending_count() >= 2) predicted_overruns++;
       else if (next_group >= board.group_total)
@@ -703,6 +733,7 @@ module sfa_tb;
       else begin
         slot = board.push(next_group);
         next_group++;
+        groups_sent++;
       end
       board.enabled = 1;
       if (settings_mid_subframe && subframe > 0 && settings_differ(subframe)) begin
@@ -717,19 +748,19 @@ module sfa_tb;
     endtask
 
     task run_case();
-      next_group = first_group;
+      next_group = 0;
+      groups_sent = 0;
       stop_case = 0;
       driver_busy = 1;
-      for (int subframe = subset_first; subframe <= subset_last && !stop_case; subframe++) begin
+      for (int subframe = 0; subframe < subframe_total && !stop_case; subframe++) begin
+        if (!selected[subframe]) continue;
         beats_sent = subframe_first[subframe];
         if (!settings_mid_subframe && settings_differ(subframe)) begin
-            wait_pending(0, "the subframe before a settings change");
+          wait_pending(0, "the subframe before a settings change");
           if (stop_case) break;
           write_settings(subframe, 1);
         end
-        if (!allow_overrun && board.pending_count() > 1) begin
-            wait_pending(1, "a free buffer");
-        end
+        if (!allow_overrun && board.pending_count() > 1) wait_pending(1, "a free buffer");
         if (stop_case) break;
         send_case_subframe(subframe);
       end
@@ -738,12 +769,12 @@ module sfa_tb;
 
     task finish_case(input string what);
       quiesce();
-      if (next_group != last_group)
-        fail($sformatf("%s: complete subframes up to %0d were sent, records.hex holds %0d", what, next_group, last_group));
+      if (groups_sent != groups_expected)
+        fail($sformatf("%s: %0d complete subframes were sent, %0d were expected", what, groups_sent, groups_expected));
       check_counters(what);
     endtask
 
-    // resets run in the module's reset process, asserted at a falling clk edge plus an offset
+    // resets run in the module's reset process
     task reset_command(input bit assert_them, input bit core, input bit apb_side, input longint offset_ps);
       reset_assert = assert_them;
       reset_core = core;
@@ -795,7 +826,7 @@ module sfa_tb;
       end
     endtask
 
-    // release what assert_resets asserted, with an APB access and a beat armed for the first cycle after it
+    // release, with an APB access and a beat armed for the first cycle after it
     task release_resets(input bit core, input bit apb_side);
       fork
         beat_after_release();
@@ -937,7 +968,8 @@ module sfa_tb;
       if (test_name == "workload") $display("FIGURE subframe_cycles %0d", board.slowest_subframe);
     endtask
 
-    // beats before the hold index go out with rpt_ready low and no pacing, so a subframe start meets two busy buffers
+    // The beats before the hold index go out with rpt_ready low and without pacing,
+    // so that a subframe start finds both buffers busy.
     task test_backpressure();
       int hold;
       string line;
@@ -954,6 +986,7 @@ module sfa_tb;
       ready_mode = READY_LOW;
       allow_overrun = 1;
       next_group = 0;
+      groups_sent = 0;
       driver_busy = 1;
       for (int subframe = 0; subframe < subframe_total; subframe++) begin
         beats_sent = subframe_first[subframe];
@@ -1334,7 +1367,8 @@ module sfa_tb;
     apb_completions++;
   end
 
-  // element process, driving at falling clk edges; between beats the inputs carry noise
+  // Element process, driving at falling clk edges.  Between beats the inputs carry
+  // noise, which the design must ignore.
   task automatic drive_idle();
     re_valid = 1'b0;
     re_i = 10'(random32());
@@ -1400,7 +1434,8 @@ module sfa_tb;
     beat_completions++;
   end
 
-  // reset process: assertion at a falling clk edge plus an offset, release between a rising edge and the next falling one
+  // reset process: a reset is asserted at a falling clk edge plus an offset, and released
+  // between a rising edge and the next falling one
   initial forever begin
     while (reset_requests == reset_completions) @(negedge clk);
     if (reset_assert) begin
@@ -1437,15 +1472,13 @@ module sfa_tb;
   end
 
   initial begin
-    string span;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("progress_cycles=%d", progress_limit));
-    if ($value$plusargs("subframes=%s", span) && $sscanf(span, "%d:%d", subset_first, subset_last) != 2)
-      fail($sformatf("+subframes=%s is not FIRST:LAST", span));
+    void'($value$plusargs("subframes=%s", subframe_list));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
     random_state = random_state ^ 32'(seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;

@@ -129,7 +129,8 @@ class sfa_tb_scoreboard;
     if (slot >= 0) pending_last_beat[slot] = beat_cycle;
   endfunction
 
-  // the case counts subframes from zero; after an APB reset the core's count runs on
+  // The case numbers its subframes from zero.  The core's count runs on over an APB
+  // reset and restarts at a core reset, so SUBFRAME is shifted by what was reported.
   function logic [63:0] expected_record(input int slot);
     logic [63:0] record;
     int group;
@@ -203,7 +204,7 @@ class sfa_tb_scoreboard;
     for (int n = pending_head; n < pending_tail; n++) pending_optional[n % MAX_PENDING] = 1;
   endfunction
 
-  // optional subframes that never came are dropped; one that started must have finished
+  // drop optional subframes that never came
   function void prune();
     int slot;
     while (pending_count() > 0) begin
