@@ -173,7 +173,7 @@ ci-model:
 	python3 -m pytest -q tests/model
 
 ci-bench:
-	timeout 5400 signoff run signoff/sfa.toml --only lock,design,bench --out $(CI_OUT)/bench
+	timeout 5400 signoff run signoff/sfa.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
 
 ci-early-global: $(BUILD)/3_1_global.odb
 	timeout 3600 signoff run signoff/sfa.toml --early $(BUILD)/3_1_global.def --out $(CI_OUT)/early

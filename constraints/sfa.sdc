@@ -1,7 +1,8 @@
 # the flow reads this file alone, with scan_en and scan_mode free, so that
 # shift paths get hold repair too. The mode files hold them by case analysis.
 
-if {![info exists sfa_mode]} {
+set flow_read [expr {![info exists sfa_mode]}]
+if {$flow_read} {
     set sfa_mode func
 }
 
@@ -90,6 +91,13 @@ set_output_delay {*}$core_outside -max $scan_core_delay $scan_core_outputs
 set_output_delay {*}$core_outside -min 0 $scan_core_outputs
 set_output_delay {*}$apb_outside -max $scan_apb_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
+if {$flow_read} {
+    # scan_en and scan_mode are held by case analysis in both modes, so they
+    # start no path at sign-off. The flow leaves them free and drops their
+    # paths too, since their input budget moves with the tree and would send
+    # repair after crossings into pclk that never switch.
+    set_false_path -from [get_ports {scan_en scan_mode}]
+}
 
 # resets
 set reset_ports [get_ports {rst_n apb_presetn}]

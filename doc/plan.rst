@@ -624,3 +624,85 @@ bit; the core accepts only while it is disabled and idle), and the status
 snapshot (``clk`` to ``pclk``, sent continuously).  Each holds its data stable
 from request to acknowledge, and each request and acknowledge crosses through
 an ``sfa_sync``.
+
+Cycle model
+-----------
+
+A pass streams ``M`` points into the IDFT at one a cycle, transforms them and
+drains ``M`` points at one a cycle.  Up to 768 points two passes share the
+working banks, so the load of one pass runs during the transform and drain of
+the one before it.  With one lane a 12-point pass repeats every 29 cycles, a
+72-point pass every 113, a 768-point pass every 1,037, and a 1,200-point pass
+(which needs every bank) every 3,937.  Per two-slot record the fixed work is
+two peak searches (about 200 cycles each with ``v = 0`` only, 380 with both
+sequences), the two estimates (about 34 cycles a subcarrier, set by the
+reciprocal), the correlation (about 19 a subcarrier) and the classifier's
+finish (about 200 cycles).
+
+The worst mix is 100 one-block allocations: 6,000 pilot passes and 1,200
+data passes of 12 points, and 100 times the fixed work.  The sustained
+workload measures it at 844,620 cycles with one lane, against the 1,060,000
+cycles that a subframe allows.  Split searches add at most the split budget
+(262,144 cycles at the reset value).
+
+Size and lanes
+--------------
+
+The first full-size synthesis counted 80,468 cells at one lane, 99,283 at two
+and 119,999 at three.  A lane (radix-2 to radix-5 butterfly with three split
+complex multipliers and its pipeline) is about 19,000 cells, twice the first
+estimate, and the rest of the design about 61,000.  ``LANES`` is 1, the value
+nearest the planned 50,000 placed cells, and one lane meets the cycle budget.
+
+Floorplan
+---------
+
+The outline follows the synthesized area at a starting utilization of 53%
+(cells, taps and macros over the core) and an aspect of 1.3.  At one lane the
+core is 349.22 x 269.46 um (aspect 1.296).  Every other dimension is derived
+from it in the floorplan script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size and place
+   * - buffer A
+     - north row, six 33.25 x 84 um macros in three facing pairs (R180 and MX), pin edges facing across a channel, pins at the band end
+   * - buffer B
+     - south row, the same pairs mirrored (MY and R0)
+   * - pin channels
+     - one per pair, ``26 + (W - 6 x 33.25 - 78 - 35) / 3`` um clamped to 24 to 28 um (28 um here), each with a soft blockage that keeps it for the read buses and registers at its mouth
+   * - logic band
+     - between the rows less 2 um halos (about 97 um tall); capture and the clock root at the west end, the IDFT's three pairs of working banks at mid-height, the metric banks around the accumulator at the east end of the band
+   * - east strip
+     - what the rows leave, at most 40 um; the channel-estimate macro, the twiddle table, classifier, report FIFO and output registers, APB logic at its north end
+   * - west margin
+     - width beyond the strip's 40 um; capture logic and the element input registers
+
+Macros are never turned by 90 degrees, since their pins are on M4, which runs
+horizontally.  Each macro keeps a 2 um halo for the grid's via stacks.  Pins:
+``clk``, ``rst_n`` and ``re_*`` on the west edge (``clk`` at the band's
+middle), ``rpt_*`` on the east edge, ``apb_*`` on the north edge toward the
+east, ``scan_*`` on the south edge.
+
+Power grid
+----------
+
+Signals use M1 to M7.  The M1 and M2 rails reach M9 straps (0.8 um wide,
+every 8 um for each net) through via stacks, and the M9 straps are the block's
+supply pins.  M8 straps (1.6 um, 11.2 um pitch) run over the macros only,
+where the macros' M4 supply pins join them; over the cell rows they would
+block the rails' stacks.  Cut pitches of 0.114 um keep the V6 and V8 spacing
+rules.
+
+Scan
+----
+
+Every flop except the reset synchronizers' is swapped for a scan flop after
+the floorplan and stitched by placement after global placement into eight
+chains: seven on ``clk`` (about 1,920 flops each) and one on ``pclk`` (330
+flops).  ASAP7's scan flop has only an inverted output, so a chain inverts at
+each such stage, and the chain file records the inversion of every stage.  No
+chain ends on a synchronizer's first stage.  ``scan_en`` reaches every scan
+flop and the clock gates' test enable through a buffer tree.

@@ -11,9 +11,13 @@ foreach master $macro_masters {
     read_lef $kit/lef/$master.lef
 }
 
-# slow corner for setup, fast corner for hold; the macros have one typical view
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# slow corner for setup, fast corner for hold; the macros have one typical
+# view. A session that writes one corner's views loads that corner alone.
+if {![info exists kit_corners]} {
+    set kit_corners {slow SS fast FF}
+}
+define_corners {*}[dict keys $kit_corners]
+foreach {corner tag} $kit_corners {
     foreach vt {LVT RVT SLVT} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz

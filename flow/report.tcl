@@ -1,19 +1,32 @@
 set reports $build/reports
 file mkdir $reports
 
-
-estimate_parasitics -placement
+# parasitics as the stage left them: estimated from placement or global
+# routes, or read from extraction
+if {![info exists parasitics_source]} {
+    set parasitics_source placement
+}
+if {$parasitics_source ne "extracted"} {
+    estimate_parasitics -$parasitics_source
+}
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} > $reports/${stage}_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 > $reports/${stage}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 check_setup -verbose > $reports/${stage}_check_setup.rpt
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    report_clock_latency -corner slow -include_internal_latency > $reports/${stage}_latency_slow.rpt
+    report_clock_latency -corner fast -include_internal_latency > $reports/${stage}_latency_fast.rpt
+    report_clock_skew -setup -corner slow > $reports/${stage}_skew_slow.rpt
+    report_clock_skew -hold -corner fast > $reports/${stage}_skew_fast.rpt
+}
 
 set cell_area 0.0
 set cells 0
 set vt_counts {L 0 R 0 SL 0}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     incr cells
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {

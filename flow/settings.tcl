@@ -7,3 +7,28 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* D
 
 # placement
 set place_density 0.55
+
+# clock tree: SLVT buffers, since the insertion delay is capped at 350 ps at SS
+set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+# The clock-pin slew limit is 60 ps at TT. Aiming at it at SS leaves the
+# other corners well inside.
+set cts_max_slew 60
+set cts_max_skew 30
+set cts_trunk_levels 3
+
+# timing repair after the tree
+set setup_margin 0
+set hold_margin 5
+
+# routing
+set route_adjustment 0.25
+set route_setup_floor -15
+# each threshold voltage has its own implant, so every gap gets fill of the
+# flavour beside it
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

@@ -5,3 +5,6 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 002_first_placement,placement,2,-2.2,-4.3,22.5,-5.6,0.100,,16060,111372,13.4,3fd27fa with RTL not yet committed
 002_first_placement,placement,1,-30.7,-231.4,29.9,-5.5,0.099,,13107,91313,11.9,3fd27fa with RTL not yet committed
 003_committed_rtl,placement,1,9.7,0.0,20.7,-5.1,0.099,,13120,90646,11.2,f904978
+004_clock_tree_and_routing,clock tree,1,11.0,0.0,14.6,6.5,,,13268,92033,11.8,f904978 with the flow not yet committed
+004_clock_tree_and_routing,global route,1,10.1,0.0,19.7,8.2,0,,13365,93250,11.7,f904978 with the flow not yet committed
+004_clock_tree_and_routing,final,1,14.9,0.0,20.7,8.6,0,0,13365,93250,11.7,f904978 with the flow not yet committed

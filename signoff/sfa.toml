@@ -36,3 +36,39 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so the two low bits select nothing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage", "u_core_reset_in_apb.stage"]
+modes = ["func"]
+reason = "the core reset port, asserted and released through two flops in the core domain and two in the APB domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage", "u_apb_reset_in_core.stage"]
+modes = ["func"]
+reason = "the APB reset port, asserted and released through two flops in the APB domain and two in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_cdc.src_request", "u_settings_cdc.dst_ack", "u_status_cdc.src_request", "u_status_cdc.dst_ack", "u_twiddle_cdc.src_request", "u_twiddle_cdc.dst_ack"]
+reason = "four-phase request and acknowledge of the settings, status and twiddle handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cdc.src_payload", "u_status_cdc.src_payload", "u_twiddle_cdc.src_payload"]
+to = ["u_settings_cdc.dst_data", "u_status_cdc.dst_data", "u_twiddle_cdc.dst_data"]
+reason = "the payload is held from request to acknowledge and taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_twiddle_cdc.dst_response"]
+to = ["u_twiddle_cdc.src_resp"]
+reason = "the accept bit is held from the acknowledge until the request falls and taken when the synchronized acknowledge rises"
