@@ -77,13 +77,17 @@ foreach mode $modes {
     read_sdc -mode $mode $root/constraints/sfa_$mode.sdc
 }
 
-# scenes, with the SPEF where one is given
+# scenes, with the SPEF where one is given; a scene names parasitics that
+# were read under a name of their own
 set scenes {}
+if {$spef ne ""} {
+    read_spef -name final $spef
+}
 foreach mode $modes {
     foreach corner {ss tt ff} {
         set scene ${corner}_$mode
         if {$spef ne ""} {
-            define_scene $scene -mode $mode -liberty $libraries($corner) -spef $spef
+            define_scene $scene -mode $mode -liberty $libraries($corner) -spef final
         } else {
             define_scene $scene -mode $mode -liberty $libraries($corner)
         }
@@ -101,6 +105,22 @@ foreach mode $modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
+
+# The kit's clock gate loses its rising arc when its SE pin is held at 1, so
+# in shift mode the constant goes on the scan flops' SE pins alone and the
+# gated branches keep their edges.
+set_mode shift
+unset_case_analysis [get_ports scan_en]
+set scan_flop_pins {}
+foreach pin [get_pins */SE] {
+    if {![string match ICG* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+        lappend scan_flop_pins $pin
+    }
+}
+if {[llength $scan_flop_pins] == 0} {
+    error "clock_figures: no scan flop SE pin found"
+}
+set_case_analysis 1 $scan_flop_pins
 
 # The tree of a clock port: the pins of every cell that passes the clock on
 # (buffers, inverters, gates and muxes) and the clock pins where it ends.
