@@ -9,6 +9,13 @@ source flow/settings.tcl
 # port buffers and electrical repair, scan_en's buffer tree among them
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# a port that already drove a buffer gets none, and timing repair may later
+# take that buffer out: the nets at the data ports are kept as they stand
+foreach port [get_ports *] {
+    if {[get_name $port] ni {clk apb_pclk}} {
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
 repair_design
 
 # setup repair before the clock tree
