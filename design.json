@@ -79,7 +79,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sizes +subframes=9,12",
-      "+test=adjacent +subframes=0:0",
+      "+test=adjacent +subframes=0,3:4",
       "+test=freq_offset",
       "+test=hopping",
       "+test=pucch",

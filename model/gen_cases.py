@@ -43,11 +43,16 @@ def exact_sequence(size, group, sequence):
     return np.exp(-1j * np.pi * q * k * (k + 1) / n_zc)
 
 
-def qam(order, count, rng):
+def qam(order, count, rng, edge=0.0):
     levels = model.ORDERS[order]
     sigma = math.sqrt(2 * (levels * levels - 1) / 3)
     i = 2 * rng.integers(0, levels, count) - levels + 1
     q = 2 * rng.integers(0, levels, count) - levels + 1
+    if edge:
+        # a share of the symbols sits on the outermost slicer thresholds of Q,
+        # with both signs to keep the subcarrier at zero frequency in range
+        sign = 2 * rng.integers(0, 2, count) - 1
+        q = np.where(rng.random(count) < edge, sign * (levels - 2), q)
     return (i + 1j * q) / sigma
 
 
@@ -65,6 +70,8 @@ class User:
     cover: bool = False
     kind: str = "PUSCH"
     phase: float = 0.0
+    edge: float = 0.0
+    confirmed: bool = True
 
 
 @dataclass
@@ -106,7 +113,7 @@ def build_grid(users, rng):
                     if user.cover and slot == 1:
                         value = -value
                 else:
-                    value = np.fft.fft(qam(user.order, size, rng)) / math.sqrt(size)
+                    value = np.fft.fft(qam(user.order, size, rng, user.edge)) / math.sqrt(size)
                 rotation = np.exp(2j * np.pi * user.offset_hz * symbol * SYMBOL_TIME)
                 if occupied[symbol, lo:hi].any():
                     raise ValueError("users overlap")
@@ -150,6 +157,9 @@ def truth_entries(sub):
         s0, s1 = user.starts
         inside = [s is not None and p <= s and s + user.blocks <= model.BLOCKS - p for s in (s0, s1)]
         checked = TRUTH_FIELDS if user.kind != "unmatched" else ("start", "blocks", "single", "slot")
+        if not user.confirmed:
+            # at a low signal-to-noise ratio the decided order is not the placed one
+            checked = tuple(name for name in checked if name != "mod")
         if s0 is not None and s0 == s1:
             if not inside[0]:
                 continue
@@ -157,14 +167,14 @@ def truth_entries(sub):
                                 u0=user.groups[0], v0=user.sequences[0], cs0=user.shifts[0],
                                 u1=user.groups[1], v1=user.sequences[1], cs1=user.shifts[1],
                                 mod=user.order, joint=sub.settings.joint, evm_max=evm_bound(user),
-                                unconfirmed=int(user.kind == "unmatched"), checked=checked))
+                                unconfirmed=int(user.kind == "unmatched" or not user.confirmed), checked=checked))
             continue
         for slot, start in enumerate((s0, s1)):
             if start is None or not inside[slot]:
                 continue
             fields = dict(start=start, blocks=user.blocks, single=1, slot=slot,
                           u0=0, v0=0, cs0=0, u1=0, v1=0, cs1=0, mod=0, joint=0, evm_max=0,
-                          unconfirmed=int(user.kind == "unmatched"), checked=checked)
+                          unconfirmed=int(user.kind == "unmatched" or not user.confirmed), checked=checked)
             fields["u%d" % slot] = user.groups[slot]
             fields["v%d" % slot] = user.sequences[slot]
             fields["cs%d" % slot] = user.shifts[slot]
@@ -173,7 +183,9 @@ def truth_entries(sub):
 
 
 def evm_bound(user):
-    return int(4096 * 3 / 10 ** (user.snr_db / 10)) + 4
+    # a symbol on a slicer threshold is half a level spacing off the grid
+    edge = 4096 * user.edge / (2 * (model.ORDERS[user.order] ** 2 - 1) / 3) if user.edge else 0
+    return int(4096 * 3 / 10 ** (user.snr_db / 10) + edge) + 4
 
 
 TRUTH_FIELDS = ("start", "blocks", "single", "slot", "u0", "v0", "cs0", "u1", "v1", "cs1", "mod", "joint")
@@ -282,15 +294,37 @@ def equal_level(rng, sizes, first):
 
 def case_adjacent(rng):
     settings = make_settings(budget=BUDGET_WIDE, share=SHARE_THRESHOLD)
+    # the later subframes draw their users from their own generator, so that
+    # the first three stay as they were
+    more = np.random.default_rng(CASES["adjacent"][0] + 1000)
     return [Subframe(equal_level(rng, [4, 6], 20), settings, note="4 + 6 blocks at one level"),
             Subframe(equal_level(rng, [60, 40], 0), settings, note="60 + 40 blocks at one level"),
-            Subframe(unmatched(rng), settings, note="pilots that match no base sequence, and one true user")]
+            Subframe(unmatched(rng), settings, note="pilots that match no base sequence, and one true user"),
+            Subframe(below_threshold(more), make_settings(budget=0, share=0xFF),
+                     note="shares below SHARE_THRESHOLD with no split budget, and the last hypotheses"),
+            Subframe(slicer_edge(more), settings, note="256-QAM symbols on the outermost Q thresholds")]
 
 
 def unmatched(rng):
     pair = random_user(rng, 5, 10, kind="unmatched")
     single = replace(random_user(rng, 3, None, kind="unmatched"), starts=(None, 50))
     return [pair, single, random_user(rng, 8, 70)]
+
+
+def below_threshold(rng):
+    # An unconfirmed run with no budget reports its full-length result, here with
+    # both values of v in each slot.  Group 29 with v = 1 at 8 blocks and group 29
+    # at one block are the last hypotheses that the peak search scans.
+    return [
+        random_user(rng, 6, 4, order=0, hopping=True, sequences=(0, 1), snr_db=20.0, confirmed=False),
+        random_user(rng, 8, 20, order=1, groups=(29, 11), sequences=(1, 0), snr_db=20.0, confirmed=False),
+        random_user(rng, 1, 40, order=0, groups=(29, 29), snr_db=20.0, confirmed=False),
+    ]
+
+
+def slicer_edge(rng):
+    return [random_user(rng, 9, 30, order=3, snr_db=45.0, edge=0.6),
+            random_user(rng, 6, 60, order=3, snr_db=45.0, edge=0.6)]
 
 
 def case_freq_offset(rng):
@@ -407,6 +441,8 @@ def user_notes(user, settings):
         notes.append("present at different blocks in the two slots, one single-slot record per slot")
     if user.kind == "unmatched":
         notes.append("pilots match no base sequence, so the record is unconfirmed")
+    if not user.confirmed:
+        notes.append("share below SHARE_THRESHOLD, so the record is unconfirmed")
     return notes
 
 

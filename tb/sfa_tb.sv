@@ -216,6 +216,7 @@ module sfa_tb;
   localparam int BEAT_FIRST = 2;
   localparam int BEAT_RANDOM = 3;
   localparam int BEAT_MARKERS = 4;
+  localparam int BEAT_AFTER_READY = 5;
 
   int apb_requests = 0;
   int apb_completions = 0;
@@ -1284,6 +1285,71 @@ module sfa_tb;
       set_counter_base();
       run_case();
       finish_case("apb after re-enable");
+      release_start_episode();
+    endtask
+
+    task wait_records(input int count, input string what);
+      logic [31:0] data;
+      int tries;
+      tries = 0;
+      forever begin
+        apb_read(RECORD_COUNT_ADDRESS, data);
+        if (int'(data[15:0]) >= counter_base[3] + count) break;
+        tries++;
+        if (tries > 2000) begin
+          fail($sformatf("%s: RECORD_COUNT stays %0d, expected %0d", what, data[15:0], counter_base[3] + count));
+          finish_run();
+        end
+        wait_clk(1000);
+      end
+    endtask
+
+    // A subframe start in the cycle that frees buffer 0 must take that buffer
+    // as filling, so that a disable frees it again.  Three subframes of three
+    // records go to buffers 0, 1 and 0 with rpt_ready low, so the last record
+    // of the third waits for a full FIFO.  It enters the FIFO in the second
+    // cycle after rpt_ready rises, and the next start is driven to meet it.
+    task release_start_episode();
+      int group;
+      group = group_of[1];
+      write_settings(1, 1);
+      set_counter_base();
+      ready_mode = READY_LOW;
+      driver_busy = 1;
+      send_subframe(1, board.push(group));
+      send_subframe(1, board.push(group));
+      wait_records(6, "two subframes under a full FIFO");
+      send_subframe(1, board.push(group));
+      wait_records(8, "the FIFO filling up");
+      wait_clk(5000);
+      if (!rpt_valid) fail("no record waits at the port with rpt_ready low");
+
+      beats_sent = subframe_first[1];
+      fork
+        beat_command(BEAT_AFTER_READY, subframe_first[1], subframe_length[1], 0);
+        begin
+          wait_clk(10);
+          ready_mode = READY_ALWAYS;
+          while (beats_sent < subframe_first[1] + subframe_length[1] / 2) @(negedge clk);
+          programmed[0] = programmed[0] & ~32'h1;
+          apb_write(CTRL_ADDRESS, programmed[0]);
+        end
+      join
+      driver_busy = 0;
+      wait_status(CORE_IDLE | SYNC_PENDING, CORE_IDLE, 2000, "core not idle after disable");
+      quiesce();
+      expected_counts = '{0, 0, 3, 9};
+      check_counters("apb after a start at a buffer release");
+
+      // both buffers must be free again for two subframes back to back
+      write_settings(1, 1);
+      driver_busy = 1;
+      send_subframe(1, board.push(group));
+      send_subframe(1, board.push(group));
+      driver_busy = 0;
+      quiesce();
+      expected_counts = '{0, 0, 5, 15};
+      check_counters("apb after the dropped subframe");
     endtask
 
     task run();
@@ -1380,7 +1446,11 @@ module sfa_tb;
   initial forever begin
     while (beat_requests == beat_completions) @(negedge clk);
     case (beat_kind)
-      BEAT_SEND: begin
+      BEAT_SEND, BEAT_AFTER_READY: begin
+        if (beat_kind == BEAT_AFTER_READY) begin
+          @(posedge clk iff rpt_ready);
+          @(negedge clk);
+        end
         for (int n = 0; n < beat_count; n++) begin
           while (beat_gap_percent != 0 && random_range(0, 99) < beat_gap_percent) begin
             drive_idle();
