@@ -706,3 +706,23 @@ flops).  ASAP7's scan flop has only an inverted output, so a chain inverts at
 each such stage, and the chain file records the inversion of every stage.  No
 chain ends on a synchronizer's first stage.  ``scan_en`` reaches every scan
 flop and the clock gates' test enable through a buffer tree.
+
+Clocking
+--------
+
+``clk`` enters at the west edge at the band's middle height.  The tree
+builder places the tree with SLVT buffers and a skew bound of 30 ps, and the
+three levels nearest the port run at double width and spacing on M4 to M7.
+The 34 clock pins of the 24 macros are taken off the tree before it is built,
+so that they do not form a macro tree of their own, and each macro then gets
+one strong buffer fed from the nearest leaf of the free clock (never from a
+branch behind a clock gate).  The macros are then clocked within the spread
+of the registers.  ``pclk`` is a small tree of its own from the north edge.
+
+The budget for insertion delay is 350 ps at the slow corner, matched to the
+front end and the report processor, with 300 ps as the aim.  The built tree
+reaches every register and macro clock pin within 296 ps at SS (run 005),
+with a clock-pin slew of at most 44 ps at TT against the 60 ps limit.  After
+the tree the constraints are read again with ``::clock_tree_built`` set, so
+that the port budgets count from the mean clock arrival, and timing repair
+runs on the propagated clocks.

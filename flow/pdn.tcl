@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} -halo {2.0 2.0 2.0 2.0} \
     -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

@@ -12,7 +12,7 @@ buffer_ports -inputs -outputs
 # a port that already drove a buffer gets none, and timing repair may later
 # take that buffer out: the nets at the data ports are kept as they stand
 foreach port [get_ports *] {
-    if {[get_name $port] ni {clk apb_pclk}} {
+    if {[get_name $port] ni {clk apb_pclk VDD VSS}} {
         set_dont_touch [get_nets -of_objects $port]
     }
 }
