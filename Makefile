@@ -249,3 +249,9 @@ clock-figures-bad:
 		-exit scripts/clock_figures.tcl > $(CHECKS)/clock_figures_bad.log 2>&1
 	grep -q "^clock-figures: FAIL max latency 5[0-9][0-9]" $(CHECKS)/clock_figures_bad.log
 	@echo "clock-figures-bad: the bad case fails as expected"
+
+# the prior metric loop against the restructured one over the workload,
+# port and metric-write traces compared cycle for cycle
+.PHONY: trace
+trace:
+	tests/trace/run_trace.sh sfa

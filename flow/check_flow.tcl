@@ -5,8 +5,10 @@ read_db $build/3_1_global.odb
 set block [ord::get_db_block]
 set failures {}
 
-# every constraint must name something: the reader's warnings are failures
-set sdc_file constraints/sfa.sdc
+# every constraint must name something: the reader's warnings are failures.
+# The main sign-off mode is read, since the flow's own reading frees the scan
+# ports and drops their paths.
+set sdc_file constraints/sfa_func.sdc
 if {[info exists ::env(CHECK_SDC)]} {
     set sdc_file $::env(CHECK_SDC)
 }

@@ -18,10 +18,17 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # the way of the rail stacks of the other net, since M8 runs with the rails.
 # The macros' M4 supply pins join M9 by stacks too. The cut pitch keeps V6 to
 # V8 at the deck's spacing.
-define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} -halo {2.0 2.0 2.0 2.0} \
+define_pdn_grid -name rams -macro -cells {fakeram.*} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_stripe -grid rams -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0
+add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid rams -layers {M8 M9} -cut_pitch 0.114
+
+# A register file is only 8.36 um wide and meets one M9 strap of each net,
+# so its stacks take every cut that fits; two cuts a stack left 4.9% of drop.
+define_pdn_grid -name register_files -macro -cells {fakeregfile.*} -halo {2.0 2.0 2.0 2.0} \
     -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+add_pdn_stripe -grid register_files -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0
+add_pdn_connect -grid register_files -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid register_files -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
