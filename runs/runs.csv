@@ -8,3 +8,7 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 004_clock_tree_and_routing,clock tree,1,11.0,0.0,14.6,6.5,,,13268,92033,11.8,f904978 with the flow not yet committed
 004_clock_tree_and_routing,global route,1,10.1,0.0,19.7,8.2,0,,13365,93250,11.7,f904978 with the flow not yet committed
 004_clock_tree_and_routing,final,1,14.9,0.0,20.7,8.6,0,0,13365,93250,11.7,f904978 with the flow not yet committed
+005_rebuild_and_signoff,placement,1,13.9,0.0,29.4,-4.8,,,13034,90114,8.6,35352e1
+005_rebuild_and_signoff,clock tree,1,19.1,0.0,15.3,5.5,,,13240,92092,9.4,35352e1
+005_rebuild_and_signoff,global route,1,37.3,0.0,17.4,8.0,0,,13349,92896,14.1,35352e1
+005_rebuild_and_signoff,final,1,45.9,0.0,16.4,5.9,0,0,13349,92896,14.1,35352e1
