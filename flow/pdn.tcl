@@ -24,11 +24,18 @@ add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
 add_pdn_connect -grid rams -layers {M8 M9} -cut_pitch 0.114
 
 # A register file is only 8.36 um wide and meets one M9 strap of each net,
-# so its stacks take every cut that fits; two cuts a stack left 4.9% of drop.
+# so its current ran along its thin M4 supply bars to that one crossing and
+# dropped 4.9%.  M5 straps across the bars every 2 um carry it to the M8
+# straps.  Stacks straight to M9 keep two cuts a row: a full row leaves M7
+# pads wider than the deck's 640 nm, and stacks from M5 keep two rows so
+# that their M6 pads stay under the same 640 nm.
 define_pdn_grid -name register_files -macro -cells {fakeregfile.*} -halo {2.0 2.0 2.0 2.0} \
     -voltage_domains CORE
+add_pdn_stripe -grid register_files -layer M5 -width 0.312 -spacing 0.688 -pitch 2.0 -offset 1.0
 add_pdn_stripe -grid register_files -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0
-add_pdn_connect -grid register_files -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid register_files -layers {M4 M5} -cut_pitch 0.114
+add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
+add_pdn_connect -grid register_files -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
 add_pdn_connect -grid register_files -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
