@@ -24,6 +24,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+# hold buffers come after the electrical repair, and one of them drove its
+# net at 346 ps against the 320 ps limit, so slew is repaired once more
+repair_design -slew_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
