@@ -12,3 +12,5 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 005_rebuild_and_signoff,clock tree,1,19.1,0.0,15.3,5.5,,,13240,92092,9.4,35352e1
 005_rebuild_and_signoff,global route,1,37.3,0.0,17.4,8.0,0,,13349,92896,14.1,35352e1
 005_rebuild_and_signoff,final,1,45.9,0.0,16.4,5.9,0,0,13349,92896,14.1,35352e1
+006_register_file_grid,final,1,20.8,0.0,17.8,5.7,0,0,13303,92826,10.5,672f162
+006_register_file_grid,final after slew repair,1,21.5,0.0,18.1,5.9,0,0,13303,92827,10.5,2100634
