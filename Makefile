@@ -136,8 +136,8 @@ check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --synth $(BUILD)/1_synth.v \
 		--chains $(BUILD)/scan_chains.tsv
 
-# the bad case turns a macro, puts clk on the north edge and shifts chain 7
-# on clk: the check must fail on each of these.
+# the bad case turns a macro, puts clk on the north edge, shifts chain 7 on
+# clk and has another outline: the check must fail on each of these.
 FLOORPLAN_BAD := tests/cases/floorplan_bad
 
 check-floorplan-bad:
@@ -147,6 +147,7 @@ check-floorplan-bad:
 	grep -q "is turned to W" $(BUILD)/check_floorplan_bad.log
 	grep -q "pin clk is on the north edge" $(BUILD)/check_floorplan_bad.log
 	grep -q "chain 7 shifts on \['clk'\]" $(BUILD)/check_floorplan_bad.log
+	grep -q "die 309.58 x 254.88 um is not the frozen" $(BUILD)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the bad case fails as expected"
 
 # layout picture from the placed DEF: drawn three times as wide, then shrunk,

@@ -39,26 +39,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core from the synthesized area: 53% with taps and macros, 1.3:1. The tap
-# share is one 0.108 um tap per 25 um of row.
-set utilization 0.53
-set aspect 1.3
-set tap_share [expr {0.108 / 25.0}]
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+# The outline was frozen at RTL freeze, so no later RTL change can move it.
+# It came from the synthesized area at 53% utilization with taps and macros,
+# 1.3:1.
+set core_width 349.92
+set core_height 269.46
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# the rows, two halos each side of the band and the stacked metric banks set
-# the least height; a small core gets a lower aspect rather than a crushed band.
+# macro rows, pin channels and east strip; each macro keeps a halo for the
+# grid's via stacks
 set halo 2.0
-set least_height [expr {2 * 84.0 + 4 * $halo + 2 * 33.6 + 3.0 + 2 * $halo}]
-set core_height [expr {max(sqrt($core_area / $aspect), $least_height)}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
-
-# macro rows, pin channels and east strip
 set big_width 33.25
 set big_height 84.0
 set channel_least 24.0
@@ -70,12 +61,8 @@ set channel [expr {26.0 + ($core_width - 6 * $big_width - 3 * 26.0 - $strip_targ
 set channel [expr {min($channel_most, max($channel_least, $channel))}]
 set row_width [expr {6 * $big_width + 3 * $channel}]
 set strip [expr {$core_width - $row_width}]
-# A strip too narrow for its logic widens the core, and the aspect moves up.
 if {$strip < $strip_least} {
-    set core_width [expr {ceil(($row_width + $strip_least) / $site_width) * $site_width}]
-    set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
-    set core_height [expr {max($core_height, ceil($least_height / (2 * $row_height)) * 2 * $row_height)}]
-    set strip [expr {$core_width - $row_width}]
+    error "floorplan: the east strip is $strip um, under $strip_least um"
 }
 puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, channels %.2f um" \
           $core_width $core_height [expr {$core_width / $core_height}] $channel]

@@ -16,6 +16,9 @@ ASPECT = (1.25, 1.35)
 CHANNEL = (24.0, 28.0)
 STRIP = (30.0, 40.0)
 HALO = 2.0
+# outline frozen at RTL freeze: die and core, um
+FROZEN_DIE = (354.24, 273.78)
+FROZEN_CORE = (349.92, 269.46)
 SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 PIN_SIDES = {"west": ("clk", "rst_n", "re_"), "east": ("rpt_",), "north": ("apb_",), "south": ("scan_",)}
@@ -123,6 +126,16 @@ def check_layout(design, sizes, synth_area, legal):
     bottom = min([bottom] + [m["box"][1] for m in macros.values()])
     top = max([top] + [m["box"][3] for m in macros.values()])
     width, height = right - left, top - bottom
+
+    die = design["die"]
+    die_size = (die[2] - die[0], die[3] - die[1])
+    print(f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, {die_size[0] * die_size[1]:.0f} um2")
+    if any(abs(a - b) > 0.001 for a, b in zip(die_size, FROZEN_DIE)):
+        fail(f"die {die_size[0]:.2f} x {die_size[1]:.2f} um is not the frozen "
+             f"{FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
+    if any(abs(a - b) > 0.001 for a, b in zip((width, height), FROZEN_CORE)):
+        fail(f"core {width:.2f} x {height:.2f} um is not the frozen "
+             f"{FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um")
 
     # utilization at the start: synthesized cells, taps and macros over the core
     taps = sum(1 for c in design["components"].values() if c["master"].startswith("TAPCELL"))

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this is the ceiling, twice that
-cells = 100000
+# the first synthesis put the planned size at about 94,000 placed cells with
+# LANES = 1 (the estimate of 50,000 was missed by the lane and the rest alike);
+# this is the ceiling, twice that
+cells = 190000
 
 [limits]
 ir_drop_pct = 3.0
@@ -79,3 +81,9 @@ max = 1060000
 [[goal]]
 figure = "macro_area_um2"
 min = 38000
+
+# outline frozen at RTL freeze: die 354.24 x 273.78 um
+[[goal]]
+figure = "die_area_um2"
+min = 96900
+max = 97000
