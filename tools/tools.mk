@@ -7,10 +7,11 @@ RUN_SYNTH = SYNTH_OUT=$(BUILD)/synth SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" \
 	timeout 3600 gatesyn tools/synth.tcl
 
 # place and route
-RUN_PNR = FLOW_BUILD=$(BUILD) timeout 5400 laypnr -no_init -no_splash -threads $(NUM_CORES) -exit
+PNR_THREADS = timeout 5400 laypnr -no_init -no_splash -threads
+RUN_PNR = FLOW_BUILD=$(BUILD) $(PNR_THREADS) $(NUM_CORES) -exit
 # the clock tree and the router take more threads
 WIDE_CORES ?= 8
-RUN_PNR_WIDE = FLOW_BUILD=$(BUILD) timeout 5400 laypnr -no_init -no_splash -threads $(WIDE_CORES) -exit
+RUN_PNR_WIDE = FLOW_BUILD=$(BUILD) $(PNR_THREADS) $(WIDE_CORES) -exit
 
 # equivalence
 RUN_EQUIV = timeout 3600 python3 tools/equivalence.py --stages $(BUILD)/synth/stages --threads $(NUM_CORES) \
