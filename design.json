@@ -82,7 +82,7 @@
       "+test=adjacent +subframes=0,3:4",
       "+test=freq_offset",
       "+test=hopping",
-      "+test=pucch",
+      "+test=classify",
       "+test=backpressure",
       "+test=markers",
       "+test=reset_core +seed=2",

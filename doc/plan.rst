@@ -423,13 +423,40 @@ For slot ``s`` with result ``(u_s, v_s, cs_s)``:
 Frequency correction.  Slot 0's coefficients are written first.  Slot 1's
 smoothed estimate ``g1`` is then streamed once against them:
 ``C = sum over n of shf(g1(n) c0(n), 34 - t0(n))`` per component (48 bits),
-where ``c0`` and ``t0`` are the stored mantissa and exponent.  The angle
-``A = rint(1024 atan2(C_Q, C_I) / (2 pi)) mod 1024`` is reduced modulo half a
-turn, ``A_s = ((A + 256) mod 512) - 256``, so that the pilots' orthogonal
-cover code ``[1 -1]`` reads as no offset.  A data symbol ``l`` of slot ``s``
-with reference symbol ``p_s`` (3 or 10) is rotated by
-``t_l = floor((2 A_s (l - p_s) + 7) / 14)`` steps back.  When ``C = 0``,
-``A_s = 0``.
+where ``c0`` and ``t0`` are the stored mantissa and exponent.  The angle index
+``A`` of ``C`` (1,024 steps per turn) is computed as given under Correlation
+angle and reduced modulo half a turn, ``A_s = ((A + 256) mod 512) - 256``, so
+that the pilots' orthogonal cover code ``[1 -1]`` reads as no offset.  When
+``C = 0``, ``A_s = 0``.  A data symbol ``l`` of slot ``s`` with reference
+symbol ``p_s`` (3 or 10) is rotated by
+``t_l = floor((2 A_s (l - p_s) + 7) / 14)`` steps back.
+
+Correlation angle.  ``A`` is found by a CORDIC in vectoring mode, in integers
+only.  ``x`` and ``y`` are 40-bit two's complement values after step 2, and
+``z`` is an angle in units of ``2^-40`` turn, kept modulo ``2^40``.
+
+1. Normalization: ``x = C_I`` and ``y = C_Q``.  For ``k`` = 32, 16, 8, 4, 2
+   and 1 in turn, ``x`` and ``y`` are replaced by ``x 2^k`` and ``y 2^k`` when
+   both of these lie in ``[-2^46, 2^46 - 1]``.  A correlation with a
+   component of 47 or 48 bits is therefore not scaled.
+2. Truncation: ``x = floor(x / 2^10)`` and ``y = floor(y / 2^10)``.  When
+   ``C_I < 0``, ``x`` and ``y`` are then negated and ``z = 2^39`` (half a
+   turn), otherwise ``z = 0``.
+3. Rotation: for ``i`` = 0 to 35, with ``dx = floor(y / 2^i)`` and
+   ``dy = floor(x / 2^i)`` taken from the values before the step, when
+   ``y >= 0`` the step sets ``x = x + dx``, ``y = y - dy`` and
+   ``z = z + T(i)``, and otherwise ``x = x - dx``, ``y = y + dy`` and
+   ``z = z - T(i)``.
+4. Rounding: ``A = rnd(z, 30) mod 1024``.
+
+The step angles are ``T(i) = rint(2^40 atan(2^-i) / (2 pi))``, 40-bit
+constants from ``T(0) = 2^37`` down to ``T(35) = 5``.  None of them lies
+within 0.01 of a rounding tie, so double precision gives every one exactly.
+After step 2 the vector is shorter than ``2^37.5``, and the CORDIC gain of
+about 1.647 keeps it below ``2^39``, so no step overflows.  ``A`` equals
+``rint(1024 atan2(C_Q, C_I) / (2 pi)) mod 1024`` except for angles within
+about ``10^-10`` turn of a rounding boundary, where only the steps above
+give the result.
 
 Equalization.  For data symbol ``l`` of slot ``s``, with the slot's stored
 coefficients:
@@ -456,12 +483,141 @@ samples) and each order ``Q`` (QPSK, 16-, 64- and 256-QAM, with ``K = 2, 4, 8,
   ``X - (2i - K + 1) DELTA``.
 * ``E_Q`` is the sum of the squared errors of both axes of all samples.
 
-The decided order is the ``Q`` of least ``E_Q`` (the lower order on a tie).  A
-denser grid always leaves a smaller error once the noise fills its cells, so
-the decision holds from about 28 dB of signal-to-noise ratio up; below that a
-QPSK user can be called 256-QAM.  The measured error is
-``EVM = min(255, floor(4096 E_Q / (N W_M^2)))``, the mean error power as a
-fraction of 1/4096 of the unit power.
+Noise spread evenly over a decision cell of width ``2 DELTA`` leaves an
+error of ``DELTA^2 / 3`` per axis, so the record's reference error is
+``U_Q = 2 N DELTA^2 / 3 = 96 m DELTA^2`` and its normalized error is
+``r_Q = E_Q / U_Q``.  The order is decided as follows:
+
+1. QPSK when ``r_QPSK < g``;
+2. otherwise the highest of 16-, 64- and 256-QAM whose ``r_Q < f_Q``;
+3. otherwise QPSK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - fraction
+     - ``c_Q = 96 x fraction``
+   * - QPSK
+     - ``g = 8/16``
+     - 48
+   * - 16-QAM
+     - ``f = 15/16``
+     - 90
+   * - 64-QAM
+     - ``f = 13/16``
+     - 78
+   * - 256-QAM
+     - ``f = 12/16``
+     - 72
+
+The comparison is exact in integers: ``r_Q`` is below its fraction when
+``E_Q < T_{M,Q} = c_Q m DELTA_{M,Q}^2`` (at most 44 bits).  The classifier
+needs no table for ``T_{M,Q}``.  ``E_Q`` is formed from a sum of squares, a
+sum of level-weighted magnitudes times ``DELTA`` and a level sum times
+``DELTA^2``, which holds the term ``2 N = 288 m``.  Taking ``c_Q m`` from that
+term, so that it becomes ``(288 - c_Q) m`` (240, 198, 210 or 216 times ``m``,
+15 bits), gives ``E_Q - T_{M,Q}`` with the same serial multiplications, and
+its sign is the comparison.  ``E_Q`` of the decided order is then formed once
+more with ``288 m`` for the EVM.
+
+The fractions follow from the normalized error of a record at the ratios at
+which each order is used.  With a signal-to-noise ratio ``rho`` per resource
+element, the record's own order gives ``r_Q`` of about
+``(K^2 - 1) (1 + 3/8) / rho``, where 3/8 is the noise that the smoothed
+estimate adds (its filter passes 6/16 of one element's noise).  This is 0.65
+for 16-QAM at 15 dB, 0.55 for 64-QAM at 22 dB and 0.35 for 256-QAM at 30 dB.
+A denser grid whose cells the noise fills gives ``r_Q`` near 1.  A grid of
+another order leaves an error even without noise, as follows (symbols equally
+likely, ``r_Q`` of the grid's order):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - QPSK grid
+     - 16-QAM grid
+     - 64-QAM grid
+     - 256-QAM grid
+   * - QPSK
+     - 0
+     - 1.751
+     - 0.523
+     - 0.145
+   * - 16-QAM
+     - 0.633
+     - 0
+     - 2.444
+     - 1.750
+   * - 64-QAM
+     - 0.763
+     - 0.723
+     - 0
+     - 2.724
+   * - 256-QAM
+     - 0.794
+     - 0.896
+     - 0.743
+     - 0
+
+Least error alone would favour the densest grid whenever the noise fills its
+cells.  The QPSK levels ``+-1/sqrt(2)`` lie 0.22 ``DELTA`` from a 256-QAM
+level and 0.42 ``DELTA`` from a 64-QAM level, so a clean QPSK record fits both
+denser grids well.  Step 1 settles these records, and ``g`` lies below the
+QPSK misfit of every denser order (0.633 without noise, 0.567 at the least
+over the trials below, where the estimate's gain error can lower it).  A QPSK
+record has ``r_QPSK`` below ``g`` from about 10 dB (99th percentile 0.42 at 12
+dB).  Without noise 16- and 64-QAM misfit every denser grid by 1.75 or more,
+so only QPSK needs the first step.  Each ``f_Q`` lies above the 99th
+percentile of ``r_Q`` for its own order at the lowest ratio (0.856, 0.684 and
+0.480 at 15, 22 and 30 dB).  It also lies below the 1st percentile of ``r_Q``
+for records of a lower order that step 1 leaves and whose noise fills the
+grid's cells.  These are 0.974 for the 16-QAM grid (QPSK at 9 dB), 0.926 for
+the 64-QAM grid (16-QAM at 15 dB) and 0.919 for the 256-QAM grid (64-QAM at 22
+dB).  The separate fractions leave at least 0.036 on each side.  One fraction
+for all three orders would have to lie between 0.856 and 0.919, and the dyadic
+one there, 7/8, would leave 0.019 to 16-QAM at 15 dB.
+
+The measured error is ``EVM = min(255, floor(4096 E_Q / (N W_M^2)))`` with
+``E_Q`` of the decided order, the mean error power as a fraction of 1/4096 of
+the unit power.
+
+The model test of the classification rule (``tests/model/test_classify_rule.py``,
+seed 1) runs one-block records through the reference model's estimate,
+equalization, IDFT and classifier.  Each record has a random base sequence,
+cyclic shift, amplitude, phase and data, and white noise at the stated ratio
+on every element, pilots included.  On a flat channel (2,000 records a point)
+every point must reach 99%.  The three-tap channel (taps at 0, 1 and 2 us,
+0, -3 and -6 dB, random phases, unit mean power over the block, 1,000 records
+a point) is reported and not required.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - ratio (dB)
+     - flat, % correct
+     - three-tap, % correct
+   * - QPSK
+     - 3 to 39, every 3 dB
+     - 100 at every point
+     - 100, but 99.80 at 9 dB
+   * - 16-QAM
+     - 15, 18 .. 39
+     - 99.85, then 100
+     - 76.0, 89.4, 94.5, 96.8, 98.4, 99.8, 99.7, 99.9, 99.9
+   * - 64-QAM
+     - 22, 25 .. 40
+     - 100 at every point
+     - 78.4, 88.2, 93.5, 96.5, 98.3, 99.0, 99.3
+   * - 256-QAM
+     - 30, 33, 36, 39
+     - 100 at every point
+     - 80.7, 88.7, 91.3, 92.1
+
+On the three-tap channel the smoothed estimate does not follow the channel
+across the block, and the error it leaves counts most against the denser
+orders, whose cells are smallest.
 
 The IDFT
 --------
@@ -652,15 +808,21 @@ The first full-size synthesis counted 80,468 cells at one lane, 99,283 at two
 and 119,999 at three.  A lane (radix-2 to radix-5 butterfly with three split
 complex multipliers and its pipeline) is about 19,000 cells, twice the first
 estimate, and the rest of the design about 61,000.  ``LANES`` is 1, the value
-nearest the planned 50,000 placed cells, and one lane meets the cycle budget.
+nearest the first estimate of 50,000 placed cells, and one lane meets the
+cycle budget.  The planned size is therefore corrected to about 94,000 placed
+cells, the one-lane figure once the tree, scan and repair buffers are placed
+(94,184 in run 008), and the locked cell limit of 190,000 is twice that.
 
 Floorplan
 ---------
 
-The outline follows the synthesized area at a starting utilization of 53%
-(cells, taps and macros over the core) and an aspect of 1.3.  At one lane the
-core is 349.22 x 269.46 um (aspect 1.296).  Every other dimension is derived
-from it in the floorplan script:
+The outline was set from the synthesized area at a starting utilization of
+53% (cells, taps and macros over the core) and an aspect of 1.3, and was
+frozen at RTL freeze: the die is 354.24 x 273.78 um (96,984 um2) and the core
+349.92 x 269.46 um (aspect 1.299).  The floorplan script takes these as fixed
+dimensions, so that no later RTL change can move the outline, and the
+floorplan check holds the same figures.  Every other dimension is derived
+from the core in the floorplan script:
 
 .. list-table::
    :header-rows: 1

@@ -80,6 +80,8 @@ class Subframe:
     settings: model.Settings
     variant: str = "good"
     note: str = ""
+    tune: object = None
+    rng: object = None
 
 
 def make_settings(joint=False, pucch=0, budget=BUDGET_DEFAULT, share=SHARE_THRESHOLD):
@@ -323,8 +325,8 @@ def below_threshold(rng):
 
 
 def slicer_edge(rng):
-    return [random_user(rng, 9, 30, order=3, snr_db=45.0, edge=0.6),
-            random_user(rng, 6, 60, order=3, snr_db=45.0, edge=0.6)]
+    return [random_user(rng, 9, 30, order=3, snr_db=45.0, edge=0.4),
+            random_user(rng, 6, 60, order=3, snr_db=45.0, edge=0.4)]
 
 
 def case_freq_offset(rng):
@@ -335,7 +337,8 @@ def case_freq_offset(rng):
         random_user(rng, 15, 69, order=2, offset_hz=300.0, cover=True),
         random_user(rng, 12, 86, order=3, offset_hz=-450.0),
     ]
-    return [Subframe(users, make_settings(), note="offsets +300 Hz and -450 Hz, cover code [1 -1] on blocks 51 and 69")]
+    return [Subframe(users, make_settings(), note="offsets +300 Hz and -450 Hz, cover code [1 -1] on blocks 51 and 69"),
+            boundary_subframe()]
 
 
 def case_hopping(rng):
@@ -350,8 +353,11 @@ def case_hopping(rng):
     joint = []
     for user in spaced(rng, [6, 12, 2, 30], first=3, gap=4):
         joint.append(replace(user, shifts=(user.shifts[0], user.shifts[0])))
+    # the PUCCH subframes draw from their own generator, so that the first two stay as they were
+    more = np.random.default_rng(CASES["hopping"][0] + 1000)
     return [Subframe(hop, make_settings(), note="group hopping, sequence hopping and a shift per slot"),
-            Subframe(joint, make_settings(joint=True), note="joint mode, no hopping, one shift in both slots")]
+            Subframe(joint, make_settings(joint=True), note="joint mode, no hopping, one shift in both slots"),
+            *pucch_subframes(more)]
 
 
 def pucch_users(rng):
@@ -365,7 +371,7 @@ def pucch_users(rng):
     return users
 
 
-def case_pucch(rng):
+def pucch_subframes(rng):
     return [Subframe(pucch_users(rng), make_settings(pucch=0), note="PUCCH at blocks 0, 1, 98 and 99 seen (PUCCH_BLOCKS = 0)"),
             Subframe(pucch_users(rng), make_settings(pucch=2), note="PUCCH at blocks 0, 1, 98 and 99 excluded (PUCCH_BLOCKS = 2)")]
 
@@ -399,16 +405,207 @@ def case_small(rng):
     return [Subframe(small_pair(rng), make_settings(), note="two users for reset and register runs")]
 
 
+# a correlation on a rounding boundary of the angle
+
+def pilot_estimates(gi, gq, user, result):
+    size = 12 * user.blocks
+    lo = 12 * user.starts[0]
+    estimates = []
+    for slot, symbol in enumerate(model.PILOT_SYMBOLS):
+        g_i, g_q = model.estimate(gi[symbol, lo:lo + size], gq[symbol, lo:lo + size], result[slot], size)
+        estimates.append((g_i, g_q, model.coefficients(g_i, g_q)))
+    return estimates
+
+
+def pilot_correlation(gi, gq, user, result, reference):
+    size = 12 * user.blocks
+    lo = 12 * user.starts[0]
+    pilot = model.PILOT_SYMBOLS[1]
+    g_i, g_q = model.estimate(gi[pilot, lo:lo + size], gq[pilot, lo:lo + size], result[1], size)
+    _, c_i, c_q = model.correlation_angle(g_i, g_q, *reference)
+    return c_i, c_q
+
+
+def atan2_angle(c_i, c_q):
+    a = math.floor(1024 * math.atan2(c_q, c_i) / (2 * math.pi) + 0.5) % 1024
+    return ((a + 256) % 512) - 256
+
+
+def finer_angle(c_i, c_q):
+    # The angle from a vector normalized one bit further, which the 2^44 limit of
+    # the two-bit normalization step prevents.  None where that limit does not decide.
+    x, y = model.cordic_normalize(c_i, c_q)
+    if c_i.bit_length() % 4 != 1 or not (1 << 45 <= x < 1 << 46 and -(1 << 45) <= y < 1 << 45):
+        return None
+    return model.reduced_angle(model.cordic_vector(2 * x, 2 * y, False))
+
+
+def boundary_targets(c_i, c_q, window):
+    turn = math.atan2(c_q, c_i) / (2 * math.pi)
+    boundary = 2 * math.pi * (math.floor(1024 * turn) + 0.5) / 1024
+    slope = math.tan(boundary)
+    xs = np.arange(max(1, c_i - window), c_i + window, dtype=np.int64)
+    targets = []
+    for up in (0, 1):
+        ys = np.floor(xs * slope).astype(np.int64) + up
+        near = np.abs(np.arctan2(ys, xs) - boundary) < 3e-10
+        for x, y in zip(xs[near].tolist(), ys[near].tolist()):
+            if abs(math.atan2(y, x) - boundary) < 1e-14:
+                continue
+            angle = model.reduced_angle(model.cordic_turn(x, y))
+            finer = finer_angle(x, y)
+            if finer is not None and finer != angle and atan2_angle(x, y) != angle:
+                targets.append((x, y))
+    return sorted(targets, key=lambda t: (t[0] - c_i) ** 2 + (t[1] - c_q) ** 2)
+
+
+def steer_correlation(gi, gq, user, result, target):
+    lo = 12 * user.starts[0]
+    hi = lo + 12 * user.blocks
+    pilot = model.PILOT_SYMBOLS[1]
+    reference = pilot_estimates(gi, gq, user, result)[0][2]
+    c_i, c_q = pilot_correlation(gi, gq, user, result, reference)
+    y = (gi[pilot, lo:hi] + 1j * gq[pilot, lo:hi]) * complex(*target) / complex(c_i, c_q)
+    gi[pilot, lo:hi] = np.floor(y.real + 0.5)
+    gq[pilot, lo:hi] = np.floor(y.imag + 0.5)
+
+    # single and paired one-unit steps of slot 1's pilot elements
+    for _ in range(40):
+        c_i, c_q = pilot_correlation(gi, gq, user, result, reference)
+        need = (target[0] - c_i, target[1] - c_q)
+        if need == (0, 0):
+            return
+        steps = {}
+        for n in range(lo, hi):
+            for grid, sign in ((gi, 1), (gi, -1), (gq, 1), (gq, -1)):
+                grid[pilot, n] += sign
+                moved = pilot_correlation(gi, gq, user, result, reference)
+                grid[pilot, n] -= sign
+                steps.setdefault((moved[0] - c_i, moved[1] - c_q), []).append((n, grid, sign))
+        chosen = steps.get(need, [])[:1]
+        if not chosen:
+            for delta, moves in steps.items():
+                other = [m for m in steps.get((need[0] - delta[0], need[1] - delta[1]), [])
+                         if abs(m[0] - moves[0][0]) >= 3]
+                if other:
+                    chosen = [moves[0], other[0]]
+                    break
+        if not chosen:
+            best = min(steps, key=lambda d: (need[0] - d[0]) ** 2 + (need[1] - d[1]) ** 2)
+            chosen = steps[best][:1]
+        for n, grid, sign in chosen:
+            grid[pilot, n] += sign
+        if np.abs(gi[pilot, lo:hi]).max() > 511 or np.abs(gq[pilot, lo:hi]).max() > 511:
+            break
+    raise ValueError("correlation not steered to %s" % (target,))
+
+
+def order_and_evm(gi, gq, user, estimates, angle):
+    size = 12 * user.blocks
+    lo = 12 * user.starts[0]
+    hi = lo + size
+    z_i = []
+    z_q = []
+    for slot in (0, 1):
+        c_i, c_q, t = estimates[slot][2]
+        for symbol in model.DATA_SYMBOLS[slot]:
+            rotation = model.symbol_rotation(angle, symbol, slot)
+            x_i, x_q = model.equalize(gi[symbol, lo:hi], gq[symbol, lo:hi], c_i, c_q, t, rotation)
+            z_i.append(x_i)
+            z_q.append(x_q)
+    d_i, d_q = model.idft(np.stack(z_i), np.stack(z_q))
+    order, evm, _ = model.classify(d_i, d_q, size)
+    return order, evm
+
+
+def redraw_data(gi, gq, user, rng):
+    size = 12 * user.blocks
+    lo = 12 * user.starts[0]
+    gain = user.amplitude * np.exp(1j * user.phase)
+    noise = user.amplitude / math.sqrt(2 * 10 ** (user.snr_db / 10))
+    for symbol in model.DATA_SYMBOLS[0] + model.DATA_SYMBOLS[1]:
+        value = np.fft.fft(qam(user.order, size, rng)) / math.sqrt(size)
+        value = value * gain * np.exp(2j * np.pi * user.offset_hz * symbol * SYMBOL_TIME)
+        value = value + noise * (rng.standard_normal(size) + 1j * rng.standard_normal(size))
+        gi[symbol, lo:lo + size] = np.clip(np.floor(value.real + 0.5), -512, 511)
+        gq[symbol, lo:lo + size] = np.clip(np.floor(value.imag + 0.5), -512, 511)
+
+
+def tune_boundary(gi, gq, sub, rng):
+    user = sub.users[0]
+    result = model.search(gi, gq, user.starts[0], user.blocks, (0, 1), sub.settings)
+    c_i, c_q = pilot_correlation(gi, gq, user, result, pilot_estimates(gi, gq, user, result)[0][2])
+    targets = boundary_targets(c_i, c_q, 40000)
+    if not targets:
+        raise ValueError("no correlation on a rounding boundary near (%d, %d)" % (c_i, c_q))
+    target = targets[0]
+    steer_correlation(gi, gq, user, result, target)
+    found = model.search(gi, gq, user.starts[0], user.blocks, (0, 1), sub.settings)
+    if any((found[s].group, found[s].sequence, found[s].shift) != (result[s].group, result[s].sequence, result[s].shift)
+           for s in (0, 1)):
+        raise ValueError("steering slot 1's pilot changed the search result")
+
+    # data symbols are drawn again until the other angle changes the record
+    angle = model.reduced_angle(model.cordic_turn(*target))
+    finer = finer_angle(*target)
+    estimates = pilot_estimates(gi, gq, user, result)
+    for _ in range(4000):
+        if order_and_evm(gi, gq, user, estimates, angle) != order_and_evm(gi, gq, user, estimates, finer):
+            return (", slot 1's pilot adjusted to a correlation of (%d, %d), which gives A_s %d, "
+                    "where a rounded atan2 and one more bit of normalization give %d") % (
+                target[0], target[1], angle, atan2_angle(*target))
+        redraw_data(gi, gq, user, rng)
+    raise ValueError("no data symbols found on which angle %d and %d give different records" % (angle, finer))
+
+
+BOUNDARY_SEED = 110
+
+
+def boundary_subframe():
+    # The subframe builds its grid from its own generator, so that it lands on
+    # the same correlation whichever case it is appended to.
+    rng = np.random.default_rng(BOUNDARY_SEED)
+    # 1.5 angle steps from slot 0's pilot to slot 1's
+    user = random_user(rng, 30, 35, order=2, offset_hz=1.5 / 1024 / 7 / SYMBOL_TIME)
+    return Subframe([user], make_settings(), note="correlation on a rounding boundary of A",
+                    tune=tune_boundary, rng=rng)
+
+
+def classify_users(rng, plan, gap=1):
+    users = []
+    start = 0
+    for index, (blocks, order, snr_db) in enumerate(plan):
+        level = HIGH if index % 2 == 0 else LOW
+        users.append(random_user(rng, blocks, start, order=order, level=level, snr_db=snr_db))
+        start += blocks + gap
+    return users
+
+
+def case_classify(rng):
+    # a share threshold of 0x80 confirms the users at 3 to 12 dB, so that their
+    # modulation is checked against the placed one
+    settings = make_settings(share=0x80)
+    one = [(1, 0, snr) for snr in (3.0, 5.0, 7.0, 9.0, 12.0, 30.0, 40.0)]
+    one += [(1, 1, snr) for snr in (15.0, 16.0, 18.0, 40.0)]
+    one += [(1, 2, snr) for snr in (22.0, 23.0, 25.0, 40.0)]
+    one += [(1, 3, snr) for snr in (30.0, 31.0, 34.0, 40.0)]
+    larger = [(2, 0, 4.0), (3, 1, 15.0), (4, 2, 22.0), (5, 3, 30.0), (6, 0, 10.0), (8, 3, 40.0),
+              (9, 1, 38.0), (10, 2, 31.0)]
+    return [Subframe(classify_users(rng, one), settings, note="one-block users of every order from 3 to 40 dB"),
+            Subframe(classify_users(rng, larger), settings, note="2 to 10 blocks, every order near its lowest ratio and higher")]
+
+
 CASES = {
     "workload": (101, case_workload),
     "sizes": (102, case_sizes),
     "adjacent": (103, case_adjacent),
     "freq_offset": (104, case_freq_offset),
     "hopping": (105, case_hopping),
-    "pucch": (106, case_pucch),
+    "pucch": (106, pucch_subframes),
     "markers": (107, case_markers),
     "backpressure": (108, case_backpressure),
     "small": (109, case_small),
+    "classify": (111, case_classify),
 }
 
 
@@ -459,10 +656,10 @@ def record_line(rec):
     if shares:
         line += " shares=" + "/".join(str(shares[s]) for s in sorted(shares))
     if "energies" in rec.detail:
-        e = rec.detail["energies"]
-        best = e[rec.modulation]
-        others = [v for i, v in enumerate(e) if i != rec.modulation]
-        line += " margin=%.3f angle=%d" % (min(others) / best if best else float("inf"), rec.detail["angle"])
+        # E_Q over its fit limit per order, below 1 where the order fits
+        limits = model.fit_limits(12 * rec.blocks)
+        fit = "/".join("%.3f" % (e / t) for e, t in zip(rec.detail["energies"], limits))
+        line += " fit=%s angle=%d" % (fit, rec.detail["angle"])
     return line
 
 
@@ -474,7 +671,10 @@ def build_case(name):
     starts = []
     clipped = []
     for sub in subframes:
-        gi, gq, clip = build_grid(sub.users, rng)
+        draw = rng if sub.rng is None else sub.rng
+        gi, gq, clip = build_grid(sub.users, draw)
+        if sub.tune:
+            sub.note += sub.tune(gi, gq, sub, draw)
         clipped.append(clip)
         starts.append(len(beats))
         beats.extend(subframe_beats(gi, gq, sub.variant, rng))

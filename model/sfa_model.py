@@ -553,6 +553,46 @@ def memory_words(c_i, c_q, t):
     return words
 
 
+CORDIC_STEPS = 36
+CORDIC_ATAN = tuple(rint(2 ** 40 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(CORDIC_STEPS))
+
+
+def cordic_normalize(c_i, c_q):
+    x, y = c_i, c_q
+    limit = 1 << 46
+    for k in (32, 16, 8, 4, 2, 1):
+        if -limit <= x << k < limit and -limit <= y << k < limit:
+            x <<= k
+            y <<= k
+    return x, y
+
+
+def cordic_vector(x, y, left_half):
+    x >>= 10
+    y >>= 10
+    z = 0
+    if left_half:
+        x, y, z = -x, -y, 1 << 39
+    for i in range(CORDIC_STEPS):
+        dx = y >> i
+        dy = x >> i
+        if y >= 0:
+            x, y, z = x + dx, y - dy, z + CORDIC_ATAN[i]
+        else:
+            x, y, z = x - dx, y + dy, z - CORDIC_ATAN[i]
+    return z % (1 << 40)
+
+
+def cordic_turn(c_i, c_q):
+    x, y = cordic_normalize(c_i, c_q)
+    return cordic_vector(x, y, c_i < 0)
+
+
+def reduced_angle(turn):
+    a = rnd(turn, 30) % 1024
+    return ((a + 256) % 512) - 256
+
+
 def correlation_angle(g1_i, g1_q, c0_i, c0_q, t0):
     p_i = g1_i * c0_i - g1_q * c0_q
     p_q = g1_i * c0_q + g1_q * c0_i
@@ -561,8 +601,7 @@ def correlation_angle(g1_i, g1_q, c0_i, c0_q, t0):
     c_q = int(shf(p_q, s).sum())
     if c_i == 0 and c_q == 0:
         return 0, 0, 0
-    a = rint(1024 * math.atan2(c_q, c_i) / (2 * math.pi)) % 1024
-    return ((a + 256) % 512) - 256, c_i, c_q
+    return reduced_angle(cordic_turn(c_i, c_q)), c_i, c_q
 
 
 def symbol_rotation(angle, symbol, slot):
@@ -598,6 +637,23 @@ def axis_error(x, levels, delta):
     return x - (2 * i - levels + 1) * delta
 
 
+# fit fractions in sixteenths of the evenly spread error: g for QPSK, f for the others
+FIT_SIXTEENTHS = (8, 15, 13, 12)
+
+
+def fit_limits(size):
+    _, deltas = nominal(size)
+    blocks = size // 12
+    return [6 * sixteenths * blocks * delta * delta for sixteenths, delta in zip(FIT_SIXTEENTHS, deltas)]
+
+
+def decide(energies, limits):
+    fits = [e < t for e, t in zip(energies, limits)]
+    if fits[0]:
+        return 0
+    return max((o for o in range(1, len(ORDERS)) if fits[o]), default=0)
+
+
 def classify(d_i, d_q, size):
     weight, deltas = nominal(size)
     x_i = 512 * np.asarray(d_i, dtype=np.int64)
@@ -608,7 +664,7 @@ def classify(d_i, d_q, size):
         e_q = axis_error(x_q, levels, delta)
         rows = (e_i * e_i).reshape(-1, size).sum(axis=1) + (e_q * e_q).reshape(-1, size).sum(axis=1)
         energies.append(sum(int(v) for v in rows))
-    order = min(range(len(ORDERS)), key=lambda o: (energies[o], o))
+    order = decide(energies, fit_limits(size))
     samples = x_i.size
     evm = min(255, (4096 * energies[order]) // (samples * weight * weight))
     return order, evm, energies

@@ -1364,8 +1364,8 @@ module sfa_tb;
         "sizes": gaps = 2;
         "adjacent": ready = READY_STRETCH;
         "freq_offset": ready = READY_ALWAYS;
-        "hopping": gaps = 0;
-        "pucch": gaps = 1;
+        "hopping": gaps = 1;
+        "classify": ready = READY_ALWAYS;
         default: plain = 0;
       endcase
       if (plain) test_plain(test_name, ready, gaps);

@@ -48,6 +48,42 @@ def test_idft_against_numpy(size):
     assert math.sqrt((error ** 2).mean()) <= IDFT_RMS_ERROR
 
 
+def rtl_cordic_table():
+    with open(os.path.join(ROOT, "rtl", "sfa_pkg.sv")) as handle:
+        text = handle.read()
+    body = text[text.index("CORDIC_ATAN [64]"):]
+    body = body[body.index("{") + 1:body.index("};")]
+    return [int(word.split("'d")[1]) for word in body.replace("\n", " ").split(",")]
+
+
+def test_cordic_table():
+    table = rtl_cordic_table()
+    assert len(table) == 64
+    assert list(model.CORDIC_ATAN) == table[:model.CORDIC_STEPS]
+    assert not any(table[model.CORDIC_STEPS:])
+
+
+# angles that the RTL's CORDIC gives where a rounded atan2 gives its neighbour
+CORDIC_ANGLES = [
+    (37147477606423, -3313792395119, -14),
+    (-109777992489943, -68108765318362, 91),
+    (12445446269709, -68003113438805, -226),
+    (-19092638748092, 18515688971324, -126),
+    (40376915304554, 12113055015970, 48),
+    (-45456588001037, -116773564908299, 195),
+    (-102464092547773, 74540622299634, -102),
+    (27510476225120, 13741987113192, 76),
+    (1487808, 13694, 2),
+]
+
+
+@pytest.mark.parametrize("c_i, c_q, angle", CORDIC_ANGLES)
+def test_cordic_angle(c_i, c_q, angle):
+    assert model.reduced_angle(model.cordic_turn(c_i, c_q)) == angle
+    exact = math.floor(1024 * math.atan2(c_q, c_i) / (2 * math.pi) + 0.5) % 1024
+    assert ((exact + 256) % 512) - 256 != angle
+
+
 def test_phasor_modulus():
     modulus = np.hypot(model.PHASOR_I, model.PHASOR_Q)
     assert np.abs(modulus - 16384).max() <= 0.71
@@ -160,7 +196,8 @@ FIELD_NAMES = {"mod": "modulation"}
 
 
 def test_cases_present():
-    expected = {"small", "workload", "sizes", "adjacent", "freq_offset", "hopping", "pucch", "markers", "backpressure"}
+    expected = {"small", "workload", "sizes", "adjacent", "freq_offset", "hopping", "pucch", "markers", "backpressure",
+                "classify"}
     assert expected <= set(CASE_NAMES)
 
 

@@ -16,7 +16,7 @@ run: $(BUILD)/obj/Vtb_chest $(BUILD)/vectors.txt $(BUILD)/wide.txt $(BUILD)/coef
 	$(BUILD)/obj/Vtb_chest +vectors=$(BUILD)/vectors.txt
 	$(BUILD)/obj/Vtb_chest +vectors=$(BUILD)/wide.txt
 
-$(BUILD)/cordic.txt: cordic_golden.py
+$(BUILD)/cordic.txt: cordic_golden.py $(ROOT)/model/sfa_model.py
 	mkdir -p $(BUILD)
 	python3 cordic_golden.py $@
 

@@ -114,6 +114,25 @@ def unpack(words, size):
     return coefficients
 
 
+STEP_ANGLES = [math.floor(2 ** 40 * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5) for i in range(36)]
+
+
+def cordic_angle(c_i, c_q):
+    x, y = c_i, c_q
+    for k in (32, 16, 8, 4, 2, 1):
+        if all(-(1 << 46) <= v << k < 1 << 46 for v in (x, y)):
+            x, y = x << k, y << k
+    x, y, z = x >> 10, y >> 10, 0
+    if c_i < 0:
+        x, y, z = -x, -y, 1 << 39
+    for i, step in enumerate(STEP_ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + step
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - step
+    return rnd(z % (1 << 40), 30) % 1024
+
+
 def correlate(g1, words):
     total = [0, 0]
     for n, (c0, t0) in enumerate(unpack(words, len(g1))):
@@ -122,7 +141,7 @@ def correlate(g1, words):
             total[k] += shf(p[k], 34 - t0)
     if total == [0, 0]:
         return 0, total
-    angle = math.floor(1024 * math.atan2(total[1], total[0]) / (2 * math.pi) + 0.5) % 1024
+    angle = cordic_angle(*total)
     return ((angle + 256) % 512) - 256, total
 
 
