@@ -240,7 +240,7 @@ old.
      - RO
      - APB
      - 0x0000_0001
-     - 0 ``CORE_RESET`` (core in reset); 1 ``CORE_IDLE`` (disabled and idle, from the snapshot); 2 ``SYNC_PENDING`` (settings not yet acknowledged by the core); 3 ``SATURATED``, reserved, reads 0
+     - 0 ``CORE_RESET`` (core in reset); 1 ``CORE_IDLE`` (disabled and idle, from the snapshot); 2 ``SYNC_PENDING`` (settings not yet acknowledged by the core); 3 ``SATURATED`` (ECO revision only: a metric sum has clamped at full scale since the core reset, kept over an APB reset, 0 while ``CORE_RESET`` is set; reads 0 in the base revision)
    * - 0x018
      - ``OVERRUN_COUNT``
      - RO

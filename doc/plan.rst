@@ -519,7 +519,10 @@ sum of level-weighted magnitudes times ``DELTA`` and a level sum times
 term, so that it becomes ``(288 - c_Q) m`` (240, 198, 210 or 216 times ``m``,
 15 bits), gives ``E_Q - T_{M,Q}`` with the same serial multiplications, and
 its sign is the comparison.  ``E_Q`` of the decided order is then formed once
-more with ``288 m`` for the EVM.
+more with ``288 m`` for the EVM.  Even with ``D`` at full scale ``E_Q`` is
+below ``2^57`` at one block and below ``2^63`` at 100 blocks, and ``T_{M,Q}``
+is below ``2^44``.  The classifier therefore forms ``E_Q`` and
+``E_Q - T_{M,Q}`` exactly in 64-bit two's complement, and bit 63 is the sign.
 
 The fractions follow from the normalized error of a record at the ratios at
 which each order is used.  With a signal-to-noise ratio ``rho`` per resource
@@ -564,19 +567,23 @@ Least error alone would favour the densest grid whenever the noise fills its
 cells.  The QPSK levels ``+-1/sqrt(2)`` lie 0.22 ``DELTA`` from a 256-QAM
 level and 0.42 ``DELTA`` from a 64-QAM level, so a clean QPSK record fits both
 denser grids well.  Step 1 settles these records, and ``g`` lies below the
-QPSK misfit of every denser order (0.633 without noise, 0.567 at the least
-over the trials below, where the estimate's gain error can lower it).  A QPSK
-record has ``r_QPSK`` below ``g`` from about 10 dB (99th percentile 0.42 at 12
-dB).  Without noise 16- and 64-QAM misfit every denser grid by 1.75 or more,
-so only QPSK needs the first step.  Each ``f_Q`` lies above the 99th
-percentile of ``r_Q`` for its own order at the lowest ratio (0.856, 0.684 and
-0.480 at 15, 22 and 30 dB).  It also lies below the 1st percentile of ``r_Q``
-for records of a lower order that step 1 leaves and whose noise fills the
-grid's cells.  These are 0.974 for the 16-QAM grid (QPSK at 9 dB), 0.926 for
-the 64-QAM grid (16-QAM at 15 dB) and 0.919 for the 256-QAM grid (64-QAM at 22
-dB).  The separate fractions leave at least 0.036 on each side.  One fraction
-for all three orders would have to lie between 0.856 and 0.919, and the dyadic
-one there, 7/8, would leave 0.019 to 16-QAM at 15 dB.
+QPSK misfit of every denser order (0.633 without noise, where the estimate's
+gain error can lower it to 0.567 at the least over the trials below and to
+0.558 for 16-QAM at 22 dB in the design review's trials).  In the review's
+trials the 99th percentile of ``r_QPSK`` for QPSK records is 0.75 at 10 dB,
+0.54 at 11 dB and 0.40 at 12 dB.  About 20% of QPSK records at 10 dB
+therefore pass step 1 and reach step 3, which still decides QPSK.  Without
+noise 16- and 64-QAM misfit every denser grid by 1.75 or more, so only QPSK
+needs the first step.  Each ``f_Q`` lies above the 99th percentile of ``r_Q``
+for its own order at the lowest ratio (0.856, 0.684 and 0.480 at 15, 22 and
+30 dB).  It also lies below the 1st percentile of ``r_Q`` for records of a
+lower order that step 1 leaves and whose noise fills the grid's cells.  These
+are 0.974 for the 16-QAM grid (QPSK at 9 dB) and 0.926 for the 64-QAM grid
+(16-QAM at 15 dB).  For the 256-QAM grid the review's trials put the lowest
+1st percentile at 16-QAM at 18 dB (0.874), not at 64-QAM at 22 dB, and no
+16-QAM record there fell below 0.81.  The separate fractions leave at least 0.036 on each side.
+One fraction for all three orders would have to lie between 0.856 and 0.874,
+where no sixteenth lies.
 
 The measured error is ``EVM = min(255, floor(4096 E_Q / (N W_M^2)))`` with
 ``E_Q`` of the decided order, the mean error power as a fraction of 1/4096 of
@@ -585,9 +592,9 @@ the unit power.
 The model test of the classification rule (``tests/model/test_classify_rule.py``,
 seed 1) runs one-block records through the reference model's estimate,
 equalization, IDFT and classifier.  Each record has a random base sequence,
-cyclic shift, amplitude, phase and data, and white noise at the stated ratio
-on every element, pilots included.  On a flat channel (2,000 records a point)
-every point must reach 99%.  The three-tap channel (taps at 0, 1 and 2 us,
+cyclic shift, amplitude (60 to 130 rms per element), phase and data, and
+white noise at the stated ratio on every element, pilots included.  On a flat
+channel (2,000 records a point) every point must reach 99%.  The three-tap channel (taps at 0, 1 and 2 us,
 0, -3 and -6 dB, random phases, unit mean power over the block, 1,000 records
 a point) is reported and not required.
 
@@ -615,9 +622,83 @@ a point) is reported and not required.
      - 100 at every point
      - 80.7, 88.7, 91.3, 92.1
 
-On the three-tap channel the smoothed estimate does not follow the channel
-across the block, and the error it leaves counts most against the denser
-orders, whose cells are smallest.
+The misses on the three-tap channel come from the zero-forcing equalizer,
+which divides by the estimated channel and so raises the noise where the
+channel fades.  Over the allocation this noise gain has a median of 0.4 dB
+for one block and 6.3 dB for 6 blocks or more, with a 90th percentile of
+12 dB, so wider allocations fare far worse than the one-block table above.
+The design review's trials on the same channel (500 records a point, 300 at
+60 dB and at 25 blocks) gave the following, with nearly every miss reported
+as QPSK with EVM 255.  At 60 dB, 98 to 100% are decided correctly, so the
+rule itself is not the cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - ratio (dB)
+     - 6 blocks, % correct
+     - 25 blocks, % correct
+   * - QPSK
+     - 9
+     - 100
+     - not run
+   * - 16-QAM
+     - 15
+     - 0
+     - 0
+   * - 16-QAM
+     - 39
+     - 100
+     - not run
+   * - 16-QAM
+     - 60
+     - 99.7
+     - 100
+   * - 64-QAM
+     - 22
+     - 0
+     - not run
+   * - 64-QAM
+     - 40
+     - 98.0
+     - not run
+   * - 256-QAM
+     - 30
+     - 0.8
+     - not run
+   * - 256-QAM
+     - 39
+     - 90.2
+     - not run
+   * - 256-QAM
+     - 60
+     - 98.3
+     - 99.0
+
+This is a known limitation of the design and is not corrected.  A minimum
+mean-square error equalizer would bound the noise gain, but it changes the
+architecture.
+
+Level window.  The rule holds over a window of input levels.  In the review's
+trials every point reached 99% from 15 to 300 rms.  At 8 to 12 rms 256-QAM
+at 30 dB was 39.6% correct, and at 350 to 400 rms, where the input clips,
+33.6%.  At its reset value ``DET_THRESHOLD`` detects blocks of about 26 rms
+and more.
+
+Degraded records.  A record whose noise is too high for its own order is not
+reported as the next lower order.  Because 13/16 lies only 0.07 above the
+0.743 misfit of 256-QAM on the 64-QAM grid, a degraded 256- or 64-QAM record
+falls to QPSK or 16-QAM.  In the review's trials (flat channel, one block)
+256-QAM at 26 dB was reported as QPSK in 23% of records and as 16-QAM in
+21.5%, and 64-QAM at 19 dB as QPSK in 39%.  With a frequency offset of
+450 Hz, 256-QAM at 40 dB was reported as QPSK or 16-QAM, mostly with EVM
+255, in 18% of one-block and 41% of six-block records.  The record has no field that
+marks such a case.
+
+EVM resolution.  The EVM has almost no resolution in the range where 256-QAM
+is used.  Its median in the review's trials was 0 at 39 and 40 dB, 1 at 35 to
+38 dB and 5 at 30 dB.
 
 The IDFT
 --------
@@ -793,11 +874,11 @@ the one before it.  With one lane a 12-point pass repeats every 29 cycles, a
 two peak searches (about 200 cycles each with ``v = 0`` only, 380 with both
 sequences), the two estimates (about 34 cycles a subcarrier, set by the
 reciprocal), the correlation (about 19 a subcarrier) and the classifier's
-finish (about 200 cycles).
+finish (about 240 cycles).
 
 The worst mix is 100 one-block allocations: 6,000 pilot passes and 1,200
 data passes of 12 points, and 100 times the fixed work.  The sustained
-workload measures it at 844,620 cycles with one lane, against the 1,060,000
+workload measures it at 848,405 cycles with one lane, against the 1,060,000
 cycles that a subframe allows.  Split searches add at most the split budget
 (262,144 cycles at the reset value).
 
@@ -930,3 +1011,86 @@ run 006).
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the mean clock arrival, and timing
 repair runs on the propagated clocks.
+
+ECO revision
+------------
+
+Two revisions of the block ship.  The base revision is the design described
+above, whose metric sums wrap.  The ECO revision is the same routed design
+with one functional change, made after netlist freeze: the metric sums clamp
+at full scale, and a sticky flag records that a clamp has happened.  The flag
+is read as ``STATUS.SATURATED`` (bit 3).  The base revision reserves that bit
+and reads it as 0.
+
+Clamp.  Each update of a metric forms the 33-bit sum of the stored or
+forwarded metric and ``e(k)``.  When bit 32 of that sum is set, the metric is
+written as ``2^32 - 1``.  Because ``e(k)`` is never negative, this gives
+``G(h, w) = min(S, 2^32 - 1)``, where ``S`` is the exact sum over the window.
+In joint mode slot 1 adds to the clamped value of slot 0, which gives the
+minimum of the two slots' exact total and ``2^32 - 1``.  The first sample of a
+window still writes ``e(k)``, which cannot clamp.  The peak search, ``T`` and
+the share take the clamped metrics without change, and a tie of several
+clamped metrics goes to the first, as for any tie.  The clamp is placed after
+the select of each bank's sum, as an OR of the carry into all 32 bits, so the
+adder still feeds the select directly and the loop keeps about 60 ps of its
+943 ps for it.
+
+Flag.  The flag (``u_metric.saturated``, in the ``clk`` domain) is set by every
+update whose sum exceeds ``2^32 - 1``, in any pilot pass, slot or prefix
+search.  A sum of exactly ``2^32 - 1``, or an ``e(k)`` of 0 added to a clamped
+metric, does not set it.  Once set, it stays set through later subframes,
+disabling the core and settings writes, until the core reset.  Two ``pclk``
+flops of an ``sfa_sync`` (``u_saturated_sync``) carry it into the APB domain,
+and ``STATUS.SATURATED`` reads the second of them, masked while
+``STATUS.CORE_RESET`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - cleared by
+     - scan chain
+   * - ``u_metric.saturated``
+     - ``clk``
+     - the core reset, synchronized in the core domain
+     - one of chains 0 to 6
+   * - ``u_saturated_sync`` (both stages)
+     - ``pclk``
+     - the core reset, synchronized in the APB domain
+     - chain 7, ending on neither stage
+
+Resets.  Only the core reset clears the flag, because the flag describes the
+core's metrics since its reset, as the core counters do.  The synchronizer is
+reset by the core reset's copy in the APB domain and not by the APB reset.
+Software sees the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``STATUS.SATURATED``
+   * - ``rst_n`` alone
+     - 0 while ``STATUS.CORE_RESET`` reads 1, and 0 after release until the next clamp
+   * - ``apb_presetn`` alone
+     - kept: a flag that was set reads 1 from the first transfer after release
+   * - both
+     - 0, as for ``rst_n``
+
+Latency.  The flag is set by the ``clk`` edge that writes the clamped metric.
+The first synchronizer stage samples it at the next ``pclk`` edge, or at the
+one after when that sample resolves late, and the second stage takes it one
+``pclk`` cycle later.  The second stage is therefore set at the second or
+third ``pclk`` edge after the flag, within 30 ns.  A read returns the second
+stage as it stands before the ``pclk`` edge that ends its setup phase, so a
+read whose setup phase ends more than 30 ns after the clamping write returns 1.
+The peak search that follows the last pilot pass takes at least 180 ``clk``
+cycles (170 ns), so a read started after a record has been accepted sees every
+clamp of that record's searches.  A flag cleared by a core reset reads 0 from
+the ``pclk`` cycle in which ``STATUS.CORE_RESET`` first reads 1.
+
+Size.  The change adds three flops and, by estimate, about 50 gates: the
+carry out of the five 32-bit adders, its select in each bank, buffers for the
+carry, which drives the 32 written bits of its bank, and the flag's set logic.
+The OR of the carry is expected to merge with each bit's select into one
+AND-OR gate, so that the written bits add no cells.

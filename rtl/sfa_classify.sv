@@ -33,17 +33,22 @@ module sfa_classify
   // with S_abs the sum of |D|, S_nd the sum of n |D| and S_nt the sum of
   // n (n + 1) / 2. QPSK has n = 0. The samples feed these sums; the products
   // are formed after finish.
+  //
+  // Order Q fits when E < T = c m DELTA^2 with c = 6 FIT_SIXTEENTHS. A fit
+  // pass takes c m out of the 2 N = 288 m of S_cc, which gives E - T, and
+  // keeps its sign. A last pass with 288 m gives E of the decided order.
 
-  // allocation constants; N = 12 M = 16 (9 m) samples, and the tables keep
-  // DELTA of order Q below 2^(19 - Q)
+  localparam int FIT_SIXTEENTHS [4] = '{8, 15, 13, 12};
+
+  // allocation constants; the tables keep DELTA of order Q below 2^(19 - Q)
   logic [18:0] amplitude;
   logic [18:0] spacing [4];
-  logic [9:0]  sample_sixteenths;
+  logic [6:0]  blocks;
 
   always_ff @(posedge clk) begin
     if (start) begin
       amplitude <= SIZE_W[size_index];
-      sample_sixteenths <= 10'({SIZE_BLOCKS[size_index], 3'b000}) + 10'(SIZE_BLOCKS[size_index]);
+      blocks <= SIZE_BLOCKS[size_index];
     end
   end
 
@@ -266,7 +271,8 @@ module sfa_classify
 
   // after finish: multiply-accumulate in carry-save form, one multiplier bit
   // a cycle, and a 64-bit adder split over two cycles; every result is
-  // taken modulo 2^64, which holds E exactly because E < 2^63
+  // taken modulo 2^64, which holds E and E - T exactly because both lie
+  // between -2^44 and 2^63
   typedef enum logic [3:0] {
     PHASE_IDLE,
     PHASE_PRODUCT,
@@ -275,7 +281,6 @@ module sfa_classify
     PHASE_DRAIN,
     PHASE_SPREAD,
     PHASE_ERROR,
-    PHASE_COMPARE,
     PHASE_LIMIT,
     PHASE_DIVIDE,
     PHASE_DONE
@@ -295,6 +300,11 @@ module sfa_classify
   logic        finish_pending;
   logic [1:0]  order;
   logic [1:0]  next_order;
+  logic [1:0]  decided_order;
+  logic [2:0]  fit;
+  logic        measure;
+  logic [2:0]  next_pass;
+  logic [14:0] level_sum;
   logic [4:0]  mac_count;
   logic [1:0]  drain_count;
   logic [2:0]  divide_count;
@@ -307,8 +317,6 @@ module sfa_classify
   logic        carry_in;
   logic [47:0] divisor;
   logic [63:0] error;
-  logic [63:0] best_error;
-  logic [1:0]  best_order;
   logic [7:0]  quotient;
   logic        saturated;
   logic [63:0] adder_a;
@@ -333,11 +341,6 @@ module sfa_classify
   // adder operands by phase
   always_comb begin
     case (phase)
-      PHASE_COMPARE: begin
-        adder_a = best_error;
-        adder_b = ~error;
-        adder_in = 1'b0;
-      end
       PHASE_LIMIT: begin
         adder_a = error;
         adder_b = ~{16'd0, divisor};
@@ -368,7 +371,8 @@ module sfa_classify
   logic begin_first_spread;
   logic begin_error;
   logic end_error;
-  logic end_compare;
+  logic end_fit;
+  logic begin_measure;
   logic next_spread;
   logic limit_check;
   logic limit_overflow;
@@ -381,13 +385,51 @@ module sfa_classify
   assign begin_first_spread = phase == PHASE_DRAIN && drain_count == 2'd2;
   assign begin_error = phase == PHASE_SPREAD && add_finished;
   assign end_error = phase == PHASE_ERROR && add_finished;
-  assign end_compare = phase == PHASE_COMPARE && add_finished;
-  assign next_spread = begin_first_spread || (end_error && order == 2'd0) || (end_compare && order != 2'd3);
-  assign next_order = begin_first_spread ? 2'd0 : order + 2'd1;
+  assign end_fit = end_error && !measure;
+  assign begin_measure = end_fit && order == 2'd3;
+  assign next_spread = begin_first_spread || end_fit;
   assign limit_check = phase == PHASE_LIMIT && step == STEP_IDLE;
-  assign limit_overflow = best_error[63:48] != '0;
+  assign limit_overflow = error[63:48] != '0;
   assign end_limit = phase == PHASE_LIMIT && add_finished;
   assign end_divide_step = phase == PHASE_DIVIDE && add_finished;
+
+  // QPSK when it fits, else the highest fitting order; the sign of the
+  // 256-QAM pass is still in the adder
+  always_comb begin
+    if (fit[0]) begin
+      decided_order = 2'd0;
+    end else if (result[63]) begin
+      decided_order = 2'd3;
+    end else if (fit[2]) begin
+      decided_order = 2'd2;
+    end else if (fit[1]) begin
+      decided_order = 2'd1;
+    end else begin
+      decided_order = 2'd0;
+    end
+  end
+
+  always_comb begin
+    if (begin_first_spread) begin
+      next_order = 2'd0;
+    end else if (begin_measure) begin
+      next_order = decided_order;
+    end else begin
+      next_order = order + 2'd1;
+    end
+  end
+
+  // level sum of the next pass, 288 m less c m in the four fit passes
+  assign next_pass = begin_first_spread ? 3'd0 : 3'(order) + 3'd1;
+
+  always_comb begin
+    level_sum = 15'(blocks) * 15'd288;
+    for (int index = 0; index < 4; index++) begin
+      if (next_pass == 3'(index)) begin
+        level_sum = 15'(blocks) * 15'(288 - 6 * FIT_SIXTEENTHS[index]);
+      end
+    end
+  end
 
   always_comb begin
     next_phase = phase;
@@ -419,12 +461,7 @@ module sfa_classify
       end
       PHASE_ERROR: begin
         if (add_finished) begin
-          next_phase = order == 2'd0 ? PHASE_SPREAD : PHASE_COMPARE;
-        end
-      end
-      PHASE_COMPARE: begin
-        if (add_finished) begin
-          next_phase = order == 2'd3 ? PHASE_LIMIT : PHASE_SPREAD;
+          next_phase = measure ? PHASE_LIMIT : PHASE_SPREAD;
         end
       end
       PHASE_LIMIT: begin
@@ -464,8 +501,7 @@ module sfa_classify
       STEP_ADD_HIGH: begin
         if (begin_divisor || begin_error || next_spread) begin
           next_step = STEP_MULTIPLY;
-        end else if ((end_error && order != 2'd0) || (end_limit && !result_carry)
-                     || (end_divide_step && divide_count != 3'd7)) begin
+        end else if ((end_limit && !result_carry) || (end_divide_step && divide_count != 3'd7)) begin
           next_step = STEP_ADD_LOW;
         end else begin
           next_step = STEP_IDLE;
@@ -498,7 +534,7 @@ module sfa_classify
       finish_pending <= !start && (finish_pending || finish);
       done <= phase == PHASE_DONE;
       if (phase == PHASE_DONE) begin
-        mod <= best_order;
+        mod <= order;
         evm <= saturated ? 8'd255 : quotient;
       end
     end
@@ -519,7 +555,7 @@ module sfa_classify
     end else if (next_spread) begin
       mac_sum <= ~(64'(sum_absolute) << 10);
       mac_carry <= ~(64'(sum_product[next_order]) << 11);
-      mac_operand <= 64'({sum_square[next_order], 3'b000}) + 64'({sample_sixteenths, 5'b00000});
+      mac_operand <= 64'({sum_square[next_order], 3'b000}) + 64'(level_sum);
       mac_multiplier <= spacing[next_order];
     end else if (begin_error) begin
       mac_sum <= 64'({sum_energy, 18'd0});
@@ -549,6 +585,16 @@ module sfa_classify
       order <= next_order;
     end
 
+    if (begin_first_spread) begin
+      measure <= 1'b0;
+    end else if (begin_measure) begin
+      measure <= 1'b1;
+    end
+
+    if (end_fit && order != 2'd3) begin
+      fit[order] <= result[63];
+    end
+
     if (step == STEP_ADD_LOW) begin
       adder_low <= low_total[31:0];
       adder_low_carry <= low_total[32];
@@ -561,18 +607,9 @@ module sfa_classify
     if (end_error) begin
       error <= result;
     end else if (limit_check) begin
-      error <= {best_error[59:0], 4'd0};
+      error <= {error[59:0], 4'd0};
     end else if (end_divide_step) begin
       error <= result_carry ? result : {error[62:0], 1'b0};
-    end
-
-    // the carry is set when best_error > error, so a tie keeps the lower order
-    if (end_error && order == 2'd0) begin
-      best_error <= result;
-      best_order <= '0;
-    end else if (end_compare && result_carry) begin
-      best_error <= error;
-      best_order <= order;
     end
 
     if (limit_check) begin

@@ -31,6 +31,7 @@ module sfa_tb;
   localparam logic [31:0] CORE_RESET = 32'h1;
   localparam logic [31:0] CORE_IDLE = 32'h2;
   localparam logic [31:0] SYNC_PENDING = 32'h4;
+  localparam logic [31:0] SATURATED = 32'h8;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -1257,6 +1258,7 @@ module sfa_tb;
       settings_mid_subframe = 0;
       finish_case("apb");
       check_last_cycles();
+      apb_expect(STATUS_ADDRESS, SATURATED, 0, "SATURATED after processing");
 
       // clearing ENABLE while filling drops the subframe
       set_counter_base();

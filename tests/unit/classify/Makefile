@@ -19,7 +19,7 @@ $(BUILD)/sim/Vtb_classify: tb_classify.sv $(SOURCES)
 	$(VERILATOR) $(VFLAGS) --top-module tb_classify --Mdir $(BUILD)/sim $(SOURCES) tb_classify.sv > $(BUILD)/sim_build.log 2>&1 \
 		|| (tail -30 $(BUILD)/sim_build.log; exit 1)
 
-classify: $(BUILD)/sim/Vtb_classify classify_golden.py
+classify: $(BUILD)/sim/Vtb_classify classify_golden.py $(ROOT)/model/sfa_model.py
 	python3 classify_golden.py 1 > $(BUILD)/cases1.txt
 	$< $(RUN_FLAGS) +cases=$(BUILD)/cases1.txt | tee $(BUILD)/seed1.log
 	grep -q '^PASS' $(BUILD)/seed1.log

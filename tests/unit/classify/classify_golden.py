@@ -1,10 +1,21 @@
 #!/usr/bin/env python3
 """Classifier cases with the decision and EVM that the specification's
-arithmetic gives, computed sample by sample."""
+arithmetic gives.  The error energies are computed sample by sample, and the
+decision is the reference model's rule.  Besides noisy records of each order
+the cases hold, for every order and three sizes, a record whose E_Q lies just
+below the limit T_Q and one at or just above it (within 2^21, against limits
+of 2^35 and more), where that order's fit alone changes the decision."""
 
 import math
+import os
 import random
 import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import sfa_model as model  # noqa: E402
 
 SIZES = [1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36,
          40, 45, 48, 50, 54, 60, 64, 72, 75, 80, 81, 90, 96, 100]
@@ -43,10 +54,14 @@ def error_energy(samples, spacing, levels):
     return total
 
 
+def limits(size_index):
+    return model.fit_limits(12 * SIZES[size_index])
+
+
 def expected(size_index, samples):
     _, width, spacing = constants(size_index)
     energies = [error_energy(samples, spacing[order], LEVELS[order]) for order in range(4)]
-    best = min(range(4), key=lambda order: (energies[order], order))
+    best = model.decide(energies, limits(size_index))
     count = 12 * 12 * SIZES[size_index]
     evm = min(255, (4096 * energies[best]) // (count * width * width))
     return best, evm
@@ -87,6 +102,52 @@ def make_samples(rng, size_index, order, noise, scale, mode):
     return samples
 
 
+def near_limit(rng, size_index, order, below):
+    """Points of the order whose values are moved, one at a time, until E of
+    the order lies just below its limit, or at or just above it.  QPSK values
+    move only to 256-QAM levels, so that the record fits 256-QAM and the
+    QPSK limit decides between the two."""
+    _, _, spacing = constants(size_index)
+    levels = LEVELS[order]
+    limit = limits(size_index)[order]
+    samples = np.array(make_samples(rng, size_index, order, 0.0, 1.0, "points"), dtype=np.int64)
+    squares = model.axis_error(512 * samples, levels, spacing[order]) ** 2
+    energy = int(squares.sum())
+    candidates = np.arange(-32768, 32768, dtype=np.int64)
+    if order == 0:
+        candidates = candidates[np.abs(model.axis_error(512 * candidates, LEVELS[3], spacing[3])) * 4 <= spacing[3]]
+    candidate_squares = model.axis_error(512 * candidates, levels, spacing[order]) ** 2
+
+    # fill up to just below the limit
+    for slot in rng.sample(range(samples.size), samples.size):
+        k, axis = divmod(slot, 2)
+        totals = energy - int(squares[k, axis]) + candidate_squares
+        fitting = np.flatnonzero(totals < limit)
+        if fitting.size == 0:
+            continue
+        pick = int(fitting[np.argmax(totals[fitting])])
+        samples[k, axis] = candidates[pick]
+        squares[k, axis] = candidate_squares[pick]
+        energy = int(totals[pick])
+        if limit - energy < 64 * spacing[order]:
+            break
+
+    # the closest step over a few hundred values
+    best = None
+    for slot in rng.sample(range(samples.size), min(400, samples.size)):
+        k, axis = divmod(slot, 2)
+        gaps = energy - int(squares[k, axis]) + candidate_squares - limit
+        side = np.flatnonzero((gaps < 0) if below else (gaps >= 0))
+        if side.size == 0:
+            continue
+        pick = int(side[np.argmin(np.abs(gaps[side]))])
+        if best is None or abs(int(gaps[pick])) < abs(best[0]):
+            best = (int(gaps[pick]), k, axis, int(candidates[pick]))
+    gap, k, axis, value = best
+    samples[k, axis] = value
+    return [tuple(int(v) for v in pair) for pair in samples], gap
+
+
 def main():
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
     rng = random.Random(seed)
@@ -99,8 +160,15 @@ def main():
     for _ in range(12):
         cases.append((rng.randrange(12), rng.randrange(4), rng.choice([0.0, 0.001, 0.01, 0.05, 0.3]),
                       rng.choice([1.0, 0.9, 1.1]), "points"))
-    for size_index, order, noise, scale, mode in cases:
-        samples = make_samples(rng, size_index, order, noise, scale, mode)
+    records = [(size_index, make_samples(rng, size_index, order, noise, scale, mode))
+               for size_index, order, noise, scale, mode in cases]
+    for size_index in (0, 5, 9):
+        for order in range(4):
+            for below in (True, False):
+                samples, gap = near_limit(rng, size_index, order, below)
+                print(f"near limit: size {size_index} order {order} E - T {gap}", file=sys.stderr)
+                records.append((size_index, samples))
+    for size_index, samples in records:
         best, evm = expected(size_index, samples)
         _, width, spacing = constants(size_index)
         print(f"case {size_index} {best} {evm} {len(samples)} {width} {' '.join(map(str, spacing))}")
