@@ -117,3 +117,68 @@ Second set of cases
      - medium
      - Fixed: all settings are latched together when processing takes a buffer.
      - ``apb``
+
+Third set: closure findings
+---------------------------
+
+C1 changed the architecture after RTL freeze, so its rule went through the
+design review before the RTL was changed.  The reviewer had no part in the
+rule and read the requirements and the changed Classification section.  Its
+findings are C1-R1 to C1-R6.  The ``classify`` bench run failed on the old
+rule (15 of its 27 records differed in order or EVM) before the RTL was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - C1
+     - The least-error rule reports a one-block QPSK user at 10 dB as 256-QAM with a small EVM, because a denser grid always leaves less error once noise fills its cells.
+     - high
+     - Fixed in the specification, model and RTL: QPSK when its normalized error is below 8/16 of the error that noise spread evenly over its decision cell would leave, else the highest of 16-, 64- and 256-QAM below 15/16, 13/16 and 12/16, else QPSK.  The EVM is measured against the decided order.
+     - ``classify``; the model's statistical test (1,000 trials a point, seed 1), which fails on the old rule; unit bench of the classifier
+   * - C2
+     - The channel estimate's CORDIC differs from the exact ``rint(1024 atan2 / 2 pi)`` near a rounding boundary, so model and RTL are not bit-exact there and mutant 5 survives.
+     - medium
+     - Fixed: the specification gives the CORDIC as the RTL computes it (iterations, widths, rounding) and the model does the same bit for bit.
+     - ``freq_offset`` (a subframe at a rounding boundary, which catches mutant 5); unit bench of the channel estimate
+   * - C3
+     - The clock trunk costs about 46 ps of latency and about 1,300 hold buffers against the tree builder's tree.
+     - medium
+     - Attempted and rejected: a trunk without the feed repeater gave 321.4 ps instead of 329.7 ps, but 4,173 hold buffers instead of 2,874.  The trunk of run 008 is kept.
+     - runs/009 (trial at global route and final flow)
+   * - C1-R1
+     - On a three-tap channel the zero-forcing equalizer raises the noise where the channel fades, so records of 6 blocks or more are mostly misread near their order's lowest ratio.
+     - medium
+     - Stated as a limitation with its figures; the rule is not the cause (98 to 100% at 60 dB).  A minimum mean-square error equalizer would change the architecture.
+     - the review's trials, in the specification
+   * - C1-R2
+     - A degraded 256- or 64-QAM record falls to QPSK or 16-QAM rather than to the next lower order, and the record has no field that marks it.
+     - medium
+     - Stated as a limitation with its figures.
+     - the review's trials, in the specification
+   * - C1-R3
+     - The EVM has almost no resolution in the range where 256-QAM is used (median 0 to 1 at 35 to 40 dB).
+     - medium
+     - Stated as a limitation.
+     - the review's trials, in the specification
+   * - C1-R4
+     - The widths of ``E_Q`` and of ``E_Q - T`` were not shown to fit 64 bits.
+     - low
+     - Stated: ``E_Q`` is below ``2^63`` at 100 blocks and ``T`` below ``2^44``, so both are exact in 64-bit two's complement.
+     - unit bench of the classifier (full-scale records)
+   * - C1-R5
+     - The rule holds only over a window of input levels.
+     - low
+     - Stated: every point reaches 99% from 15 to 300 rms.
+     - the review's trials, in the specification
+   * - C1-R6
+     - Some percentiles quoted for the fractions came from too few trials.
+     - low
+     - Corrected in the specification from the review's trials.
+     - the specification's Classification section

@@ -892,7 +892,17 @@ estimate, and the rest of the design about 61,000.  ``LANES`` is 1, the value
 nearest the first estimate of 50,000 placed cells, and one lane meets the
 cycle budget.  The planned size is therefore corrected to about 94,000 placed
 cells, the one-lane figure once the tree, scan and repair buffers are placed
-(94,184 in run 008), and the locked cell limit of 190,000 is twice that.
+(94,184 in run 008 and 95,657 in run 009), and the locked cell limit of
+190,000 is twice that.
+
+Netlist freeze
+--------------
+
+The base revision is frozen at commit 3686320: its RTL, the flow's scripts
+and settings, the clock trunk and the outline.  Run 009 built the frozen
+routed database from that commit, twice with the same final DEF and netlist,
+and the whole sign-off passed on it.  The ECO revision starts from this
+database and changes none of these.
 
 Floorplan
 ---------

@@ -21,3 +21,8 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 008_clock_trunk,clock tree,1,24.8,0.0,17.2,5.7,,,13256,91946,9.3,5910f17
 008_clock_trunk,global route,1,27.8,0.0,20.0,6.5,0,,13444,94184,9.7,5910f17
 008_clock_trunk,final,1,28.7,0.0,20.7,6.3,0,0,13444,94184,9.7,5910f17
+009_netlist_freeze,final (trial: no feed repeater),1,24.8,0.0,20.3,6.4,0,0,13533.7,95274,8.7,ed7ba93 with the trunk under trial
+009_netlist_freeze,placement,1,17.7,0.0,28.9,-3.7,,,13148.8,92018,10.0,3686320
+009_netlist_freeze,clock tree,1,17.0,0.0,20.9,6.0,,,13347.2,93246,10.6,3686320
+009_netlist_freeze,global route,1,20.3,0.0,20.4,6.8,0,,13595.7,95657,16.9,3686320
+009_netlist_freeze,final,1,26.9,0.0,20.6,6.4,0,0,13595.7,95657,16.9,3686320
