@@ -68,42 +68,114 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/def_to_gds.py
 		|| (tail -20 6_final_gds.log; exit 1)
 	tail -1 $(BUILD)/6_final_gds.log
 
-# hand-off views: GDS, abstract, netlist, constraints, and Liberty and SPEF
-# for each corner. The models read the constraints without the board's
-# driving cell.
+# functional ECO on the routed base database: the patched RTL is synthesized
+# alike, its changed cones replace the base's in a copy of the database, and
+# the copy is routed again where it changed, filled and extracted
+include eco/eco.mk
+
+ECO_BUILD := build/sfa_eco
+ECO_CHANGE_LIMIT := 200
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco eco-synth eco-checks eco-eq eco-eq-run
+
+eco: $(ECO_BUILD)/6_final.gds
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# the inner make builds the ECO's synthesis with the generic rule
+ifneq ($(BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/1_synth.v: $(ECO_SRC)/design.json constraints/sfa.sdc constraints/sfa_func.sdc tools/synth.tcl \
+		tools/tools.mk flow/unit_counts.py
+	$(MAKE) $@ BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
+
+$(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb flow/eco_cones.py
+	python3 flow/eco_cones.py --base $(BUILD)/6_final.v --eco $(ECO_BUILD)/1_synth.v --ignore-port 'scan_out*' \
+		--tcl $@ > $(ECO_BUILD)/eco_cones.log || (tail -5 $(ECO_BUILD)/eco_cones.log; exit 1)
+	grep -v endpoint $(ECO_BUILD)/eco_cones.log
+
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_edits.tcl $(BUILD)/6_final.odb flow/kit.tcl flow/settings.tcl flow/eco.tcl \
+		constraints/sfa.sdc
+	FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) $(PNR_THREADS) $(WIDE_CORES) \
+		-exit flow/eco.tcl > $(ECO_BUILD)/5_route.log 2>&1 || (tail -20 $(ECO_BUILD)/5_route.log; exit 1)
+	grep '^figure: eco_' $(ECO_BUILD)/5_route.log
+
+# the base revision's last stages, on the ECO's folder
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
+		constraints/sfa.sdc
+	FLOW_BUILD=$(ECO_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/final.tcl > $(ECO_BUILD)/6_final.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/6_final.log; exit 1)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def_to_gds.py
+	cd $(ECO_BUILD) && timeout 1800 python3 $(CURDIR)/flow/def_to_gds.py 6_final.def 6_final.gds > 6_final_gds.log 2>&1 \
+		|| (tail -20 6_final_gds.log; exit 1)
+	tail -1 $(ECO_BUILD)/6_final_gds.log
+endif
+
+# hand-off views of each revision in its own folder: GDS, abstract, netlist,
+# the constraints of both modes, and Liberty and SPEF for each corner. The
+# models read the constraints without the board's driving cell.
 VIEWS := build/views
 VIEW_CORNERS := slow typical fast
+REVISIONS := sfa sfa_eco
 
-views: $(BUILD)/6_final.gds flow/kit.tcl flow/views.tcl constraints/sfa.sdc constraints/sfa_func.sdc
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/sdc
-	cp constraints/sfa_func.sdc $(VIEWS)/sdc/
+views: $(addprefix views-,$(REVISIONS))
+
+views-sfa views-sfa_eco: views-%: flow/kit.tcl flow/views.tcl constraints/sfa.sdc constraints/sfa_func.sdc \
+		constraints/sfa_shift.sdc
+	$(MAKE) build/$*/6_final.gds
+	rm -rf $(VIEWS)/$*
+	mkdir -p $(VIEWS)/$*/sdc
+	cp constraints/sfa_func.sdc constraints/sfa_shift.sdc $(VIEWS)/$*/sdc/
 	grep -q '^set_driving_cell' constraints/sfa.sdc
-	grep -v '^set_driving_cell' constraints/sfa.sdc > $(VIEWS)/sdc/sfa.sdc
-	cp $(BUILD)/6_final.gds $(VIEWS)/sfa.gds
+	grep -v '^set_driving_cell' constraints/sfa.sdc > $(VIEWS)/$*/sdc/sfa.sdc
+	cp build/$*/6_final.gds $(VIEWS)/$*/sfa.gds
 	for corner in common $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(RUN_PNR) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+		VIEW_CORNER=$$corner VIEWS=$(VIEWS)/$* FLOW_BUILD=build/$* $(PNR_THREADS) $(NUM_CORES) -exit flow/views.tcl \
+			> $(VIEWS)/$*/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/$*/views_$$corner.log; exit 1; }; \
 	done
-	ls $(VIEWS)
+	ls $(VIEWS)/$*
 
-# Sign-off rebuilds every stage from the RTL, runs the sign-off command in
-# full and then the project's own checks. Each of these must exist, and all
-# run before the verdict, so that one report shows every failure.
+# Sign-off rebuilds both revisions from the RTL, runs the sign-off command in
+# full on each and then the project's own checks on each layout. Each of
+# these must exist, and all run before the verdict, so that one report shows
+# every failure.
 OWN_SIGNOFF_CHECKS := four-state scan-shift slvt-share clock-figures check-floorplan
 
 signoff:
 	for target in $(OWN_SIGNOFF_CHECKS); do \
 		$(MAKE) -n $$target > /dev/null 2>&1 || { echo "signoff: no make target $$target"; exit 1; }; \
 	done
-	rm -rf $(BUILD) $(VIEWS)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO) $(VIEWS)
 	$(MAKE) views
 	status=0; \
 	timeout 7200 signoff run signoff/sfa.toml --out build/signoff/sfa || status=1; \
+	timeout 7200 signoff run signoff/sfa_eco.toml --out build/signoff/sfa_eco || status=1; \
 	for target in $(OWN_SIGNOFF_CHECKS); do \
-		$(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+		$(MAKE) $$target || { echo "signoff: $$target failed on sfa"; status=1; }; \
+		$(MAKE) $$target $(ECO_CHECK_SETTINGS) || { echo "signoff: $$target failed on sfa_eco"; status=1; }; \
 	done; \
 	exit $$status
+
+# equivalence of the ECO's final netlist with the patched RTL, scan held off
+eco-eq: $(ECO_BUILD)/6_final.gds
+	$(MAKE) eco-eq-run BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
+
+eco-eq-run:
+	$(RUN_EQUIV) --netlist $(BUILD)/6_final.v --out $(BUILD)/eq_6_final $(RTL_FILES)
+
+# the own checks on the ECO layout alone
+eco-checks: $(ECO_BUILD)/6_final.gds
+	status=0; \
+	for target in $(OWN_SIGNOFF_CHECKS); do \
+		$(MAKE) $$target $(ECO_CHECK_SETTINGS) || { echo "eco-checks: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# the own checks on the ECO layout
+ECO_CHECK_SETTINGS := CHECKS=build/checks_eco NETLIST=$(ECO_BUILD)/6_final.v CHAINS=$(ECO_BUILD)/scan_chains.tsv \
+	DEF_OR_NETLIST=$(ECO_BUILD)/6_final.def CLOCK_DEF=$(ECO_BUILD)/6_final.def CLOCK_SPEF=$(ECO_BUILD)/6_final.spef \
+	FOUR_STATE_PATCH=eco/rtl.patch FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def FLOORPLAN_SYNTH=$(ECO_BUILD)/1_synth.v
 
 # continuous integration: through global placement, with the constraint,
 # macro and supply checks and the floorplan targets
@@ -132,9 +204,11 @@ early: $(BUILD)/3_place.odb
 	timeout 3600 signoff run signoff/sfa.toml --early $(BUILD)/3_place.def --out build/signoff_early
 
 # floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --synth $(BUILD)/1_synth.v \
-		--chains $(BUILD)/scan_chains.tsv
+FLOORPLAN_DEF ?= $(BUILD)/3_place.def
+FLOORPLAN_SYNTH ?= $(BUILD)/1_synth.v
+
+check-floorplan: $(if $(filter $(BUILD)/3_place.def,$(FLOORPLAN_DEF)),$(BUILD)/3_place.odb)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --synth $(FLOORPLAN_SYNTH) --chains $(CHAINS)
 
 # the bad case turns a macro, puts clk on the north edge, shifts chain 7 on
 # clk and has another outline: the check must fail on each of these.
@@ -165,11 +239,12 @@ clean-flow:
 # continuous integration: the test command of the README
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-early-global
+.PHONY: ci ci-model ci-bench ci-early-global ci-eco-bench ci-eco-early
 
-ci: ci-model ci-bench ci-flow
+ci: ci-model ci-bench ci-eco-bench ci-flow
 	$(MAKE) ci-eq EQ_STAGE=3_1_global
 	$(MAKE) ci-early-global
+	$(MAKE) ci-eco-early
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -179,6 +254,17 @@ ci-bench:
 
 ci-early-global: $(BUILD)/3_1_global.odb
 	timeout 3600 signoff run signoff/sfa.toml --early $(BUILD)/3_1_global.def --out $(CI_OUT)/early
+
+# the ECO revision: its lock, design and bench, and its early sign-off on a
+# placement of the patched RTL of its own
+ECO_CI_BUILD := build/ci_eco
+
+ci-eco-bench: eco-sources
+	timeout 1800 signoff run signoff/sfa_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_bench
+
+ci-eco-early: eco-sources
+	$(MAKE) $(ECO_CI_BUILD)/3_1_global.odb BUILD=$(ECO_CI_BUILD) RTL_FILES="$(ECO_RTL)"
+	timeout 3600 signoff run signoff/sfa_eco.toml --early $(ECO_CI_BUILD)/3_1_global.def --out $(CI_OUT)/eco_early
 
 # own sign-off scripts: what the sign-off command does not measure, each with
 # a bad case that must fail
@@ -200,7 +286,8 @@ own-checks-bad: four-state-bad scan-shift-bad slvt-share-bad clock-figures-bad
 
 # no control output unknown after both resets, from an unknown start
 four-state:
-	scripts/four_state --simulator "$(RUN_FOUR_STATE)" --out $(CHECKS)/four_state
+	scripts/four_state --simulator "$(RUN_FOUR_STATE)" --out $(CHECKS)/four_state \
+		$(if $(FOUR_STATE_PATCH),--patch $(FOUR_STATE_PATCH))
 
 # The bad case drops the reset of rpt_valid.
 four-state-bad:
