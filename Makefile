@@ -77,7 +77,7 @@ ECO_BUILD := build/sfa_eco
 ECO_CHANGE_LIMIT := 200
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco eco-synth eco-checks eco-eq eco-eq-run
+.PHONY: eco eco-synth eco-checks eco-eq eco-eq-run metric-loop
 
 eco: $(ECO_BUILD)/6_final.gds
 
@@ -164,6 +164,14 @@ eco-eq: $(ECO_BUILD)/6_final.gds
 eco-eq-run:
 	$(RUN_EQUIV) --netlist $(BUILD)/6_final.v --out $(BUILD)/eq_6_final $(RTL_FILES)
 
+# slack of the metric loop on the final layout of each revision
+metric-loop: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	for build in $(BUILD) $(ECO_BUILD); do \
+		FLOW_BUILD=$$build $(PNR_THREADS) $(NUM_CORES) -exit flow/metric_loop.tcl > $$build/metric_loop.log 2>&1 \
+			|| { tail -5 $$build/metric_loop.log; exit 1; }; \
+		echo "$$build: `grep -m1 'slack (' $$build/metric_loop.log`"; \
+	done
+
 # the own checks on the ECO layout alone
 eco-checks: $(ECO_BUILD)/6_final.gds
 	status=0; \
@@ -239,11 +247,26 @@ clean-flow:
 # continuous integration: the test command of the README
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-early-global ci-eco-bench ci-eco-early
+.PHONY: ci ci-model ci-bench ci-early-global ci-eco-bench ci-eco-early ci-lane-checks ci-lane-base ci-lane-eco
 
-ci: ci-model ci-bench ci-eco-bench ci-flow
+# three lanes side by side: the functional checks, the base revision's flow
+# and the ECO revision's placement, each printed when it ends. The patched
+# sources are made first, since two lanes read them.
+ci:
+	$(MAKE) eco-sources
+	$(MAKE) -j3 --output-sync=target ci-lane-checks ci-lane-base ci-lane-eco
+
+ci-lane-checks:
+	$(MAKE) ci-model
+	$(MAKE) ci-bench
+	$(MAKE) ci-eco-bench
+
+ci-lane-base:
+	$(MAKE) ci-flow
 	$(MAKE) ci-eq EQ_STAGE=3_1_global
 	$(MAKE) ci-early-global
+
+ci-lane-eco:
 	$(MAKE) ci-eco-early
 
 ci-model:

@@ -1032,18 +1032,21 @@ at full scale, and a sticky flag records that a clamp has happened.  The flag
 is read as ``STATUS.SATURATED`` (bit 3).  The base revision reserves that bit
 and reads it as 0.
 
-Clamp.  Each update of a metric forms the 33-bit sum of the stored or
-forwarded metric and ``e(k)``.  When bit 32 of that sum is set, the metric is
-written as ``2^32 - 1``.  Because ``e(k)`` is never negative, this gives
-``G(h, w) = min(S, 2^32 - 1)``, where ``S`` is the exact sum over the window.
-In joint mode slot 1 adds to the clamped value of slot 0, which gives the
-minimum of the two slots' exact total and ``2^32 - 1``.  The first sample of a
-window still writes ``e(k)``, which cannot clamp.  The peak search, ``T`` and
-the share take the clamped metrics without change, and a tie of several
-clamped metrics goes to the first, as for any tie.  The clamp is placed after
-the select of each bank's sum, as an OR of the carry into all 32 bits, so the
-adder still feeds the select directly and the loop keeps about 60 ps of its
-943 ps for it.
+Clamp.  Each update of a metric adds ``e(k)`` to the stored or forwarded
+metric, and the carry out of that 32-bit add clamps the result: when it is
+set, the metric is written as ``2^32 - 1``.  Because ``e(k)`` is never
+negative, this gives ``G(h, w) = min(S, 2^32 - 1)``, where ``S`` is the exact
+sum over the window.  In joint mode slot 1 adds to the clamped value of slot
+0, which gives the minimum of the two slots' exact total and ``2^32 - 1``.
+The first sample of a window still writes ``e(k)``, which cannot clamp.  The
+peak search, ``T`` and the share take the clamped metrics without change, and
+a tie of several clamped metrics goes to the first, as for any tie.
+
+The carry is formed from the top bits of the two operands and of the sum
+(both top bits set, or one set and the sum's top bit clear), so the base
+revision's adders stay as they are.  It is selected with the bank's sum and
+ORed into all 32 written bits after the select, and the select's output is
+kept through synthesis, so that the ECO finds the base revision's net there.
 
 Flag.  The flag (``u_metric.saturated``, in the ``clk`` domain) is set by every
 update whose sum exceeds ``2^32 - 1``, in any pilot pass, slot or prefix
@@ -1099,8 +1102,9 @@ cycles (170 ns), so a read started after a record has been accepted sees every
 clamp of that record's searches.  A flag cleared by a core reset reads 0 from
 the ``pclk`` cycle in which ``STATUS.CORE_RESET`` first reads 1.
 
-Size.  The change adds three flops and, by estimate, about 50 gates: the
-carry out of the five 32-bit adders, its select in each bank, buffers for the
-carry, which drives the 32 written bits of its bank, and the flag's set logic.
-The OR of the carry is expected to merge with each bit's select into one
-AND-OR gate, so that the written bits add no cells.
+Size.  The ECO copies 316 cells from the patched netlist, three of them
+flops: the OR of the carry into each bank's written bits, the enable select
+of the 128 forwarded-sum flops, which now take the clamped sum, the carry of
+each of the five adds and the flag's set logic.  The 191 gates that fed the
+old selects are removed, and repair buffers and sizes the new cells alone.
+Run 010 gives the figures.

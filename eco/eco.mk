@@ -30,7 +30,7 @@ export ECO_DESIGN
 eco-sources: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: design.json eco/rtl.patch eco/bench.patch eco/eco.mk $(RTL_FILES) tests/cases/FORMAT.rst \
-		$(wildcard tb/* model/* tests/bench/*)
+		$(wildcard tb/*.sv model/*.py tests/bench/*.sh tests/bench/*.py)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_CASES)
 	cp -r rtl tb model $(ECO_SRC)/

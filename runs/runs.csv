@@ -26,3 +26,5 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 009_netlist_freeze,clock tree,1,17.0,0.0,20.9,6.0,,,13347.2,93246,10.6,3686320
 009_netlist_freeze,global route,1,20.3,0.0,20.4,6.8,0,,13595.7,95657,16.9,3686320
 009_netlist_freeze,final,1,26.9,0.0,20.6,6.4,0,0,13595.7,95657,16.9,3686320
+010_functional_eco,ECO final (trial: flag on chain 5),1,26.9,0.0,20.6,6.4,0,0,13617.6,95850,16.9,scripts of c58a724 with the flag on the nearest chain
+010_functional_eco,ECO final,1,21.5,0.0,20.6,6.4,0,0,13613.7,95844,16.9,c58a724

@@ -13,3 +13,18 @@ sfa,setup_slack_ns,0.035771
 sfa,synth_cells,83563
 sfa,timed_endpoints,64202
 sfa,wire_length_um,1.07657e+06
+sfa_eco,bench_subframe_cycles,848405
+sfa_eco,cell_area_um2,13613.7
+sfa_eco,core_area_um2,94289.4
+sfa_eco,die_area_um2,96983.8
+sfa_eco,eco_cells_changed,0
+sfa_eco,excepted_endpoints,5654
+sfa_eco,exceptions,10
+sfa_eco,hold_slack_ns,0.001797
+sfa_eco,max_delays_ns,0.943
+sfa_eco,period_ns,0.943
+sfa_eco,power_mw,208.638
+sfa_eco,setup_slack_ns,0.014802
+sfa_eco,synth_cells,82890
+sfa_eco,timed_endpoints,64214
+sfa_eco,wire_length_um,1.08093e+06
