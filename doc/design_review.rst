@@ -141,7 +141,7 @@ changed.
      - The least-error rule reports a one-block QPSK user at 10 dB as 256-QAM with a small EVM, because a denser grid always leaves less error once noise fills its cells.
      - high
      - Fixed in the specification, model and RTL: QPSK when its normalized error is below 8/16 of the error that noise spread evenly over its decision cell would leave, else the highest of 16-, 64- and 256-QAM below 15/16, 13/16 and 12/16, else QPSK.  The EVM is measured against the decided order.
-     - ``classify``; the model's statistical test (1,000 trials a point, seed 1), which fails on the old rule; unit bench of the classifier
+     - ``classify``; the model's statistical test (2,000 flat-channel and 1,000 selective-channel trials a point, seed 1), which fails on the old rule; unit bench of the classifier
    * - C2
      - The channel estimate's CORDIC differs from the exact ``rint(1024 atan2 / 2 pi)`` near a rounding boundary, so model and RTL are not bit-exact there and mutant 5 survives.
      - medium

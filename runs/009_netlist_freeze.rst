@@ -27,11 +27,11 @@ bench runs pass bit-exact against the model, and the classifier takes
 about 240 cycles after the last sample.  The workload subframe takes
 848,405 cycles against 1,060,000.
 
-The model's statistical test draws 1,000 records a point (seed 1) at each
-order's lowest ratio and every 3 dB above it up to 40 dB.  Every point on
-the flat channel reaches 99%, and the test fails on the old rule.  The
-frequency-selective figures and the review's limitations are in the
-specification.
+The model's statistical test draws 2,000 flat-channel and 1,000
+frequency-selective records a point (seed 1) at each order's lowest ratio
+and every 3 dB above it up to 40 dB. Every point on the flat channel reaches
+99%, and the test fails on the old rule. The frequency-selective figures and
+the review's limitations are in the specification.
 
 Clock trunk attempt
 -------------------

@@ -156,3 +156,11 @@ not judge chain balance.  The project's own scripts on the recorded layout:
      - latency at most 341.0 ps at SS, clock-pin slew 36.6 ps at TT, as in run 009
    * - floorplan check
      - no miss; chains [1910, 1911, 1910, 1911, 1911, 1911, 1911, 332]
+
+Repeatability
+-------------
+
+The release build from a clean checkout of commit 4fee274 gave the base
+revision's final DEF and netlist with the digests of run 009, and the ECO's
+final DEF with the digest of the recorded ECO layout
+(``a38347d55d8db0cd2bd5f4e57364859dba9e898f8fa24cb7613662c43caf3e60``).

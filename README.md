@@ -69,8 +69,9 @@ is the nearest setting (runs/001, doc/plan.rst). The locked cell limit of
 - C1 (classifier): fixed. The least-error rule became a rule by normalized
   error against a fit table, in the specification, model and RTL. The
   `classify` bench run failed on the old RTL before the change and passes
-  now, and the model's statistical test (1,000 trials a point, seed 1) is in
-  CI. The review's limitations are stated in the specification: misreads on
+  now, and the model's statistical test (2,000 flat-channel and 1,000
+  selective-channel trials a point, seed 1) is in CI. The review's
+  limitations are stated in the specification: misreads on
   frequency-selective records of 6 blocks or more near each order's lowest
   ratio, degraded records that fall to QPSK or 16-QAM, and little EVM
   resolution near 256-QAM.
