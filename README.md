@@ -20,6 +20,18 @@ at full scale and adds the sticky `STATUS.SATURATED` flag, made by a scripted
 functional ECO on the base revision's routed database and signed off in run
 010.
 
+## Release 1.0
+
+Release 1.0 is commit 4fee274, and the figures below come from that commit's
+layouts. From a clean checkout of it, `make signoff` rebuilt both revisions,
+gave SIGNOFF PASS on both configurations, and every own script passed on
+both layouts. `signoff run --release` then gave SIGNOFF PASS on both (29
+checks on signoff/sfa.toml, 30 on signoff/sfa_eco.toml; runs/011). Nothing
+stands in signoff/pending or tb/pending. Closed in this release: the netlist
+freeze of the base revision with the closure findings C1 and C2 fixed and C3
+attempted, the functional ECO, the hand-off views of both revisions and the
+integration notes. What stays open is listed under known weaknesses below.
+
 ## Targets and results
 
 Figures come from the whole sign-off runs 009 (base) and 010 (ECO) and the
