@@ -120,9 +120,8 @@ the ECO netlist equal to the patched RTL's synthesis, and its rtl group
 compared the netlist with the patched RTL (11,913 of 13,729 registers proved,
 the rest by 64 random runs of 20,000 cycles with no difference).  The
 equivalence tool proved the ECO's final netlist equal to the patched RTL
-with scan held off (``make eco-eq``)::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+with scan held off (``make eco-eq``): its verdict was equivalent, with exit
+status 0.
 
 Sign-off
 --------
