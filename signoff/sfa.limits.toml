@@ -87,3 +87,8 @@ min = 38000
 figure = "die_area_um2"
 min = 96900
 max = 97000
+
+# power recovery: the workload's activity at TT, from 208.6 mW in release 1.0
+[[goal]]
+figure = "power_mw"
+max = 150
