@@ -240,6 +240,7 @@ module sfa #(
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     sfa_subframe_buffer u_buffer (
       .clk     (clk),
+      .scan_en (scan_en),
       .rst_n   (core_rst_n),
       .select  (proc_index == b[0]),
       .wr_en   (buf_wr_en[b]),
@@ -451,6 +452,7 @@ module sfa #(
 
   sfa_chest u_chest (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (core_rst_n),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
@@ -519,6 +521,7 @@ module sfa #(
   // metric and classifier
   sfa_metric u_metric (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (core_rst_n),
     .joint        (joint),
     .y_valid      (y_valid),

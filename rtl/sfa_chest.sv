@@ -1,5 +1,6 @@
 module sfa_chest (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         cmd_valid,
   output logic         cmd_ready,
@@ -875,6 +876,7 @@ module sfa_chest (
 
   sfa_sram_256x128 u_estimate (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (mem_ce),
     .we    (pack_we),
     .addr  (mem_addr),

@@ -1,4 +1,6 @@
-module sfa_clock_gate (
+module sfa_clock_gate #(
+  parameter bit MACRO = 1'b0
+) (
   input  logic clk,
   input  logic enable,
   input  logic reset_active,
@@ -11,11 +13,23 @@ module sfa_clock_gate (
 
   assign gate_enable = enable | reset_active;
 
-  ICGx1_ASAP7_75t_R u_icg (
-    .CLK  (clk),
-    .ENA  (gate_enable),
-    .SE   (test_enable),
-    .GCLK (gclk)
-  );
+  // A macro clock pin loads as much as 40 register clock pins, so its gate
+  // takes the strongest cell, which drives it as fast as the buffer it
+  // replaces.
+  if (MACRO) begin : g_cell
+    ICGx8DC_ASAP7_75t_SL u_icg (
+      .CLK  (clk),
+      .ENA  (gate_enable),
+      .SE   (test_enable),
+      .GCLK (gclk)
+    );
+  end else begin : g_cell
+    ICGx4_ASAP7_75t_SL u_icg (
+      .CLK  (clk),
+      .ENA  (gate_enable),
+      .SE   (test_enable),
+      .GCLK (gclk)
+    );
+  end
 
 endmodule

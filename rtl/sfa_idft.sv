@@ -370,6 +370,7 @@ module sfa_idft #(
 
   sfa_idft_twiddle u_twiddle (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_n                 (rst_n),
     .tw_we                 (tw_we),
     .tw_addr               (tw_addr),
@@ -449,6 +450,7 @@ module sfa_idft #(
   for (genvar k = 0; k < 6; k++) begin : g_bank
     sfa_rf_128x64 u_bank (
       .clk   (clk),
+      .scan_en (scan_en),
       .ren   (bank_ren[k]),
       .raddr (bank_raddr[k]),
       .rdata (bank_rdata[k]),

@@ -1,5 +1,6 @@
 module sfa_idft_twiddle (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic               tw_we,
   input  logic [7:0]         tw_addr,
@@ -154,6 +155,7 @@ module sfa_idft_twiddle (
 
   sfa_sram_256x32 u_table (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (write_q || read_q),
     .we    (write_q),
     .addr  (write_q ? write_addr_q : read_addr_q),

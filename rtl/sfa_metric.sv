@@ -2,6 +2,7 @@ module sfa_metric
   import sfa_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        joint,
   input  logic        y_valid,
@@ -246,6 +247,7 @@ module sfa_metric
 
     sfa_rf_128x64 u_bank (
       .clk   (clk),
+      .scan_en (scan_en),
       .ren   (bank_ren[bank]),
       .raddr (bank_raddr),
       .rdata (bank_rdata[bank]),

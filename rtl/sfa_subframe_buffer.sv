@@ -1,5 +1,6 @@
 module sfa_subframe_buffer (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         select,
 
@@ -32,6 +33,7 @@ module sfa_subframe_buffer (
 
     sfa_sram_256x256 u_bank (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (bank_write[bank] || bank_read[bank]),
       .we    (bank_write[bank]),
       .addr  (row),

@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build/unit_idft
 RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_idft.sv $(wildcard $(ROOT)/rtl/sfa_idft_*.sv) \
   $(ROOT)/rtl/sfa_rf_128x64.sv $(ROOT)/rtl/sfa_sram_256x32.sv $(ROOT)/rtl/sfa_clock_gate.sv
 MODELS := $(ROOT)/rtl/macros/fakeregfile_128x64.sv $(ROOT)/rtl/macros/fakeram7_256x32.sv \
-  $(ROOT)/rtl/macros/ICGx1_ASAP7_75t_R.sv
+  $(ROOT)/rtl/macros/ICGx4_ASAP7_75t_SL.sv $(ROOT)/rtl/macros/ICGx8DC_ASAP7_75t_SL.sv
 LANES_LIST := 1 2 3
 
 .PHONY: test golden rate lint clean

@@ -15,7 +15,7 @@ memories_SOURCES := $(RTL)/macros/fakeram7_256x256.sv $(RTL)/macros/fakeram_256x
                     $(RTL)/sfa_sram_256x256.sv $(RTL)/sfa_sram_256x128.sv $(RTL)/sfa_sram_256x32.sv \
                     $(RTL)/sfa_rf_128x64.sv $(RTL)/sfa_subframe_buffer.sv
 apb_SOURCES := $(RTL)/sfa_apb.sv $(cdc_handshake_SOURCES)
-clock_gate_SOURCES := $(RTL)/macros/ICGx1_ASAP7_75t_R.sv $(RTL)/sfa_clock_gate.sv $(RTL)/sfa_reset_sync.sv
+clock_gate_SOURCES := $(RTL)/macros/ICGx4_ASAP7_75t_SL.sv $(RTL)/macros/ICGx8DC_ASAP7_75t_SL.sv $(RTL)/sfa_clock_gate.sv $(RTL)/sfa_reset_sync.sv
 
 # runs: test name, then the plusargs of each run separated by commas
 cdc_handshake_RUNS := +seed=1 +src_half_ps=5000 +dst_half_ps=472, \

@@ -1,4 +1,4 @@
-module ICGx1_ASAP7_75t_R (
+module ICGx8DC_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
