@@ -140,7 +140,7 @@ views-sfa views-sfa_eco: views-%: flow/kit.tcl flow/views.tcl constraints/sfa.sd
 # full on each and then the project's own checks on each layout. Each of
 # these must exist, and all run before the verdict, so that one report shows
 # every failure.
-OWN_SIGNOFF_CHECKS := four-state scan-shift slvt-share clock-figures check-floorplan
+OWN_SIGNOFF_CHECKS := four-state scan-shift slvt-share clock-figures power-classes hold-buffers check-floorplan
 
 signoff:
 	for target in $(OWN_SIGNOFF_CHECKS); do \
@@ -180,10 +180,12 @@ eco-checks: $(ECO_BUILD)/6_final.gds
 	done; \
 	exit $$status
 
-# the own checks on the ECO layout
+# the own checks on the ECO layout; release 1.0's ECO layout (run 010) has
+# 2,750 hold buffers
 ECO_CHECK_SETTINGS := CHECKS=build/checks_eco NETLIST=$(ECO_BUILD)/6_final.v CHAINS=$(ECO_BUILD)/scan_chains.tsv \
 	DEF_OR_NETLIST=$(ECO_BUILD)/6_final.def CLOCK_DEF=$(ECO_BUILD)/6_final.def CLOCK_SPEF=$(ECO_BUILD)/6_final.spef \
-	FOUR_STATE_PATCH=eco/rtl.patch FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def FLOORPLAN_SYNTH=$(ECO_BUILD)/1_synth.v
+	FOUR_STATE_PATCH=eco/rtl.patch FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def FLOORPLAN_SYNTH=$(ECO_BUILD)/1_synth.v \
+	SIGNOFF_OUT=build/signoff/sfa_eco HOLD_BUFFER_MAX=2749
 
 # continuous integration: through global placement, with the constraint,
 # macro and supply checks and the floorplan targets
@@ -300,12 +302,16 @@ DEF_OR_NETLIST ?= $(BUILD)/6_final.def
 CLOCK_DEF ?= $(BUILD)/6_final.def
 CLOCK_SPEF ?= $(BUILD)/6_final.spef
 
+SIGNOFF_OUT ?= build/signoff/sfa
+POWER_REFERENCE ?=
+HOLD_BUFFER_MAX ?= 2754
+
 .PHONY: own-checks own-checks-bad four-state four-state-bad scan-shift scan-shift-bad slvt-share slvt-share-bad \
-	clock-figures clock-figures-bad
+	clock-figures clock-figures-bad power-classes power-classes-bad hold-buffers hold-buffers-bad
 
-own-checks: four-state scan-shift slvt-share clock-figures
+own-checks: four-state scan-shift slvt-share clock-figures power-classes hold-buffers
 
-own-checks-bad: four-state-bad scan-shift-bad slvt-share-bad clock-figures-bad
+own-checks-bad: four-state-bad scan-shift-bad slvt-share-bad clock-figures-bad power-classes-bad hold-buffers-bad
 
 # no control output unknown after both resets, from an unknown start
 four-state:
@@ -361,6 +367,34 @@ clock-figures-bad:
 		-exit scripts/clock_figures.tcl > $(CHECKS)/clock_figures_bad.log 2>&1
 	grep -q "^clock-figures: FAIL max latency 5[0-9][0-9]" $(CHECKS)/clock_figures_bad.log
 	@echo "clock-figures-bad: the bad case fails as expected"
+
+# power by class from the sign-off's table, the macros apart; give
+# POWER_REFERENCE the sign-off folder of release 1.0 to see both
+power-classes:
+	scripts/power_classes $(SIGNOFF_OUT) $(DEF_OR_NETLIST) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
+
+# The bad case's four registers alone draw 19.6 mW, and its clock cells and
+# hold buffers carry names that only the tracing finds.
+power-classes-bad:
+	mkdir -p $(CHECKS)
+	! scripts/power_classes tests/cases/power_classes_bad tests/cases/power_classes_bad/layout.def \
+		> $(CHECKS)/power_classes_bad.log
+	grep -q "^clock network  *1.42  *2$$" $(CHECKS)/power_classes_bad.log
+	grep -q "^hold buffers  *0.16  *2$$" $(CHECKS)/power_classes_bad.log
+	grep -q "power-classes: FAIL standard cells 21.5 mW (at most 19)" $(CHECKS)/power_classes_bad.log
+	@echo "power-classes-bad: the bad case fails as expected"
+
+# fewer hold buffers than release 1.0
+hold-buffers:
+	scripts/hold_buffers $(DEF_OR_NETLIST) --max $(HOLD_BUFFER_MAX)
+
+# The bad case has three hold buffers against a limit of two, and two
+# registers whose names hold the word.
+hold-buffers-bad:
+	mkdir -p $(CHECKS)
+	! scripts/hold_buffers tests/cases/hold_buffers_bad/layout.def --max 2 > $(CHECKS)/hold_buffers_bad.log
+	grep -q "hold-buffers: FAIL 3 hold buffers (at most 2)" $(CHECKS)/hold_buffers_bad.log
+	@echo "hold-buffers-bad: the bad case fails as expected"
 
 # the prior metric loop against the restructured one over the workload,
 # port and metric-write traces compared cycle for cycle
