@@ -5,13 +5,25 @@ set macro_masters {fakeram7_256x256 fakeregfile_128x64 fakeram_256x128 fakeram7_
 set latency_limit 350.0
 set pin_slew_limit 60.0
 
+# One corner a session: with all three corners in one session the FF
+# latency of release 1.0 came out at 225.7 ps, against 231.7 ps with the FF
+# libraries alone.
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : ""}]
+if {$corner ni {ss tt ff}} {
+    puts "miss: CLOCK_CORNER is '$corner', not one of ss, tt and ff"
+    exit 1
+}
 if {![info exists ::env(CLOCK_DEF)] || ![file exists $::env(CLOCK_DEF)]} {
-    puts "clock-figures: FAIL no layout, set CLOCK_DEF to the DEF of the clock tree or a later stage"
+    puts "miss: no layout, set CLOCK_DEF to the DEF of the clock tree or a later stage"
     exit 1
 }
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 if {$spef ne "" && ![file exists $spef]} {
-    puts "clock-figures: FAIL missing parasitics $spef"
+    puts "miss: missing parasitics $spef"
+    exit 1
+}
+if {![info exists ::env(CLOCK_TABLE)]} {
+    puts "miss: no CLOCK_TABLE for the arrivals"
     exit 1
 }
 
@@ -24,34 +36,18 @@ foreach master $macro_masters {
     read_lef $kit/lef/$master.lef
 }
 
-# Liberty by corner. The first library read sets the units, so the cells
-# come before the macros, whose one typical view serves all three corners.
-proc read_library {file} {
-    set before [get_libs *]
-    read_liberty $file
-    set added {}
-    foreach library [get_libs *] {
-        if {$library ni $before} {
-            lappend added [get_name $library]
-        }
-    }
-    return $added
-}
-foreach {corner tag} {ss SS tt TT ff FF} {
-    set libraries($corner) {}
-    foreach vt {LVT RVT SLVT} {
-        foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                SEQ_${vt}_${tag}_nldm_220123.lib] {
-            lappend libraries($corner) {*}[read_library $lib_dir/asap7sc7p5t_$file]
-        }
+# Liberty of the corner. The first library read sets the units, so the
+# cells come before the macros, whose one typical view serves every corner.
+set tag [string toupper $corner]
+foreach vt {LVT RVT SLVT} {
+    foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+            SEQ_${vt}_${tag}_nldm_220123.lib] {
+        read_liberty $lib_dir/asap7sc7p5t_$file
     }
 }
 foreach master $macro_masters {
-    set macro_library [read_library $lib_dir/$master.lib]
-    foreach corner {ss tt ff} {
-        lappend libraries($corner) {*}$macro_library
-    }
+    read_liberty $lib_dir/$master.lib
 }
 
 read_def $::env(CLOCK_DEF)
@@ -83,16 +79,15 @@ set scenes {}
 if {$spef ne ""} {
     read_spef -name final $spef
 }
+set libraries [lmap library [get_libs *] { get_name $library }]
 foreach mode $modes {
-    foreach corner {ss tt ff} {
-        set scene ${corner}_$mode
-        if {$spef ne ""} {
-            define_scene $scene -mode $mode -liberty $libraries($corner) -spef final
-        } else {
-            define_scene $scene -mode $mode -liberty $libraries($corner)
-        }
-        lappend scenes [list $scene $mode $corner]
+    set scene ${corner}_$mode
+    if {$spef ne ""} {
+        define_scene $scene -mode $mode -liberty $libraries -spef final
+    } else {
+        define_scene $scene -mode $mode -liberty $libraries
     }
+    lappend scenes [list $scene $mode $corner]
 }
 if {$spef eq ""} {
     source $kit/setRC.tcl
@@ -105,6 +100,9 @@ foreach mode $modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
+
+# early and late arrivals apart, as at sign-off
+set_operating_conditions -analysis_type on_chip_variation
 
 # The kit's clock gate loses its rising arc when its SE pin is held at 1, so
 # in shift mode the constant goes on the scan flops' SE pins alone and the
@@ -129,7 +127,7 @@ proc clock_tree {port} {
     set leaf_pins {}
     set buffers 0
     set gates 0
-    set macro_pins 0
+    set macro_pins {}
     set nets [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
     set seen {}
     while {[llength $nets]} {
@@ -146,7 +144,7 @@ proc clock_tree {port} {
                 incr gates
             } elseif {[get_property $cell is_memory]} {
                 lappend leaf_pins $pin
-                incr macro_pins
+                lappend macro_pins $pin
                 continue
             } elseif {[get_property $pin is_register_clock]} {
                 lappend leaf_pins $pin
@@ -164,21 +162,26 @@ proc clock_tree {port} {
     return [list $tree_pins $leaf_pins $macro_pins $buffers $gates]
 }
 
-# The latency of a clock pin is the arrival of its rising edge after the
-# clock edge that starts it, so an inverting tree is measured too.
+# The latency of a clock pin is the late arrival of its rising edge after
+# the clock edge that starts it, so an inverting tree is measured too. Its
+# arrival is taken midway between early and late, as the sign-off takes the
+# mean clock arrival.
 proc pin_latency {pin scene clock period} {
     with_output_to_variable report [list report_arrival -scene $scene -digits 3 $pin]
     set report [string map [list "\n" " "] $report]
-    set latency ""
+    set times {}
     foreach {source edge early late} [regexp -all -inline \
             "\\($clock (\\^|v)\\) r (\[-0-9.]+|---):(\[-0-9.]+|---)" $report] {
         if {$late eq "---"} continue
-        set value [expr {$late - ($edge eq "v" ? $period / 2.0 : 0.0)}]
-        if {$latency eq "" || $value > $latency} {
-            set latency $value
+        if {$early eq "---"} {
+            set early $late
+        }
+        set offset [expr {$edge eq "v" ? $period / 2.0 : 0.0}]
+        if {![llength $times] || $late - $offset > [lindex $times 0]} {
+            set times [list [expr {$late - $offset}] [expr {($early + $late) / 2.0 - $offset}]]
         }
     }
-    return $latency
+    return $times
 }
 
 # the worse of rise and fall, or nothing where the timer gives no number
@@ -203,6 +206,9 @@ puts [format "%-9s %-5s %6s %6s %6s %5s %11s %11s %11s" scene clock leaves macro
     "pin slew"]
 foreach clock_port {clk apb_pclk} {
     lassign [clock_tree $clock_port] tree_pins leaf_pins macro_pins buffers gates
+    foreach pin $macro_pins {
+        set is_macro_pin([get_full_name $pin]) 1
+    }
     if {![llength $leaf_pins]} {
         lappend misses "$clock_port reaches no clock pin"
         continue
@@ -225,15 +231,24 @@ foreach clock_port {clk apb_pclk} {
             continue
         }
 
-        # insertion delay
+        # insertion delay, mean arrival at the registers and arrival at
+        # each macro pin
         set latency_max ""
         set latency_pin ""
         set unclocked {}
+        set register_total 0.0
+        set register_count 0
         foreach pin $leaf_pins {
-            set latency [pin_latency $pin $scene $clock_name $period]
+            lassign [pin_latency $pin $scene $clock_name $period] latency arrival
             if {$latency eq ""} {
                 lappend unclocked [get_full_name $pin]
                 continue
+            }
+            if {[info exists is_macro_pin([get_full_name $pin])]} {
+                set macro_arrival($scene,[get_full_name $pin]) $arrival
+            } else {
+                set register_total [expr {$register_total + $arrival}]
+                incr register_count
             }
             if {$latency_max eq "" || $latency > $latency_max} {
                 set latency_max $latency
@@ -243,6 +258,9 @@ foreach clock_port {clk apb_pclk} {
         if {[llength $unclocked]} {
             lappend misses "$scene: [llength $unclocked] clock pins see no rising edge of $clock_name,\
                 such as [lindex $unclocked 0]"
+        }
+        if {$register_count} {
+            set mean_arrival($scene,$clock_name) [expr {$register_total / $register_count}]
         }
         if {$clock_port eq "clk" && $corner eq "ss" && $latency_max ne ""} {
             if {$latency_max > $worst_latency} {
@@ -301,18 +319,32 @@ foreach clock_port {clk apb_pclk} {
                 up to [format %.1f $leaf_slew] ps at $leaf_worst"
         }
         puts [format "%-9s %-5s %6d %6d %6d %5d %11s %11.1f %11.1f" $scene $clock_name [llength $leaf_pins] \
-            $macro_pins $buffers $gates [expr {$latency_max eq "" ? "none" : [format %.1f $latency_max]}] \
+            [llength $macro_pins] $buffers $gates [expr {$latency_max eq "" ? "none" : [format %.1f $latency_max]}] \
             [expr {max($tree_slew, $leaf_slew)}] $leaf_slew]
     }
 }
 
-foreach miss [lrange $misses 0 19] {
+# this corner's arrivals, in the reference table's form
+set file [open $::env(CLOCK_TABLE) w]
+foreach clock_name {clk pclk} {
+    if {[info exists mean_arrival(${corner}_func,$clock_name)]} {
+        puts $file [join [list mean $clock_name ${corner}_func \
+            [format %.2f $mean_arrival(${corner}_func,$clock_name)]] \t]
+    }
+}
+if {$corner in {ss ff}} {
+    foreach key [lsort [array names macro_arrival ${corner}_func,*]] {
+        puts $file [join [list macro [string range $key [string length ${corner}_func,] end] ${corner}_func \
+            [format %.2f $macro_arrival($key)]] \t]
+    }
+}
+close $file
+
+foreach miss $misses {
     puts "miss: $miss"
 }
-if {[llength $misses] > 20} {
-    puts "miss: [expr {[llength $misses] - 20}] more"
+if {$corner eq "ss"} {
+    puts "latency: [format %.1f $worst_latency] $latency_limit $worst_latency_pin"
 }
-set verdict [expr {[llength $misses] ? "FAIL" : "PASS"}]
-puts "clock-figures: $verdict max latency [format %.1f $worst_latency] ps at SS (at most $latency_limit)\
-    at $worst_latency_pin, [llength $misses] misses"
+puts "session $corner: [llength $misses] misses"
 exit [expr {[llength $misses] ? 1 : 0}]
