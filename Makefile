@@ -431,6 +431,27 @@ hold-buffers-bad:
 
 # the prior metric loop against the restructured one over the workload,
 # port and metric-write traces compared cycle for cycle
-.PHONY: trace
+.PHONY: trace release-patch trace-release trace-release-bad
 trace:
 	tests/trace/run_trace.sh sfa
+
+# release 1.0's rtl/ as a patch on this tree's, and the hashes of its files
+release-patch:
+	scripts/release_patch
+
+# this tree's RTL against release 1.0's, the same traces over the workload
+trace-release:
+	tests/trace/run_trace.sh release
+
+# The bad cases are a stale patch, refused before any run, and RTL whose
+# metric loop ignores the forward match.
+trace-release-bad:
+	mkdir -p $(CHECKS)
+	! RELEASE_PATCH=tests/cases/trace_release_bad/stale.patch TRACE_BUILD=$(CURDIR)/build/unit_metric/trace_release_bad \
+		tests/trace/run_trace.sh release > $(CHECKS)/trace_release_stale.log 2>&1
+	grep -q "^FAIL the patched copy is not release 1.0's rtl/" $(CHECKS)/trace_release_stale.log
+	! BREAK='s/assign other_select = update_first || update_match;/assign other_select = update_first;/' \
+		TRACE_BUILD=$(CURDIR)/build/unit_metric/trace_release_bad tests/trace/run_trace.sh release \
+		> $(CHECKS)/trace_release_bad.log 2>&1
+	grep -q "^FAIL [0-9]* of [0-9]* cycles differ" $(CHECKS)/trace_release_bad.log
+	@echo "trace-release-bad: the bad case fails as expected"

@@ -1,7 +1,8 @@
 #!/bin/bash
-# The prior revision is built from the patch in a copy. BREAK may hold a sed
-# expression for the restructured copy of sfa_metric.sv, to see the
-# comparison fail.
+# The older revision is built from a patch in a copy: the prior metric loop
+# for the modes metric and sfa, release 1.0 for the mode release. BREAK may
+# hold a sed expression for the newer copy of sfa_metric.sv (or of
+# BREAK_FILE in rtl/), to see the comparison fail.
 set -euo pipefail
 
 mode=${1:-metric}
@@ -9,6 +10,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TRACE_BUILD:-$root/build/unit_metric/trace_$mode}
 seed=${SEED:-1}
 cycles=${CYCLES:-400000}
+new=restructured
+old=prior
+patch_file=$root/patches/metric_prior_revision.patch
+parameters=
 
 case $mode in
     metric)
@@ -19,6 +24,14 @@ case $mode in
         top=tb_sfa_trace
         arguments="+case=${CASE:-$root/tests/cases/workload}"
         ;;
+    release)
+        top=tb_sfa_trace
+        arguments="+case=${CASE:-$root/tests/cases/workload}"
+        new=current
+        old=release_1_0
+        patch_file=${RELEASE_PATCH:-$root/patches/release_1_0.patch}
+        parameters=-GLANES=1
+        ;;
     *)
         echo "FAIL unknown mode $mode"
         exit 1
@@ -26,16 +39,34 @@ case $mode in
 esac
 
 rm -rf "$build"
-for revision in restructured prior; do
+for revision in $new $old; do
     mkdir -p "$build/$revision"
     cp -r "$root/rtl" "$root/patches" "$build/$revision/"
 done
-(cd "$build/prior" && patch -p1 --quiet < patches/metric_prior_revision.patch)
-if [ -n "${BREAK:-}" ]; then
-    sed -i "$BREAK" "$build/restructured/rtl/sfa_metric.sv"
+if [ ! -f "$patch_file" ]; then
+    echo "FAIL missing $patch_file"
+    exit 1
+fi
+if grep -q '^--- ' "$patch_file"; then
+    (cd "$build/$old" && patch -p1 --quiet) < "$patch_file"
 fi
 
-for revision in restructured prior; do
+# A stale release patch would compare the RTL with something other than
+# release 1.0, so the patched copy must hash to release 1.0's files.
+if [ "$mode" = release ]; then
+    (cd "$build/$old" && find rtl -type f | sort | xargs sha256sum) > "$build/release_1_0.sha256"
+    if ! diff <(grep -v '^#' "$root/tests/trace/release_1_0.sha256") "$build/release_1_0.sha256" \
+            > "$build/release_1_0.diff"; then
+        echo "FAIL the patched copy is not release 1.0's rtl/, so make release-patch must write the patch anew:"
+        head -8 "$build/release_1_0.diff"
+        exit 1
+    fi
+fi
+if [ -n "${BREAK:-}" ]; then
+    sed -i "$BREAK" "$build/$new/rtl/${BREAK_FILE:-sfa_metric.sv}"
+fi
+
+for revision in $new $old; do
     dir=$build/$revision
     rtl=$dir/rtl
     if [ "$mode" = metric ]; then
@@ -44,25 +75,25 @@ for revision in restructured prior; do
         sources="$rtl/sfa_pkg.sv $(ls "$rtl"/*.sv | grep -v '/sfa_pkg.sv$') $(ls "$rtl"/macros/*.sv)"
     fi
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-        --x-assign unique --x-initial unique --top-module $top --Mdir "$dir/obj" \
+        --x-assign unique --x-initial unique --top-module $top $parameters --Mdir "$dir/obj" \
         $sources "$root/tests/trace/$top.sv" > "$dir/build.log" 2>&1 || { tail -20 "$dir/build.log"; exit 1; }
     (cd "$dir" && ./obj/V$top +verilator+rand+reset+2 +verilator+seed+"$seed" $arguments > run.log)
     grep '^TRACE' "$dir/run.log"
 done
 
-restructured=$build/restructured/trace.txt
-prior=$build/prior/trace.txt
-lines=$(wc -l < "$prior")
-writes=$(awk '$2 != "0000"' "$prior" | wc -l)
+newer=$build/$new/trace.txt
+older=$build/$old/trace.txt
+lines=$(wc -l < "$older")
+writes=$(awk '$2 != "0000"' "$older" | wc -l)
 if [ "$lines" -lt 1000 ] || [ "$writes" -lt 1000 ]; then
     echo "FAIL trace too short: $lines cycles, $writes write cycles"
     exit 1
 fi
-if cmp -s "$restructured" "$prior"; then
+if cmp -s "$newer" "$older"; then
     echo "PASS $lines cycles compared, $writes with a metric write, 0 differences"
 else
-    differences=$(diff "$restructured" "$prior" | grep -c '^<' || true)
-    echo "FAIL $differences of $lines cycles differ; first differences (restructured, then prior):"
-    diff "$restructured" "$prior" | head -8 || true
+    differences=$(diff "$newer" "$older" | grep -c '^<' || true)
+    echo "FAIL $differences of $lines cycles differ; first differences ($new, then $old):"
+    diff "$newer" "$older" | head -8 || true
     exit 1
 fi

@@ -1,6 +1,8 @@
 `timescale 1ps / 1ps
 
-module tb_sfa_trace;
+module tb_sfa_trace #(
+  parameter int LANES = 2
+);
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -27,7 +29,7 @@ module tb_sfa_trace;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  sfa #(.LANES(2)) dut (.*);
+  sfa #(.LANES(LANES)) dut (.*);
 
   always #472 clk = ~clk;
   always #5000 apb_pclk = ~apb_pclk;
