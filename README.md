@@ -150,8 +150,11 @@ revision, and the floorplan and scan check with its bad cases.
 | `make eco-eq` | the equivalence proof of the ECO's final netlist against the patched RTL |
 | `make eco-checks` | the project's own scripts on the ECO layout |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and the constraints of both modes, for each revision in build/views/sfa/ and build/views/sfa_eco/ |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on signoff/sfa.toml and signoff/sfa_eco.toml, and the project's own scripts on both layouts (four-state reset, scan shift, SLVT share, clock-tree figures, floorplan check) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on signoff/sfa.toml and signoff/sfa_eco.toml, and the project's own scripts on both layouts (four-state reset, scan shift, SLVT share, clock-tree figures and arrivals against release 1.0, power by class, hold buffers, floorplan check) |
 | `make trace` | the prior and the restructured metric loop over the workload, compared cycle for cycle (runs/metric_loop_restructuring.rst) |
+| `make trace-release` | the RTL of this tree against release 1.0's, rebuilt from patches/release_1_0.patch, over the workload cycle for cycle |
+| `make release-patch` | patches/release_1_0.patch and the hashes of release 1.0's RTL files (tests/trace/release_1_0.sha256), from commit 4fee274 |
+| `make clock-reference` | release 1.0's clock arrival table (tests/cases/clock_reference/) from a final layout of release 1.0 |
 | `make picture` | doc/layout.png from the base revision's final DEF |
 
 Required tools, all installed on the build machine: the sign-off command
