@@ -152,7 +152,7 @@ signoff:
 	timeout 7200 signoff run signoff/sfa.toml --out build/signoff/sfa || status=1; \
 	timeout 7200 signoff run signoff/sfa_eco.toml --out build/signoff/sfa_eco || status=1; \
 	for target in $(OWN_SIGNOFF_CHECKS); do \
-		$(MAKE) $$target || { echo "signoff: $$target failed on sfa"; status=1; }; \
+		$(MAKE) $$target $(BASE_CHECK_SETTINGS) || { echo "signoff: $$target failed on sfa"; status=1; }; \
 		$(MAKE) $$target $(ECO_CHECK_SETTINGS) || { echo "signoff: $$target failed on sfa_eco"; status=1; }; \
 	done; \
 	exit $$status
@@ -180,10 +180,18 @@ eco-checks: $(ECO_BUILD)/6_final.gds
 	done; \
 	exit $$status
 
+# The own checks after sign-off read its parasitics, which give release 1.0's
+# clock figures as the sign-off states them. The flow's own extraction puts
+# the wide trunk nets about 20 ps earlier, so work before sign-off compares
+# with the release 1.0 table from the flow's parasitics.
+BASE_CHECK_SETTINGS := CLOCK_SPEF=build/signoff/sfa/parasitics/SS.spef \
+	CLOCK_REFERENCE=tests/cases/clock_reference/release_1_0.tsv
+
 # the own checks on the ECO layout; release 1.0's ECO layout (run 010) has
 # 2,750 hold buffers
 ECO_CHECK_SETTINGS := CHECKS=build/checks_eco NETLIST=$(ECO_BUILD)/6_final.v CHAINS=$(ECO_BUILD)/scan_chains.tsv \
-	DEF_OR_NETLIST=$(ECO_BUILD)/6_final.def CLOCK_DEF=$(ECO_BUILD)/6_final.def CLOCK_SPEF=$(ECO_BUILD)/6_final.spef \
+	DEF_OR_NETLIST=$(ECO_BUILD)/6_final.def CLOCK_DEF=$(ECO_BUILD)/6_final.def \
+	CLOCK_SPEF=build/signoff/sfa_eco/parasitics/SS.spef \
 	FOUR_STATE_PATCH=eco/rtl.patch FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def FLOORPLAN_SYNTH=$(ECO_BUILD)/1_synth.v \
 	SIGNOFF_OUT=build/signoff/sfa_eco HOLD_BUFFER_MAX=2749 \
 	CLOCK_REFERENCE=tests/cases/clock_reference/release_1_0_eco.tsv
@@ -302,7 +310,7 @@ CHAINS ?= $(BUILD)/scan_chains.tsv
 DEF_OR_NETLIST ?= $(BUILD)/6_final.def
 CLOCK_DEF ?= $(BUILD)/6_final.def
 CLOCK_SPEF ?= $(BUILD)/6_final.spef
-CLOCK_REFERENCE ?= tests/cases/clock_reference/release_1_0.tsv
+CLOCK_REFERENCE ?= tests/cases/clock_reference/release_1_0_flow.tsv
 
 SIGNOFF_OUT ?= build/signoff/sfa
 POWER_REFERENCE ?=

@@ -162,10 +162,11 @@ proc clock_tree {port} {
     return [list $tree_pins $leaf_pins $macro_pins $buffers $gates]
 }
 
-# The latency of a clock pin is the late arrival of its rising edge after
-# the clock edge that starts it, so an inverting tree is measured too. Its
-# arrival is taken midway between early and late, as the sign-off takes the
-# mean clock arrival.
+# The arrival of a clock pin is that of its rising edge after the clock
+# edge that starts it, so an inverting tree is measured too. It is taken
+# midway between early and late, as the sign-off takes the mean clock
+# arrival, and the insertion delay is that arrival without the on-chip
+# variation derates. The late arrival is printed beside it.
 proc pin_latency {pin scene clock period} {
     with_output_to_variable report [list report_arrival -scene $scene -digits 3 $pin]
     set report [string map [list "\n" " "] $report]
@@ -202,8 +203,8 @@ set misses {}
 set worst_latency 0.0
 set worst_latency_pin ""
 puts "clock figures, $wires"
-puts [format "%-9s %-5s %6s %6s %6s %5s %11s %11s %11s" scene clock leaves macros tree gates "latency ps" "tree slew" \
-    "pin slew"]
+puts [format "%-9s %-5s %6s %6s %6s %5s %11s %11s %11s %11s" scene clock leaves macros tree gates "latency ps" "late ps" \
+    "tree slew" "pin slew"]
 foreach clock_port {clk apb_pclk} {
     lassign [clock_tree $clock_port] tree_pins leaf_pins macro_pins buffers gates
     foreach pin $macro_pins {
@@ -250,8 +251,9 @@ foreach clock_port {clk apb_pclk} {
                 set register_total [expr {$register_total + $arrival}]
                 incr register_count
             }
-            if {$latency_max eq "" || $latency > $latency_max} {
-                set latency_max $latency
+            if {$latency_max eq "" || $arrival > $latency_max} {
+                set latency_max $arrival
+                set latency_late $latency
                 set latency_pin [get_full_name $pin]
             }
         }
@@ -318,8 +320,9 @@ foreach clock_port {clk apb_pclk} {
             lappend misses "$scene: $leaf_over clock pins of $clock_name over their slew limit,\
                 up to [format %.1f $leaf_slew] ps at $leaf_worst"
         }
-        puts [format "%-9s %-5s %6d %6d %6d %5d %11s %11.1f %11.1f" $scene $clock_name [llength $leaf_pins] \
+        puts [format "%-9s %-5s %6d %6d %6d %5d %11s %11s %11.1f %11.1f" $scene $clock_name [llength $leaf_pins] \
             [llength $macro_pins] $buffers $gates [expr {$latency_max eq "" ? "none" : [format %.1f $latency_max]}] \
+            [expr {$latency_max eq "" ? "none" : [format %.1f $latency_late]}] \
             [expr {max($tree_slew, $leaf_slew)}] $leaf_slew]
     }
 }
