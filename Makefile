@@ -437,6 +437,26 @@ hold-buffers-bad:
 	grep -q "hold-buffers: FAIL 3 hold buffers (at most 2)" $(CHECKS)/hold_buffers_bad.log
 	@echo "hold-buffers-bad: the bad case fails as expected"
 
+# clock edges behind every gate over the workload: each macro port sees
+# edges exactly in its access cycles, and each gate stays within its bound
+.PHONY: gate-activity gate-activity-bad
+
+gate-activity:
+	mkdir -p $(CHECKS)
+	python3 tests/gates/run_gates.py --out $(CHECKS)/gate_activity --bounds tests/gates/bounds.tsv \
+		--table $(CHECKS)/gate_activity.tsv --threads $(NUM_CORES)
+
+# The bad case holds a register file's read gate open, as a mutant on its
+# enable pin would.
+gate-activity-bad:
+	mkdir -p $(CHECKS)
+	! python3 tests/gates/run_gates.py --out $(CHECKS)/gate_activity_bad --bounds tests/gates/bounds.tsv \
+		--patch tests/cases/gate_activity_bad/read_gate_open.patch --threads $(NUM_CORES) \
+		> $(CHECKS)/gate_activity_bad.log
+	grep -q "^miss: u_idft.g_bank\[0\].u_bank.u_read_monitor: [0-9]* clock edges for [0-9]* accesses" \
+		$(CHECKS)/gate_activity_bad.log
+	@echo "gate-activity-bad: the bad case fails as expected"
+
 # the prior metric loop against the restructured one over the workload,
 # port and metric-write traces compared cycle for cycle
 .PHONY: trace release-patch trace-release trace-release-bad
