@@ -90,8 +90,10 @@ class Netlist:
                         self.drivers[bit] = ("port", bit)
         # one statement an instance, whatever its line breaks
         for statement in body.split(";"):
-            found = re.fullmatch(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*", statement, re.S)
+            found = re.fullmatch(r"\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*", statement, re.S)
             if found is None:
+                if re.match(r"\s*\w+\s+\S+\s*\(", statement) and not re.match(r"\s*(module|assign)\b", statement):
+                    sys.exit(f"eco-cones: unparsed statement {statement.strip()[:80]!r}")
                 continue
             master, name, pins = found.groups()
             if master in ("input", "output", "wire", "assign", "module"):
