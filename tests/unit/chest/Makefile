@@ -3,8 +3,9 @@ BUILD ?= $(ROOT)/build/unit_chest/chest
 RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_seqgen.sv $(ROOT)/rtl/sfa_chest.sv \
   $(ROOT)/rtl/sfa_chest_smooth.sv $(ROOT)/rtl/sfa_chest_divider.sv $(ROOT)/rtl/sfa_chest_scale.sv \
   $(ROOT)/rtl/sfa_chest_pack.sv $(ROOT)/rtl/sfa_chest_correlate.sv $(ROOT)/rtl/sfa_chest_cordic.sv \
-  $(ROOT)/rtl/sfa_sram_256x128.sv
-MODELS := $(ROOT)/rtl/macros/fakeram_256x128.sv
+  $(ROOT)/rtl/sfa_sram_256x128.sv $(ROOT)/rtl/sfa_clock_gate.sv
+MODELS := $(ROOT)/rtl/macros/fakeram_256x128.sv $(ROOT)/rtl/macros/ICGx4_ASAP7_75t_SL.sv \
+  $(ROOT)/rtl/macros/ICGx8DC_ASAP7_75t_SL.sv
 COEFFICIENT := $(ROOT)/rtl/sfa_chest_divider.sv $(ROOT)/rtl/sfa_chest_scale.sv $(ROOT)/rtl/sfa_chest_pack.sv
 
 .PHONY: run lint clean

@@ -1,6 +1,7 @@
 module tb_chest;
 
   logic         clk = 1'b0;
+  logic         scan_en = 1'b0;
   logic         rst_n = 1'b0;
   logic         cmd_valid = 1'b0;
   logic         cmd_ready;

@@ -10,5 +10,6 @@ test: $(BUILD)/obj/Vcontrol_tb
 	grep -q "CONTROL PASS" $(BUILD)/run.log
 
 $(BUILD)/obj/Vcontrol_tb: $(RTL) control_tb.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal --top-module control_tb \
 	  -Mdir $(BUILD)/obj $(RTL) control_tb.sv

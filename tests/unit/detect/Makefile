@@ -10,5 +10,6 @@ test: $(BUILD)/obj/Vdetect_tb
 	grep -q "DETECT PASS" $(BUILD)/run.log
 
 $(BUILD)/obj/Vdetect_tb: $(RTL) detect_tb.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal --top-module detect_tb \
 	  -Mdir $(BUILD)/obj $(RTL) detect_tb.sv

@@ -13,7 +13,8 @@ report_SOURCES := $(RTL)/sfa_report.sv
 memories_SOURCES := $(RTL)/macros/fakeram7_256x256.sv $(RTL)/macros/fakeram_256x128.sv \
                     $(RTL)/macros/fakeram7_256x32.sv $(RTL)/macros/fakeregfile_128x64.sv \
                     $(RTL)/sfa_sram_256x256.sv $(RTL)/sfa_sram_256x128.sv $(RTL)/sfa_sram_256x32.sv \
-                    $(RTL)/sfa_rf_128x64.sv $(RTL)/sfa_subframe_buffer.sv
+                    $(RTL)/sfa_rf_128x64.sv $(RTL)/sfa_subframe_buffer.sv $(RTL)/sfa_clock_gate.sv \
+                    $(RTL)/macros/ICGx4_ASAP7_75t_SL.sv $(RTL)/macros/ICGx8DC_ASAP7_75t_SL.sv
 apb_SOURCES := $(RTL)/sfa_apb.sv $(cdc_handshake_SOURCES)
 clock_gate_SOURCES := $(RTL)/macros/ICGx4_ASAP7_75t_SL.sv $(RTL)/macros/ICGx8DC_ASAP7_75t_SL.sv $(RTL)/sfa_clock_gate.sv $(RTL)/sfa_reset_sync.sv
 
@@ -34,6 +35,7 @@ all: $(TESTS)
 .SECONDEXPANSION:
 
 $(BUILD)/%/Vtb: tb_%.sv $$($$*_SOURCES)
+	mkdir -p $(BUILD)/$*
 	$(VERILATOR) $(VFLAGS) --top-module tb_$* --prefix Vtb --Mdir $(BUILD)/$* $($*_SOURCES) tb_$*.sv
 
 $(TESTS): %: $(BUILD)/%/Vtb

@@ -3,6 +3,7 @@
 module tb_memories;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   logic rst_n = 1'b0;
   int   errors = 0;
 
@@ -26,6 +27,7 @@ module tb_memories;
 
   sfa_subframe_buffer u_buffer (
     .clk     (clk),
+    .scan_en (scan_en),
     .rst_n   (rst_n),
     .select  (select),
     .wr_en   (wr_en),
@@ -46,14 +48,15 @@ module tb_memories;
   logic [63:0] rf_wmask = '0;
 
   sfa_rf_128x64 u_rf (
-    .clk   (clk),
-    .ren   (rf_ren),
-    .raddr (rf_raddr),
-    .rdata (rf_rdata),
-    .wen   (rf_wen),
-    .waddr (rf_waddr),
-    .wdata (rf_wdata),
-    .wmask (rf_wmask)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (rf_ren),
+    .raddr   (rf_raddr),
+    .rdata   (rf_rdata),
+    .wen     (rf_wen),
+    .waddr   (rf_waddr),
+    .wdata   (rf_wdata),
+    .wmask   (rf_wmask)
   );
 
   // single-port memories
@@ -65,21 +68,23 @@ module tb_memories;
   logic [31:0]  narrow_rdata;
 
   sfa_sram_256x128 u_wide (
-    .clk   (clk),
-    .ce    (sp_ce),
-    .we    (sp_we),
-    .addr  (sp_addr),
-    .wdata (sp_wdata),
-    .rdata (wide_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sp_ce),
+    .we      (sp_we),
+    .addr    (sp_addr),
+    .wdata   (sp_wdata),
+    .rdata   (wide_rdata)
   );
 
   sfa_sram_256x32 u_narrow (
-    .clk   (clk),
-    .ce    (sp_ce),
-    .we    (sp_we),
-    .addr  (sp_addr),
-    .wdata (sp_wdata[31:0]),
-    .rdata (narrow_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sp_ce),
+    .we      (sp_we),
+    .addr    (sp_addr),
+    .wdata   (sp_wdata[31:0]),
+    .rdata   (narrow_rdata)
   );
 
   logic [239:0] buffer_model [1400];

@@ -5,7 +5,8 @@ VERILATOR ?= verilator
 VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --x-assign unique --x-initial unique
 RUN_FLAGS := +verilator+rand+reset+2
 
-SOURCES := $(RTL)/sfa_pkg.sv $(RTL)/macros/fakeregfile_128x64.sv $(RTL)/sfa_rf_128x64.sv $(RTL)/sfa_metric.sv
+GATES := $(RTL)/sfa_clock_gate.sv $(RTL)/macros/ICGx4_ASAP7_75t_SL.sv $(RTL)/macros/ICGx8DC_ASAP7_75t_SL.sv
+SOURCES := $(RTL)/sfa_pkg.sv $(RTL)/macros/fakeregfile_128x64.sv $(RTL)/sfa_rf_128x64.sv $(RTL)/sfa_metric.sv $(GATES)
 
 .PHONY: all metric lint loop-timing
 
@@ -13,7 +14,7 @@ all: lint metric
 
 lint:
 	$(VERILATOR) --lint-only -Wall -I$(RTL) $(RTL)/sfa_pkg.sv $(RTL)/sfa_metric.sv $(RTL)/sfa_rf_128x64.sv \
-		$(RTL)/macros/fakeregfile_128x64.sv --top-module sfa_metric
+		$(RTL)/macros/fakeregfile_128x64.sv $(GATES) --top-module sfa_metric
 
 $(BUILD)/sim/Vtb_metric: tb_metric.sv $(SOURCES)
 	mkdir -p $(BUILD)

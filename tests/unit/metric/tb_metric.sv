@@ -4,6 +4,7 @@ module tb_metric;
   import sfa_pkg::*;
 
   logic        clk = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rst_n;
   logic        joint;
   logic        y_valid;

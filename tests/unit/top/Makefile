@@ -11,5 +11,6 @@ test: $(BUILD)/obj/Vtop_tb
 	grep -q "TOP PASS" $(BUILD)/run.log
 
 $(BUILD)/obj/Vtop_tb: $(RTL) top_tb.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -O3 -Wno-fatal -Wno-lint -Wno-style --top-module top_tb \
 	  -Mdir $(BUILD)/obj $(RTL) top_tb.sv
