@@ -362,6 +362,16 @@ clock-figures-bad:
 	grep -q "^clock-figures: FAIL max latency 5[0-9][0-9]" $(CHECKS)/clock_figures_bad.log
 	@echo "clock-figures-bad: the bad case fails as expected"
 
+# register activity over the workload: the share of cycles in which each
+# group of registers changes and the duty of its gate (tests/power)
+.PHONY: activity compare-registers
+activity:
+	tests/power/run_activity.sh
+
+# every register of rtl/ against release 1.0's, cycle for cycle, over a case
+compare-registers:
+	tests/power/compare_registers.sh
+
 # the prior metric loop against the restructured one over the workload,
 # port and metric-write traces compared cycle for cycle
 .PHONY: trace

@@ -1,0 +1,1 @@
+  assign enables = '0;
