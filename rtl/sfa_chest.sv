@@ -263,6 +263,60 @@ module sfa_chest (
   logic [127:0] mem_rdata;
   logic [7:0][23:0] mem_coefficients;
 
+  // clock gates
+  logic front_enable;
+  logic pipeline_enable;
+  logic estimate_enable;
+  logic correlate_enable;
+  logic front_clk;
+  logic pipeline_clk;
+  logic estimate_clk;
+  logic correlate_clk;
+
+  assign front_enable = cmd_valid || front_active || s9_valid || out_valid || skid_valid;
+
+  // stage 1 takes the sequence generator's output at every advance, so the
+  // pipeline stays open until that output has settled as well
+  assign pipeline_enable = !skid_valid && (cmd_valid || front_active || s1_valid || s2_valid || s3_valid
+                           || s4_valid || s5_valid || s6_valid || s7_valid || s8_valid || s9_valid
+                           || seq_valid || lk_valid);
+
+  // every back command clears the correlation's registers, an estimate too
+  assign estimate_enable = back_busy;
+  assign correlate_enable = (back_busy && op_corr) || back_clear;
+
+  sfa_clock_gate u_front_gate (
+    .clk          (clk),
+    .enable       (front_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (front_clk)
+  );
+
+  sfa_clock_gate u_pipeline_gate (
+    .clk          (clk),
+    .enable       (pipeline_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (pipeline_clk)
+  );
+
+  sfa_clock_gate u_estimate_gate (
+    .clk          (clk),
+    .enable       (estimate_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (estimate_clk)
+  );
+
+  sfa_clock_gate u_correlate_gate (
+    .clk          (clk),
+    .enable       (correlate_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (correlate_clk)
+  );
+
   // commands
 
   assign streaming_op = (cmd_op == OP_PILOT) || (cmd_op == OP_DATA);
@@ -274,7 +328,7 @@ module sfa_chest (
   assign symbol_base = {1'b0, cmd_symbol, 6'd0} + {2'b0, cmd_symbol, 5'd0} + {5'd0, cmd_symbol, 2'd0}
                      + {4'd0, cmd_start_block};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (cmd_fire) begin
       op_data <= (cmd_op == OP_DATA);
       op_est <= (cmd_op == OP_EST0) || (cmd_op == OP_EST1);
@@ -289,7 +343,7 @@ module sfa_chest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (!rst_n) begin
       seq_start <= 1'b0;
       back_clear <= 1'b0;
@@ -299,24 +353,30 @@ module sfa_chest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (accept_pass) begin
       slot_tag[!pass_slot] <= cmd_tag;
       slot_size[!pass_slot] <= cmd_size;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (!rst_n) begin
       pass_slot <= 1'b0;
       inflight <= '0;
-      back_busy <= 1'b0;
-      back_mode <= 1'b0;
     end else begin
       if (accept_pass) begin
         pass_slot <= !pass_slot;
       end
       inflight <= inflight + {1'b0, accept_pass} - {1'b0, pass_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      back_busy <= 1'b0;
+      back_mode <= 1'b0;
+    end else begin
       if (accept_back) begin
         back_busy <= 1'b1;
         back_mode <= 1'b1;
@@ -340,7 +400,7 @@ module sfa_chest (
   end
 
   // data rotation: distance l - p_s, floor(z / 7) as (z * 2341) >> 14 for z below 5461
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (!rst_n) begin
       rotate_step <= '0;
       phasor_ready <= 1'b0;
@@ -359,7 +419,7 @@ module sfa_chest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (rotate_step == 4'd1) begin
       rotate_product <= 11'($signed(angle_s) * $signed(distance));
     end
@@ -378,7 +438,7 @@ module sfa_chest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (rotate_step == 4'd8 && lk_valid) begin
       slot_rot_i[pass_slot] <= lk_i;
       slot_rot_q[pass_slot] <= lk_q;
@@ -390,7 +450,7 @@ module sfa_chest (
   assign words_total = queue_count + {3'd0, rd_en} + {3'd0, landing[0]} + {3'd0, landing[1]}
                      + {3'd0, landing[2]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
       landing <= '0;
@@ -409,7 +469,7 @@ module sfa_chest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (cmd_fire) begin
       fetch_addr <= symbol_base;
       fetch_element <= '0;
@@ -431,13 +491,13 @@ module sfa_chest (
   // twelve elements a word, padded to sixteen for the 4-bit element number
   assign rd_elements = {80'd0, rd_data};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (arrive) begin
       queue[queue_write] <= rd_elements[read_element[3]];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (!rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
@@ -460,7 +520,7 @@ module sfa_chest (
   assign data_read = issue && op_data && position5 == 3'd0;
   assign c12_next = {1'b0, c12_index} - {1'b0, shift_cs};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (!rst_n) begin
       front_active <= 1'b0;
     end else if (cmd_fire) begin
@@ -470,7 +530,7 @@ module sfa_chest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (cmd_fire) begin
       n_count <= '0;
       c12_index <= '0;
@@ -491,7 +551,7 @@ module sfa_chest (
   // valid flags of the front pipeline, which moves only while the skid register is empty
   assign advance = !skid_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
@@ -516,7 +576,7 @@ module sfa_chest (
   end
 
   // stage 1: the element, the sequence value, the sideband
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s1_last <= (n_count == count_last);
       s1_slot <= pass_slot;
@@ -538,7 +598,7 @@ module sfa_chest (
   // stage 2: the operand, conj(r) or the stored coefficient, and the rounding shift
   assign stored_exp = mem_rdata[125:120];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s2_last <= s1_last;
       s2_slot <= s1_slot;
@@ -559,7 +619,7 @@ module sfa_chest (
   end
 
   // stage 3: y o, the operand split at bit 8
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s3_last <= s2_last;
       s3_slot <= s2_slot;
@@ -578,7 +638,7 @@ module sfa_chest (
   end
 
   // stage 4: the complex sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s4_last <= s3_last;
       s4_slot <= s3_slot;
@@ -593,7 +653,7 @@ module sfa_chest (
   end
 
   // stage 5: rnd(v, s) as ((128 v) >> (s + 6) + 1) >> 1, and shf(v, 30 - t) as rnd(64 v, 36 - t)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s5_last <= s4_last;
       s5_slot <= s4_slot;
@@ -625,7 +685,7 @@ module sfa_chest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s6_last <= s5_last;
       s6_slot <= s5_slot;
@@ -659,7 +719,7 @@ module sfa_chest (
   assign s6_rotation[2] = s6_c_q;
   assign s6_rotation[3] = s6_c_i;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s7_last <= s6_last;
       s7_slot <= s6_slot;
@@ -672,7 +732,7 @@ module sfa_chest (
   end
 
   // stage 8: the products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s8_last <= s7_last;
       s8_slot <= s7_slot;
@@ -687,7 +747,7 @@ module sfa_chest (
   assign s8_sum_i = s8_product[0] - s8_product[1] + 32'd8192;
   assign s8_sum_q = s8_product[2] + s8_product[3] + 32'd8192;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s9_last <= s8_last;
       s9_slot <= s8_slot;
@@ -717,7 +777,7 @@ module sfa_chest (
   // output register with a skid register behind it, so that the pipeline stalls on a registered flag
   assign down_ready = back_mode ? smooth_in_ready : x_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -734,7 +794,7 @@ module sfa_chest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (skid_valid) begin
       if (down_ready) begin
         out_last <= skid_last;
@@ -764,7 +824,7 @@ module sfa_chest (
 
   // estimate: smoothing, coefficient, packing; correlation: smoothing, product sum, angle
   sfa_chest_smooth u_smooth (
-    .clk       (clk),
+    .clk       (estimate_clk),
     .rst_n     (rst_n),
     .clear     (back_clear),
     .in_valid  (out_valid && back_mode),
@@ -782,7 +842,7 @@ module sfa_chest (
   assign smooth_ready = op_est ? divider_in_ready : correlate_ready;
 
   sfa_chest_divider u_divider (
-    .clk       (clk),
+    .clk       (estimate_clk),
     .rst_n     (rst_n),
     .clear     (back_clear),
     .in_valid  (smooth_valid && op_est),
@@ -799,7 +859,7 @@ module sfa_chest (
   );
 
   sfa_chest_scale u_scale (
-    .clk        (clk),
+    .clk        (estimate_clk),
     .rst_n      (rst_n),
     .clear      (back_clear),
     .in_valid   (divider_valid),
@@ -818,7 +878,7 @@ module sfa_chest (
   );
 
   sfa_chest_pack u_pack (
-    .clk       (clk),
+    .clk       (estimate_clk),
     .rst_n     (rst_n),
     .clear     (back_clear),
     .in_valid  (scale_valid),
@@ -835,7 +895,7 @@ module sfa_chest (
   );
 
   sfa_chest_correlate u_correlate (
-    .clk       (clk),
+    .clk       (correlate_clk),
     .rst_n     (rst_n),
     .clear     (back_clear),
     .in_valid  (smooth_valid && op_corr),
@@ -852,7 +912,7 @@ module sfa_chest (
   );
 
   sfa_chest_cordic u_cordic (
-    .clk    (clk),
+    .clk    (correlate_clk),
     .rst_n  (rst_n),
     .start  (correlate_done && op_corr),
     .in_i   (correlation_i),
