@@ -571,6 +571,7 @@ module sfa #(
   // report fifo and output registers
   sfa_report u_report (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (core_rst_n),
     .rec_valid (rec_valid),
     .rec_ready (rec_ready),

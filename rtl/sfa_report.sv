@@ -1,5 +1,6 @@
 module sfa_report (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        rec_valid,
@@ -24,19 +25,33 @@ module sfa_report (
   logic        from_storage;
   logic        bypass;
 
+  // the fifo and the output register move only on a record or a full output register
+  logic report_enable;
+  logic report_clk;
+
+  assign report_enable = rec_valid || rpt_valid || (stored_count != 3'd0);
+
+  sfa_clock_gate u_report_gate (
+    .clk          (clk),
+    .enable       (report_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (report_clk)
+  );
+
   assign rec_ready = !(rpt_valid && stored_count == 3'(STORED));
   assign push = rec_valid && rec_ready;
   assign load_output = !rpt_valid || rpt_ready;
   assign from_storage = load_output && (stored_count != 3'd0);
   assign bypass = load_output && (stored_count == 3'd0) && push;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge report_clk) begin
     if (push && !bypass) begin
       entry[write_pointer] <= rec_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge report_clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
@@ -60,7 +75,7 @@ module sfa_report (
   assign entry_padded = {64'd0, entry};
 
   // output register next to the pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge report_clk) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
       rpt_data <= 64'd0;

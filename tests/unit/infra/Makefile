@@ -7,9 +7,10 @@ RUN_FLAGS := +verilator+rand+reset+2
 
 TESTS := cdc_handshake capture report memories apb clock_gate
 
+GATE_SOURCES := $(RTL)/sfa_clock_gate.sv $(RTL)/macros/ICGx4_ASAP7_75t_SL.sv $(RTL)/macros/ICGx8DC_ASAP7_75t_SL.sv
 cdc_handshake_SOURCES := $(RTL)/sfa_sync.sv $(RTL)/sfa_reset_sync.sv $(RTL)/sfa_cdc_handshake.sv
-capture_SOURCES := $(RTL)/sfa_capture.sv
-report_SOURCES := $(RTL)/sfa_report.sv
+capture_SOURCES := $(RTL)/sfa_capture.sv $(GATE_SOURCES)
+report_SOURCES := $(RTL)/sfa_report.sv $(GATE_SOURCES)
 memories_SOURCES := $(RTL)/macros/fakeram7_256x256.sv $(RTL)/macros/fakeram_256x128.sv \
                     $(RTL)/macros/fakeram7_256x32.sv $(RTL)/macros/fakeregfile_128x64.sv \
                     $(RTL)/sfa_sram_256x256.sv $(RTL)/sfa_sram_256x128.sv $(RTL)/sfa_sram_256x32.sv \

@@ -3,6 +3,7 @@
 module tb_report;
 
   logic        clk = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rst_n = 1'b0;
   logic        rec_valid = 1'b0;
   logic        rec_ready;
@@ -13,6 +14,7 @@ module tb_report;
 
   sfa_report dut (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .rec_valid (rec_valid),
     .rec_ready (rec_ready),
