@@ -203,6 +203,7 @@ module sfa #(
 
   sfa_capture u_capture (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_n             (core_rst_n),
     .enable            (capture_enable),
     .re_valid          (re_valid),

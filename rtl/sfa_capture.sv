@@ -1,5 +1,6 @@
 module sfa_capture (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         enable,
 
@@ -183,8 +184,19 @@ module sfa_capture (
   assign full_index = (buffer_state[0] == BUFFER_FULL && buffer_state[1] == BUFFER_FULL) ? oldest_full : (buffer_state[1] == BUFFER_FULL);
   assign filling = (mode == CAPTURE_FILLING);
 
+  // word, address and error counters move only on a beat
+  logic beat_clk;
+
+  sfa_clock_gate u_beat_gate (
+    .clk          (clk),
+    .enable       (beat_valid),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (beat_clk)
+  );
+
   // each element enters at the top, so after twelve the first one sits in bits 19:0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (accepted || (start_beat && !overrun)) begin
       buf_wr_data <= {beat_q, beat_i, buf_wr_data[239:20]};
     end
@@ -199,14 +211,14 @@ module sfa_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (block_done) begin
       buf_wr_addr <= word_address;
     end
   end
 
   // error counters saturate at full scale
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
       overrun_count <= 16'd0;
       frame_error_count <= 16'd0;

@@ -5,6 +5,7 @@ module tb_capture;
   localparam int ELEMENTS = 16800;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   logic rst_n = 1'b0;
   logic enable = 1'b0;
   logic re_valid = 1'b0;
@@ -27,6 +28,7 @@ module tb_capture;
 
   sfa_capture dut (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_n             (rst_n),
     .enable            (enable),
     .re_valid          (re_valid),
