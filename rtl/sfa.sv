@@ -342,6 +342,7 @@ module sfa #(
 
   sfa_control u_control (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_n             (core_rst_n),
     .apb_rst_n         (apb_rst_core_n),
     .set_valid         (core_set_valid),

@@ -2,6 +2,7 @@ module sfa_control
   import sfa_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         apb_rst_n,
 
@@ -128,6 +129,33 @@ module sfa_control
   logic   final_push;
   logic   proc_active;
 
+  // clock gates
+  logic   settings_clk;
+  logic   record_clk;
+  logic   record_enable;
+
+  // either reset clears the core's copy of the settings
+  sfa_clock_gate u_settings_gate (
+    .clk          (clk),
+    .enable       (set_valid || (state == ST_IDLE && take_now)),
+    .reset_active (!rst_n || !apb_rst_n),
+    .test_enable  (scan_en),
+    .gclk         (settings_clk)
+  );
+
+  // run, result and record registers load only in the short states between waits
+  assign record_enable = !(state inside {ST_IDLE, ST_PILOT, ST_PILOT_DRAIN, ST_SEARCH_WAIT, ST_EST0, ST_CORR,
+                                         ST_DATA0, ST_EST1, ST_DATA1, ST_DATA_DRAIN, ST_CLASSIFY})
+                         || (state == ST_SEARCH_WAIT && search_done) || (state == ST_CLASSIFY && class_done);
+
+  sfa_clock_gate u_record_gate (
+    .clk          (clk),
+    .enable       (record_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (record_clk)
+  );
+
   // core copy of the settings
   logic        enable;
   logic        set_joint;
@@ -137,7 +165,7 @@ module sfa_control
   logic [7:0]  set_share_threshold;
   logic [15:0] set_split_budget;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge settings_clk) begin
     if (!rst_n || !apb_rst_n) begin
       enable <= 1'b0;
       set_joint <= 1'b0;
@@ -164,7 +192,7 @@ module sfa_control
   logic [7:0]  share_threshold;
   logic [15:0] split_budget;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       joint_mode <= 1'b0;
       pucch_blocks <= 4'd0;
@@ -208,12 +236,11 @@ module sfa_control
   assign record_pushed = rec_valid && rec_ready;
   assign subframe_finished = state == ST_PUSH && record_pushed && final_push;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (!rst_n) begin
       subframe_count <= 16'd0;
       subframe_number <= 4'd0;
       record_count <= 16'd0;
-      cycle_count <= 21'd0;
       last_cycles <= 21'd0;
     end else begin
       if (record_pushed && record_count != 16'hFFFF) begin
@@ -226,6 +253,13 @@ module sfa_control
           subframe_count <= subframe_count + 16'd1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count <= 21'd0;
+    end else begin
       if (state == ST_IDLE) begin
         cycle_count <= 21'd1;
       end else if (cycle_count != 21'h1FFFFF) begin
@@ -391,7 +425,7 @@ module sfa_control
   assign region_marks_left = (region_marks & ~(101'd1 << block)) != 101'd0;
   assign region_mark_found = (region_marks & (101'd1 << scan_block)) != 101'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (!rst_n) begin
       region_marks <= 101'd0;
     end else if (state == ST_WAIT_RUN && run_valid) begin
@@ -463,8 +497,6 @@ module sfa_control
           if (run_valid) begin
             run_next <= 1'b1;
             det_active <= 1'b1;
-            run_kind <= run_class;
-            block <= run_start;
             state <= ST_LOOP;
           end else if (det_done) begin
             state <= ST_FINISH;
@@ -473,38 +505,24 @@ module sfa_control
 
         // region ends of the run, nested where a remainder was cut into valid sizes
         ST_LOOP: begin
-          scan_block <= block + 7'd1;
           state <= region_marks_left ? ST_SCAN_END : ST_WAIT_RUN;
         end
 
         ST_SCAN_END: begin
-          region_end <= scan_block;
-          size_index <= LAST_SIZE;
           if (region_mark_found) begin
             state <= ST_FIND;
-          end else begin
-            scan_block <= scan_block + 7'd1;
           end
         end
 
         ST_FIND: begin
           if (SIZE_BLOCKS[size_index] <= region_end - block) begin
-            work_index <= size_index;
             searching_prefix <= 1'b0;
             state <= ST_SEARCH_SETUP;
-          end else begin
-            size_index <= size_index - 6'd1;
           end
         end
 
         // hypothesis search of one length
         ST_SEARCH_SETUP: begin
-          for (int s = 0; s < 2; s++) begin
-            found_u[s] <= 5'd0;
-            found_v[s] <= 1'b0;
-            found_cs[s] <= 4'd0;
-            found_share[s] <= 8'd0;
-          end
           slot <= run_kind == CLASS_SLOT1;
           hypothesis <= 6'd0;
           cmd_valid <= 1'b1;
@@ -549,14 +567,6 @@ module sfa_control
 
         ST_SEARCH_WAIT: begin
           if (search_done) begin
-            for (int s = 0; s < 2; s++) begin
-              if (joint_run || slot == s[0]) begin
-                found_u[s] <= best_u;
-                found_v[s] <= best_v;
-                found_cs[s] <= best_cs;
-                found_share[s] <= best_share;
-              end
-            end
             if (run_kind == CLASS_TWO_SLOT && !joint_run && !slot) begin
               slot <= 1'b1;
               hypothesis <= 6'd0;
@@ -574,15 +584,6 @@ module sfa_control
 
         // confirmation and the split search
         ST_MAIN_CHECK: begin
-          for (int s = 0; s < 2; s++) begin
-            main_u[s] <= found_u[s];
-            main_v[s] <= found_v[s];
-            main_cs[s] <= found_cs[s];
-            main_share[s] <= found_share[s];
-          end
-          report_main <= 1'b0;
-          report_unconfirmed <= !found_confirmed;
-          prefix_index <= size_index - 6'd1;
           if (single_run) begin
             state <= ST_STORE;
           end else if (found_confirmed || size_index == 6'd0) begin
@@ -594,27 +595,17 @@ module sfa_control
 
         ST_PREFIX: begin
           if (budget_spent) begin
-            work_index <= size_index;
-            report_main <= 1'b1;
-            report_unconfirmed <= 1'b1;
             state <= ST_EST0;
           end else begin
-            work_index <= prefix_index;
             searching_prefix <= 1'b1;
             state <= ST_SEARCH_SETUP;
           end
         end
 
         ST_PREFIX_CHECK: begin
-          prefix_index <= prefix_index - 6'd1;
           if (found_confirmed) begin
-            report_main <= 1'b0;
-            report_unconfirmed <= 1'b0;
             state <= ST_EST0;
           end else if (prefix_index == 6'd0) begin
-            work_index <= size_index;
-            report_main <= 1'b1;
-            report_unconfirmed <= 1'b1;
             state <= ST_EST0;
           end else begin
             state <= ST_PREFIX;
@@ -737,20 +728,15 @@ module sfa_control
         ST_CLASSIFY: begin
           if (class_done) begin
             class_active <= 1'b0;
-            record_mod <= class_mod;
-            record_evm <= class_evm;
             state <= ST_STORE;
           end
         end
 
         // records
         ST_STORE: begin
-          block <= block + work_blocks;
-          pending_record <= new_record;
           pending_valid <= 1'b1;
           if (pending_valid) begin
             rec_valid <= 1'b1;
-            rec_data <= pending_record;
             state <= ST_PUSH;
           end else begin
             state <= ST_LOOP;
@@ -759,8 +745,6 @@ module sfa_control
 
         ST_FINISH: begin
           rec_valid <= 1'b1;
-          rec_data <= pending_valid ? pending_record : {4'd0, subframe_number, 56'd0};
-          rec_data[60] <= 1'b1;
           pending_valid <= 1'b0;
           final_push <= 1'b1;
           state <= ST_PUSH;
@@ -781,6 +765,119 @@ module sfa_control
 
         default: begin
           state <= ST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // run, result and record registers, in the states that load them
+  always_ff @(posedge record_clk) begin
+    if (rst_n) begin
+      case (state)
+        ST_WAIT_RUN: begin
+          if (run_valid) begin
+            run_kind <= run_class;
+            block <= run_start;
+          end
+        end
+
+        ST_LOOP: begin
+          scan_block <= block + 7'd1;
+        end
+
+        ST_SCAN_END: begin
+          region_end <= scan_block;
+          size_index <= LAST_SIZE;
+          if (!region_mark_found) begin
+            scan_block <= scan_block + 7'd1;
+          end
+        end
+
+        ST_FIND: begin
+          if (SIZE_BLOCKS[size_index] <= region_end - block) begin
+            work_index <= size_index;
+          end else begin
+            size_index <= size_index - 6'd1;
+          end
+        end
+
+        ST_SEARCH_SETUP: begin
+          for (int s = 0; s < 2; s++) begin
+            found_u[s] <= 5'd0;
+            found_v[s] <= 1'b0;
+            found_cs[s] <= 4'd0;
+            found_share[s] <= 8'd0;
+          end
+        end
+
+        ST_SEARCH_WAIT: begin
+          if (search_done) begin
+            for (int s = 0; s < 2; s++) begin
+              if (joint_run || slot == s[0]) begin
+                found_u[s] <= best_u;
+                found_v[s] <= best_v;
+                found_cs[s] <= best_cs;
+                found_share[s] <= best_share;
+              end
+            end
+          end
+        end
+
+        ST_MAIN_CHECK: begin
+          for (int s = 0; s < 2; s++) begin
+            main_u[s] <= found_u[s];
+            main_v[s] <= found_v[s];
+            main_cs[s] <= found_cs[s];
+            main_share[s] <= found_share[s];
+          end
+          report_main <= 1'b0;
+          report_unconfirmed <= !found_confirmed;
+          prefix_index <= size_index - 6'd1;
+        end
+
+        ST_PREFIX: begin
+          if (budget_spent) begin
+            work_index <= size_index;
+            report_main <= 1'b1;
+            report_unconfirmed <= 1'b1;
+          end else begin
+            work_index <= prefix_index;
+          end
+        end
+
+        ST_PREFIX_CHECK: begin
+          prefix_index <= prefix_index - 6'd1;
+          if (found_confirmed) begin
+            report_main <= 1'b0;
+            report_unconfirmed <= 1'b0;
+          end else if (prefix_index == 6'd0) begin
+            work_index <= size_index;
+            report_main <= 1'b1;
+            report_unconfirmed <= 1'b1;
+          end
+        end
+
+        ST_CLASSIFY: begin
+          if (class_done) begin
+            record_mod <= class_mod;
+            record_evm <= class_evm;
+          end
+        end
+
+        ST_STORE: begin
+          block <= block + work_blocks;
+          pending_record <= new_record;
+          if (pending_valid) begin
+            rec_data <= pending_record;
+          end
+        end
+
+        ST_FINISH: begin
+          rec_data <= pending_valid ? pending_record : {4'd0, subframe_number, 56'd0};
+          rec_data[60] <= 1'b1;
+        end
+
+        default: begin
         end
       endcase
     end

@@ -1,7 +1,8 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_control/control
 
-RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_control.sv
+RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_control.sv $(ROOT)/rtl/sfa_clock_gate.sv \
+  $(ROOT)/rtl/macros/ICGx4_ASAP7_75t_SL.sv $(ROOT)/rtl/macros/ICGx8DC_ASAP7_75t_SL.sv
 
 .PHONY: test
 test: $(BUILD)/obj/Vcontrol_tb

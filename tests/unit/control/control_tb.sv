@@ -2,6 +2,7 @@ module control_tb;
   import sfa_pkg::*;
 
   logic         clk = 1'b0;
+  logic         scan_en = 1'b0;
   logic         rst_n = 1'b0;
   logic         apb_rst_n = 1'b1;
   logic         set_valid = 1'b0;
@@ -455,11 +456,15 @@ module control_tb;
     end
   end
 
+  // Settings, the apb reset and a full buffer change at the falling edge.
+  // Changed at the rising edge, they would reach the ungated registers at once
+  // and the gated settings registers a cycle late.
   task automatic send_settings(logic [56:0] value);
     @(posedge clk);
+    @(negedge clk);
     set_data <= value;
     set_valid <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     set_valid <= 1'b0;
   endtask
 
@@ -514,6 +519,7 @@ module control_tb;
         repeat (3) @(posedge clk);
         twiddle_write(8'd18, 32'h1, 1'b0);
       end
+      @(negedge clk);
       full_index <= 1'(k);
       full_valid <= 1'b1;
       do @(posedge clk); while (!take);
@@ -546,7 +552,7 @@ module control_tb;
     // an apb reset alone returns the core's settings to their reset values
     send_settings(57'h1);
     apb_rst_n <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
     apb_rst_n <= 1'b1;
     @(posedge clk);
     if (capture_enable) begin
