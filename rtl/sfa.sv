@@ -427,6 +427,7 @@ module sfa #(
 
   sfa_seqgen u_seqgen (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (core_rst_n),
     .start      (seq_start),
     .size_index (seq_size),

@@ -1,5 +1,6 @@
 module sfa_seqgen (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        start,
   input  logic [5:0]  size_index,
@@ -87,7 +88,34 @@ module sfa_seqgen (
   logic [15:0] near_signed;
   logic [15:0] far_signed;
 
-  always_ff @(posedge clk) begin
+  // clock gates: the setup registers load in the six cycles after a start, and
+  // the stream registers while a phasor or its pipeline's settling values move
+  logic setup_enable;
+  logic stream_enable;
+  logic setup_clk;
+  logic stream_clk;
+
+  assign setup_enable = start || (setup != '0);
+  assign stream_enable = setup_enable || active || t1_valid || t2_valid || t3_valid || t4_valid || t5_valid
+                         || lk_req;
+
+  sfa_clock_gate u_setup_gate (
+    .clk          (clk),
+    .enable       (setup_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (setup_clk)
+  );
+
+  sfa_clock_gate u_stream_gate (
+    .clk          (clk),
+    .enable       (stream_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (stream_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
     if (start) begin
       cfg_size <= size_index;
       cfg_u <= u;
@@ -95,7 +123,7 @@ module sfa_seqgen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (!rst_n) begin
       setup <= '0;
     end else begin
@@ -104,7 +132,7 @@ module sfa_seqgen (
   end
 
   // size constants and the phi row of the group
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (setup[0]) begin
       tabulated <= (cfg_size < 6'd2);
       nzc <= SIZE_NZC[cfg_size];
@@ -125,7 +153,7 @@ module sfa_seqgen (
 
   // q = floor((X + 31) / 62) + v (1 - 2 (floor(X / 31) mod 2)) with X = 2 N_ZC (u + 1)
   // floor(X / 31) is (X * 135301) >> 22, exact for X below 2^17
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (setup[1]) begin
       twice <= {5'd0, nzc, 1'b0} * {11'd0, group_plus};
     end
@@ -159,7 +187,7 @@ module sfa_seqgen (
   assign step_sum = {1'b0, step_mod} + {1'b0, root};
   assign step_wrap = step_sum - {1'b0, nzc};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (!rst_n) begin
       active <= 1'b0;
     end else if (start) begin
@@ -171,7 +199,7 @@ module sfa_seqgen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (begin_stream) begin
       n_count <= '0;
       k_count <= '0;
@@ -194,7 +222,7 @@ module sfa_seqgen (
   end
 
   // valid flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (!rst_n) begin
       t1_valid <= 1'b0;
       t2_valid <= 1'b0;
@@ -213,7 +241,7 @@ module sfa_seqgen (
   end
 
   // p R modulo 2^22, which is all that bits 21:12 need, split over two stages
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (issue) begin
       t1_last <= (n_count == count_last);
       t1_phi <= phi_shift[2:0];
@@ -221,7 +249,7 @@ module sfa_seqgen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (advance) begin
       t1_high <= 13'({9'd0, t1_p} * {11'd0, ratio[17:9]});
       t1_low <= {9'd0, t1_p} * {11'd0, ratio[8:0]};
@@ -233,7 +261,7 @@ module sfa_seqgen (
   // bits 21:12 of 2047 - p R are (1024 - ((p R + 2048) >> 12)) mod 1024
   assign t2_sum = ~{t1_high, 9'd0} + ~{2'd0, t1_low} + 22'd2049;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (advance) begin
       t3_last <= t2_last;
       t3_lookup <= lk_req;
@@ -255,7 +283,7 @@ module sfa_seqgen (
   assign octant_cos = octant_index[7] ? PHASOR_EIGHTH : PHASOR_COS[octant_index[6:0]];
   assign octant_sin = octant_index[7] ? PHASOR_EIGHTH : PHASOR_SIN[octant_index[6:0]];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (advance) begin
       t4_last <= t3_last;
       t4_lookup <= t3_lookup;
@@ -268,7 +296,7 @@ module sfa_seqgen (
   assign near_signed = {1'b0, t4_near};
   assign far_signed = {1'b0, t4_far};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (advance) begin
       t5_last <= t4_last;
       t5_lookup <= t4_lookup;

@@ -44,6 +44,7 @@ module tb_chest;
 
   sfa_seqgen u_seqgen (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .start      (seq_start),
     .size_index (seq_size),

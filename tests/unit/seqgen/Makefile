@@ -1,6 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit_chest/seqgen
-RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_seqgen.sv
+RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_seqgen.sv $(ROOT)/rtl/sfa_clock_gate.sv \
+  $(ROOT)/rtl/macros/ICGx4_ASAP7_75t_SL.sv $(ROOT)/rtl/macros/ICGx8DC_ASAP7_75t_SL.sv
 
 .PHONY: run lint clean
 

@@ -1,6 +1,7 @@
 module tb_seqgen;
 
   logic        clk = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rst_n = 1'b0;
   logic        start = 1'b0;
   logic [5:0]  size_index = '0;
