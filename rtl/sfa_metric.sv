@@ -26,6 +26,10 @@ module sfa_metric
 
   localparam logic [1:0] KIND_PILOT = 2'b01;
 
+  // the energy stages and the peak search each behind a gate
+  logic energy_clk;
+  logic search_clk;
+
   // input register, pilot passes only
   logic               in_valid;
   logic               in_last;
@@ -35,7 +39,7 @@ module sfa_metric
   logic signed [15:0] in_i;
   logic signed [15:0] in_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -43,7 +47,7 @@ module sfa_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (y_valid) begin
       in_last <= y_last;
       in_slot <= y_tag[13];
@@ -67,7 +71,7 @@ module sfa_metric
   logic signed [16:0] product_cross_q;
   logic [15:0]        product_low_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
@@ -75,7 +79,7 @@ module sfa_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (in_valid) begin
       product_last <= in_last;
       product_slot <= in_slot;
@@ -99,7 +103,7 @@ module sfa_metric
   logic [6:0]  window_position;
   logic [3:0]  window_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
       window_position <= '0;
@@ -121,7 +125,7 @@ module sfa_metric
   end
 
   // in joint mode slot 1 adds to the metrics that slot 0 left
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (product_valid) begin
       square_first <= window_position == '0 && !(joint && product_slot);
       square_hypothesis <= product_hypothesis;
@@ -141,7 +145,7 @@ module sfa_metric
   logic [3:0]  read_window;
   logic [31:0] read_energy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
@@ -149,7 +153,7 @@ module sfa_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (square_valid) begin
       read_first <= square_first;
       read_bank <= 4'b0001 << square_hypothesis[1:0];
@@ -160,6 +164,17 @@ module sfa_metric
       read_energy <= square_energy;
     end
   end
+
+  // The gate of the energy stages opens on the drain's registered valid and
+  // the stages' own valids, never on the sums of the metric loop, and the
+  // update stage and forwarded sums stay on the free clock.
+  sfa_clock_gate u_energy_gate (
+    .clk          (clk),
+    .enable       (y_valid || in_valid || product_valid || square_valid || read_valid),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (energy_clk)
+  );
 
   // update stage; the forward match is decoded a cycle early from the
   // registered addresses, so the loop holds only an add and a select
@@ -299,6 +314,14 @@ module sfa_metric
   logic          total_ready;
   logic [3:0]    divide_step;
 
+  sfa_clock_gate u_search_gate (
+    .clk          (clk),
+    .enable       (search_start || search_state != SEARCH_IDLE || search_done),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (search_clk)
+  );
+
   assign accumulating = in_valid || product_valid || square_valid || read_valid || update_valid;
   assign scan_read = search_state == SEARCH_SCAN;
   assign scan_last = scan_pair == 3'd5 && scan_hypothesis == (two_v ? 6'd59 : 6'd58);
@@ -308,7 +331,7 @@ module sfa_metric
   assign bank_ren = (read_bank & {4{read_valid}}) | (scan_bank & {4{scan_read}});
   assign bank_raddr = scan_read ? scan_row : read_row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       search_state <= SEARCH_IDLE;
       two_v <= 1'b0;
@@ -367,7 +390,7 @@ module sfa_metric
   logic [5:0] fetch_hypothesis;
   logic [2:0] fetch_pair;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
     end else begin
@@ -375,7 +398,7 @@ module sfa_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (scan_read) begin
       fetch_begin <= scan_hypothesis == '0 && scan_pair == '0;
       fetch_end <= scan_pair == 3'd5;
@@ -395,7 +418,7 @@ module sfa_metric
   logic [31:0] pair_low;
   logic [31:0] pair_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
     end else begin
@@ -403,7 +426,7 @@ module sfa_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (fetch_valid) begin
       pair_begin <= fetch_begin;
       pair_end <= fetch_end;
@@ -429,7 +452,7 @@ module sfa_metric
 
   assign pair_high_wins = pair_high > pair_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
@@ -437,7 +460,7 @@ module sfa_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (pair_valid) begin
       candidate_begin <= pair_begin;
       candidate_start <= pair_index == '0;
@@ -463,7 +486,7 @@ module sfa_metric
 
   assign candidate_better = candidate_begin || candidate_metric > best_metric;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       hypothesis_complete <= 1'b0;
       scan_complete <= 1'b0;
@@ -475,7 +498,7 @@ module sfa_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (candidate_valid) begin
       if (candidate_better) begin
         best_metric <= candidate_metric;
@@ -487,7 +510,7 @@ module sfa_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (hypothesis_complete && best_in_hypothesis) begin
       total <= hypothesis_sum;
     end
@@ -502,7 +525,7 @@ module sfa_metric
   assign trial = {1'b0, remainder} - {2'b00, total};
   assign trial_fits = !trial[37];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (search_state == SEARCH_FLUSH) begin
       remainder <= 37'(best_metric);
       quotient <= '0;
@@ -513,7 +536,7 @@ module sfa_metric
   end
 
   // results
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       search_done <= 1'b0;
       best_u <= '0;

@@ -62,9 +62,11 @@ module tb_metric;
     return 32'(wide_i * wide_i) + 32'(wide_q * wide_q);
   endfunction
 
+  // Inputs change at the falling edge, so that the gated stages see them at
+  // the same rising edge as the ungated ones.
   task automatic idle_cycles(int count);
     repeat (count) begin
-      @(posedge clk);
+      @(negedge clk);
       y_valid <= 1'b0;
       y_i <= 16'(next_random());
       y_q <= 16'(next_random());
@@ -77,7 +79,7 @@ module tb_metric;
     while (random_below(100) < gap_percent) begin
       idle_cycles(1 + random_below(3));
     end
-    @(posedge clk);
+    @(negedge clk);
     y_valid <= 1'b1;
     y_tag <= tag;
     y_size <= 6'(size_index);
@@ -182,11 +184,11 @@ module tb_metric;
     end
 
     idle_cycles(random_below(4));
-    @(posedge clk);
+    @(negedge clk);
     y_valid <= 1'b0;
     search_start <= 1'b1;
     search_two_v <= two_v;
-    @(posedge clk);
+    @(negedge clk);
     search_start <= 1'b0;
     search_two_v <= 1'(next_random());
     wait_cycles = 0;
