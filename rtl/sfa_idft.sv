@@ -58,8 +58,21 @@ module sfa_idft #(
   logic        load_write_grant;
   logic        load_active;
 
-  sfa_idft_load u_load (
+  // The loader moves while a point is offered or one of its own is in hand.
+  // x_ready leaves reset low and rises at the first edge after it, so a low
+  // x_ready opens the gate as well.
+  logic load_clk;
+
+  sfa_clock_gate u_load_gate (
     .clk          (clk),
+    .enable       (x_valid || load_active || !x_ready),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (load_clk)
+  );
+
+  sfa_idft_load u_load (
+    .clk          (load_clk),
     .rst_n        (rst_n),
     .x_valid      (x_valid),
     .x_ready      (x_ready),
@@ -109,10 +122,26 @@ module sfa_idft #(
 
   assign transform_start = (slot_state[transform_pointer] == LOADED) && !dispatch_active;
 
+  // A stage's last twiddle set leaves the set pipeline eight cycles after its
+  // last group, within the gap of at least nine cycles that the dispatcher
+  // spends before it goes idle, so its activity covers the twiddle unit too.
+  logic transform_enable;
+  logic dispatch_clk;
+
+  assign transform_enable = transform_start || dispatch_active || request_valid || transform_done || set_valid;
+
+  sfa_clock_gate u_dispatch_gate (
+    .clk          (clk),
+    .enable       (transform_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (dispatch_clk)
+  );
+
   sfa_idft_dispatch #(
     .LANES (LANES)
   ) u_dispatch (
-    .clk               (clk),
+    .clk               (dispatch_clk),
     .rst_n             (rst_n),
     .start             (transform_start),
     .start_slot        (transform_pointer),
@@ -146,8 +175,18 @@ module sfa_idft #(
 
   assign drain_start = (slot_state[drain_pointer] == TRANSFORMED) && !drain_active;
 
+  logic drain_clk;
+
+  sfa_clock_gate u_drain_gate (
+    .clk          (clk),
+    .enable       (drain_start || drain_active || y_valid),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (drain_clk)
+  );
+
   sfa_idft_drain u_drain (
-    .clk        (clk),
+    .clk        (drain_clk),
     .rst_n      (rst_n),
     .start      (drain_start),
     .start_slot (drain_pointer),
@@ -372,6 +411,7 @@ module sfa_idft #(
     .clk                   (clk),
     .scan_en               (scan_en),
     .rst_n                 (rst_n),
+    .register_enable       (transform_enable),
     .tw_we                 (tw_we),
     .tw_addr               (tw_addr),
     .tw_data               (tw_data),

@@ -2,6 +2,7 @@ module sfa_idft_twiddle (
   input  logic               clk,
   input  logic               scan_en,
   input  logic               rst_n,
+  input  logic               register_enable,
   input  logic               tw_we,
   input  logic [7:0]         tw_addr,
   input  logic [31:0]        tw_data,
@@ -35,6 +36,18 @@ module sfa_idft_twiddle (
     write_data_q <= tw_data;
   end
 
+  // The set pipeline runs behind the dispatcher's gate enable. The write port
+  // registers above and the table stay on the free clock.
+  logic set_clk;
+
+  sfa_clock_gate u_set_gate (
+    .clk          (clk),
+    .enable       (register_enable),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (set_clk)
+  );
+
   // set events, ages 2 to 8 after dispatch
   typedef struct packed {
     logic       valid;
@@ -50,7 +63,7 @@ module sfa_idft_twiddle (
   assign age_one = '{valid: set_valid, identity: set_identity, exponent: set_exponent,
                      kind: set_table, words: set_words};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge set_clk) begin
     if (!rst_n) begin
       for (int a = 2; a <= 8; a++) begin
         age[a] <= '0;
@@ -131,7 +144,7 @@ module sfa_idft_twiddle (
   logic [1:0] data_quadrant_q;
   logic       data_conjugate_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge set_clk) begin
     if (!rst_n) begin
       read_q <= 1'b0;
       data_q <= 1'b0;
@@ -141,7 +154,7 @@ module sfa_idft_twiddle (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge set_clk) begin
     read_addr_q <= word_addr;
     read_word_q <= fetch_word;
     read_quadrant_q <= quadrant;
@@ -199,7 +212,7 @@ module sfa_idft_twiddle (
   logic signed [16:0] next_cos [4];
   logic signed [16:0] next_sin [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge set_clk) begin
     if (data_q) begin
       for (int q = 0; q < 4; q++) begin
         if (data_word_q == 3'(q + 1)) begin

@@ -102,7 +102,12 @@ module tb_idft;
     cycle <= cycle + 1;
   end
 
-  // twiddle table, then the passes
+  // Twiddle table, then the passes, driven at the falling edge, so that the
+  // gated loader sees each input at the same rising edge as the ungated
+  // registers. A beat is taken at a rising edge when x_ready was high before
+  // it, as read at the falling edge before.
+  logic ready_before;
+
   initial begin
     cycle = 0;
     sent = 0;
@@ -110,24 +115,26 @@ module tb_idft;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
+    @(negedge clk);
     for (int w = 0; w < 256; w++) begin
       tw_we <= 1'b1;
       tw_addr <= 8'(w);
       tw_data <= twiddle[w];
-      @(posedge clk);
+      @(negedge clk);
     end
     tw_we <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
+    ready_before = x_ready;
     while (sent < points) begin
-      if (x_valid && x_ready) begin
+      if (x_valid && ready_before) begin
         if (x_last) begin
           pass_last_in[sent_passes] = cycle;
           sent_passes++;
           if (spaced != 0) begin
             x_valid <= 1'b0;
-            repeat (2) @(posedge clk);
+            repeat (2) @(negedge clk);
             while (busy) begin
-              @(posedge clk);
+              @(negedge clk);
             end
           end
         end
@@ -147,7 +154,8 @@ module tb_idft;
       end else if (sent >= points) begin
         x_valid <= 1'b0;
       end
-      @(posedge clk);
+      ready_before = x_ready;
+      @(negedge clk);
     end
     x_valid <= 1'b0;
   end
