@@ -211,6 +211,22 @@ extern "C" void activity_sample(long long cycle, const svBitVecVal* enables) {
   }
   if (hash_file != nullptr) std::fwrite(&hash, sizeof hash, 1, hash_file);
 
+  // every register's bytes at one cycle, to find where two runs part
+  const char* dump_cycle = std::getenv("ACTIVITY_DUMP_CYCLE");
+  if (dump_cycle != nullptr && *dump_cycle != '\0' && std::atol(dump_cycle) == cycle) {
+    FILE* dump = std::fopen(setting("ACTIVITY_DUMP"), "w");
+    if (dump == nullptr) {
+      std::fprintf(stderr, "FAIL activity: cannot write %s\n", setting("ACTIVITY_DUMP"));
+      std::exit(1);
+    }
+    for (auto& reg : registers) {
+      std::fprintf(dump, "%s ", reg.name.c_str());
+      for (size_t b = reg.bytes; b > 0; b--) std::fprintf(dump, "%02x", reg.data[b - 1]);
+      std::fprintf(dump, "\n");
+    }
+    std::fclose(dump);
+  }
+
   for (auto& group : groups) {
     if (samples > 0 && group.changed) {
       group.changes++;

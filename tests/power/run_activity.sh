@@ -25,6 +25,7 @@ verilator --binary --timing -j 4 --public-flat-rw -Wno-fatal -Wno-lint -Wno-styl
 
 (cd "$out" && ACTIVITY_REGISTERS="$out/registers.txt" ACTIVITY_GROUPS="$groups" ACTIVITY_OUT="$out/groups.txt" \
     ACTIVITY_REGISTER_OUT="$out/registers_activity.txt" ACTIVITY_HASH="${HASH:-}" \
+    ACTIVITY_DUMP_CYCLE="${DUMP_CYCLE:-}" ACTIVITY_DUMP="$out/dump.txt" \
     timeout 3600 ./obj/Vtb_sfa_activity +verilator+rand+reset+0 +case="$case_folder" +ready="${READY:-100}" \
     +seed="${SEED:-1}" > run.log 2>&1) \
     || { tail -20 "$out/run.log"; exit 1; }
