@@ -232,6 +232,7 @@ module sfa #(
   logic         rd_en;
   logic [10:0]  rd_addr;
   logic [239:0] buffer_rd_data [2];
+  logic [1:0]   buffer_read_recent;
   logic [239:0] rd_data;
 
   // control runs one reader at a time, and an idle reader's address is not zero
@@ -240,20 +241,41 @@ module sfa #(
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     sfa_subframe_buffer u_buffer (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .rst_n   (core_rst_n),
-      .select  (proc_index == b[0]),
-      .wr_en   (buf_wr_en[b]),
-      .wr_addr (buf_wr_addr),
-      .wr_data (buf_wr_data),
-      .rd_en   (rd_en),
-      .rd_addr (rd_addr),
-      .rd_data (buffer_rd_data[b])
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .rst_n       (core_rst_n),
+      .select      (proc_index == b[0]),
+      .wr_en       (buf_wr_en[b]),
+      .wr_addr     (buf_wr_addr),
+      .wr_data     (buf_wr_data),
+      .rd_en       (rd_en),
+      .rd_addr     (rd_addr),
+      .rd_data     (buffer_rd_data[b]),
+      .read_recent (buffer_read_recent[b])
     );
   end
 
+  // the read data follows the buffers' combine registers by one cycle
+  logic read_data_recent;
+  logic read_data_clk;
+
   always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_data_recent <= 1'b0;
+    end else begin
+      read_data_recent <= buffer_read_recent != '0;
+    end
+  end
+
+  sfa_clock_gate u_read_data_gate (
+    .clk          (clk),
+    .enable       (read_data_recent),
+    .reset_active (!core_rst_n),
+    .test_enable  (scan_en),
+    .gclk         (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     rd_data <= buffer_rd_data[0] | buffer_rd_data[1];
   end
 

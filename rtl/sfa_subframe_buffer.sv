@@ -10,7 +10,8 @@ module sfa_subframe_buffer (
 
   input  logic         rd_en,
   input  logic [10:0]  rd_addr,
-  output logic [239:0] rd_data
+  output logic [239:0] rd_data,
+  output logic         read_recent
 );
 
   localparam int BANKS = 6;
@@ -50,8 +51,29 @@ module sfa_subframe_buffer (
     end
   end
 
-  // combine register at the channel mouth: zero unless this buffer was read in the previous cycle
+  // The combine register changes only in the two cycles after a read of this
+  // buffer, which a flag of its own marks a cycle ahead. The gate takes the
+  // flag, not the combine's data.
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_recent <= 1'b0;
+    end else begin
+      read_recent <= (bank_read != '0) || (bank_read_last != '0);
+    end
+  end
+
+  sfa_clock_gate u_read_gate (
+    .clk          (clk),
+    .enable       (read_recent),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (read_clk)
+  );
+
+  // combine register at the channel mouth: zero unless this buffer was read in the previous cycle
+  always_ff @(posedge read_clk) begin
     logic [239:0] combined;
     combined = '0;
     for (int bank = 0; bank < BANKS; bank++) begin

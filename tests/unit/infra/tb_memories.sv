@@ -26,16 +26,17 @@ module tb_memories;
   logic [239:0] rd_data;
 
   sfa_subframe_buffer u_buffer (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .select  (select),
-    .wr_en   (wr_en),
-    .wr_addr (wr_addr),
-    .wr_data (wr_data),
-    .rd_en   (rd_en),
-    .rd_addr (rd_addr),
-    .rd_data (rd_data)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .rst_n       (rst_n),
+    .select      (select),
+    .wr_en       (wr_en),
+    .wr_addr     (wr_addr),
+    .wr_data     (wr_data),
+    .rd_en       (rd_en),
+    .rd_addr     (rd_addr),
+    .rd_data     (rd_data),
+    .read_recent ()
   );
 
   // register file
