@@ -797,6 +797,159 @@ Every clock gate is an ``sfa_clock_gate``.  Its enable is the function's
 enable OR the domain's reset OR ``scan_en``, so registers behind a closed gate
 still see the edges that reset them.
 
+Register gates
+``````````````
+
+Registers that load together sit behind one gate, which synthesis keeps
+as written and to which it adds none.  Each enable is a shallow decode of
+registers, open in every cycle in which a register behind the gate can
+change, and each register keeps its own load condition.  A gate is also open
+while any reset that clears one of its registers is asserted.  The duty is
+the share of cycles of the workload in which the gate is open
+(``make activity``).  Flops are counted in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flops
+     - enable
+     - reset term
+     - duty (%)
+   * - ``u_chest.u_front_gate``
+     - commands, buffer fetch, element queue, data rotation, output and skid registers
+     - 572
+     - command offered, pass in front, stage 9, output or skid valid
+     - core
+     - 77.3
+   * - ``u_chest.u_pipeline_gate``
+     - stages 1 to 9 of the estimate's front pipeline
+     - 947
+     - skid register empty, and command offered, pass in front, a stage valid or a sequence value offered
+     - core
+     - 31.6
+   * - ``u_chest.u_estimate_gate``
+     - smoothing, reciprocal, scaling, packing
+     - 1,160
+     - back command busy
+     - core
+     - 26.2
+   * - ``u_chest.u_correlate_gate``
+     - correlation, CORDIC
+     - 671
+     - correlation busy, back clear
+     - core
+     - 7.1
+   * - ``u_seqgen.u_setup_gate``
+     - request and setup registers
+     - 248
+     - start, setup stage
+     - core
+     - 5.3
+   * - ``u_seqgen.u_stream_gate``
+     - stream counters, phasor pipeline
+     - 249
+     - start, setup stage, stream active, pipeline valid, lookup request
+     - core
+     - 61.8
+   * - ``u_idft.u_load_gate``
+     - loader
+     - 203
+     - point offered, loader active, ``x_ready`` low
+     - core
+     - 56.1
+   * - ``u_idft.u_dispatch_gate``
+     - dispatcher
+     - 204
+     - transform start, dispatcher active, group, done or set valid
+     - core
+     - 47.0
+   * - ``u_idft.u_twiddle.u_set_gate``
+     - twiddle set pipeline
+     - 263
+     - as ``u_dispatch_gate``
+     - core
+     - 47.0
+   * - ``u_idft.u_drain_gate``
+     - drain
+     - 219
+     - drain start, drain active, output valid
+     - core
+     - 36.6
+   * - ``u_metric.u_energy_gate``
+     - input, energy and read stages
+     - 270
+     - IDFT output valid, a stage valid
+     - core
+     - 34.2
+   * - ``u_metric.u_search_gate``
+     - peak search, share division, results
+     - 370
+     - search start, search not idle, search done
+     - core
+     - 4.9
+   * - ``u_control.u_settings_gate``
+     - core copy of the settings, settings held for the subframe
+     - 113
+     - settings handshake, take
+     - core and APB
+     - 0.001
+   * - ``u_control.u_record_gate``
+     - run, result and record registers, counters
+     - 411
+     - sequencer in a short state, search or classifier done
+     - core
+     - 0.67
+   * - ``u_report.u_report_gate``
+     - report FIFO and output register
+     - 522
+     - record offered, output valid, entries stored
+     - core
+     - 0.02
+   * - ``u_capture.u_beat_gate``
+     - packed word, write address, error counters
+     - 283
+     - beat valid (pin register)
+     - core
+     - 3.7
+   * - ``g_buffer[0].u_buffer.u_read_gate``
+     - combine register of buffer A
+     - 240
+     - read flag of buffer A
+     - core
+     - 11.6
+   * - ``g_buffer[1].u_buffer.u_read_gate``
+     - combine register of buffer B
+     - 240
+     - read flag of buffer B
+     - core
+     - 21.1
+   * - ``u_read_data_gate``
+     - buffer read data register
+     - 240
+     - either read flag, a cycle later
+     - core
+     - 32.8
+   * - ``u_detect_gate``
+     - allocation detector
+     - 874
+     - ``det_active``
+     - core
+     - 0.58
+   * - ``u_classify_gate``
+     - classifier
+     - 1,121
+     - ``class_active``
+     - core
+     - 20.1
+   * - ``u_idft.u_lane_gate``
+     - butterfly lane
+     - 2,966
+     - a group in the lane
+     - core
+     - 39.7
+
 Microarchitecture
 -----------------
 
