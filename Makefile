@@ -364,13 +364,31 @@ clock-figures-bad:
 
 # register activity over the workload: the share of cycles in which each
 # group of registers changes and the duty of its gate (tests/power)
-.PHONY: activity compare-registers
+.PHONY: activity compare-registers compare-registers-bad
 activity:
 	tests/power/run_activity.sh
 
-# every register of rtl/ against release 1.0's, cycle for cycle, over a case
+# every register of rtl/ against release 1.0's, cycle for cycle, over the
+# workload, then over the workload with an APB reset alone during processing
+COMPARE_LIMIT := 1200000
+
 compare-registers:
 	tests/power/compare_registers.sh
+	APB_RESET=300000 LIMIT=$(COMPARE_LIMIT) OUT=build/power/compare_apb_reset tests/power/compare_registers.sh
+
+# The bad case gates the core's copy of the settings with the core reset alone,
+# so that the copy outlives an APB reset.
+COMPARE_BAD := build/power/compare_bad
+
+compare-registers-bad:
+	rm -rf $(COMPARE_BAD)
+	mkdir -p $(COMPARE_BAD)
+	cp -r rtl $(COMPARE_BAD)/
+	patch -d $(COMPARE_BAD) -p1 --quiet < tests/cases/compare_registers_bad/settings_reset.patch
+	! CANDIDATE=$(COMPARE_BAD)/rtl APB_RESET=300000 LIMIT=$(COMPARE_LIMIT) OUT=$(COMPARE_BAD)/run \
+		tests/power/compare_registers.sh > $(COMPARE_BAD).log 2>&1
+	grep -q "^FAIL registers differ" $(COMPARE_BAD).log
+	@echo "compare-registers-bad: the bad case fails as expected"
 
 # the prior metric loop against the restructured one over the workload,
 # port and metric-write traces compared cycle for cycle

@@ -41,7 +41,8 @@ fi
 if cmp -s "$out/reference/hash.bin" "$out/candidate/hash.bin"; then
     echo "PASS $((reference_size / 8)) cycles, every register equal"
 else
-    byte=$(cmp "$out/reference/hash.bin" "$out/candidate/hash.bin" | awk '{print $5}' | tr -d ,)
-    echo "FAIL registers differ from cycle $(((byte - 1) / 8)) after the core reset"
+    # cmp names the first differing byte, or the end of the shorter run
+    byte=$( (cmp "$out/reference/hash.bin" "$out/candidate/hash.bin" 2>&1 || true) | sed -n 's/.* differ: byte \([0-9]*\),.*/\1/p; s/.*EOF on .* after byte \([0-9]*\).*/\1/p')
+    echo "FAIL registers differ from cycle $(((${byte:-1} - 1) / 8)) after the core reset"
     exit 1
 fi

@@ -47,6 +47,19 @@ module tb_sfa_activity;
   logic   core_in_reset = 1'b0;
   logic   core_out_of_reset = 1'b0;
 
+  // an APB reset alone at the clk cycle given by +apb_reset=, eight pclk cycles long
+  longint apb_reset_cycle;
+
+  initial begin
+    if ($value$plusargs("apb_reset=%d", apb_reset_cycle)) begin
+      wait (cycle >= apb_reset_cycle);
+      @(negedge apb_pclk);
+      apb_presetn <= 1'b0;
+      repeat (8) @(negedge apb_pclk);
+      apb_presetn <= 1'b1;
+    end
+  end
+
   // the report port is held off at random when +ready= is below 100
   always @(posedge clk) begin
     if (ready_percent < 100) begin
