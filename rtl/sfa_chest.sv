@@ -281,7 +281,7 @@ module sfa_chest (
                            || s4_valid || s5_valid || s6_valid || s7_valid || s8_valid || s9_valid
                            || seq_valid || lk_valid);
 
-  // every back command clears the correlation's registers, an estimate too
+  // the clear of an estimate command reaches the correlation's registers too
   assign estimate_enable = back_busy;
   assign correlate_enable = (back_busy && op_corr) || back_clear;
 
