@@ -25,7 +25,7 @@ module sfa_report (
   logic        from_storage;
   logic        bypass;
 
-  // the fifo and the output register move only on a record or a full output register
+  // the fifo and output register change only while a record is offered, held or stored
   logic report_enable;
   logic report_clk;
 
