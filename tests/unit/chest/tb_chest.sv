@@ -1,6 +1,7 @@
 module tb_chest;
 
   logic         clk = 1'b0;
+  logic         scan_en = 1'b0;
   logic         rst_n = 1'b0;
   logic         cmd_valid = 1'b0;
   logic         cmd_ready;
@@ -43,6 +44,7 @@ module tb_chest;
 
   sfa_seqgen u_seqgen (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .start      (seq_start),
     .size_index (seq_size),
