@@ -276,9 +276,12 @@ ci-lane-base:
 	$(MAKE) ci-flow
 	$(MAKE) ci-eq EQ_STAGE=3_1_global
 	$(MAKE) ci-early-global
+	$(MAKE) trace-release
 
 ci-lane-eco:
 	$(MAKE) ci-eco-early
+	$(MAKE) gate-activity gate-activity-bad
+	$(MAKE) compare-registers
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -323,7 +326,7 @@ HOLD_BUFFER_MAX ?= 2754
 own-checks: four-state scan-shift slvt-share clock-figures power-classes hold-buffers
 
 own-checks-bad: four-state-bad scan-shift-bad slvt-share-bad clock-figures-bad clock-reference-bad power-classes-bad \
-	hold-buffers-bad
+	hold-buffers-bad gate-activity-bad
 
 # no control output unknown after both resets, from an unknown start
 four-state:

@@ -15,9 +15,15 @@ out=$(cd "$out" && pwd)
 if [ -z "${REFERENCE:-}" ]; then
     rm -rf "$out/release"
     mkdir -p "$out/release"
-    # release 1.0 is commit 4fee274, where the tag is not fetched
-    release=$(git -C "$root" rev-parse -q --verify 'release-1.0^{commit}' || echo 4fee274)
-    git -C "$root" archive "$release" rtl | tar -x -C "$out/release"
+    # release 1.0's RTL from the project's patch, checked against its hashes
+    # as the release trace does
+    cp -r "$root/rtl" "$out/release/"
+    (cd "$out/release" && patch -p1 --quiet) < "$root/patches/release_1_0.patch"
+    (cd "$out/release" && find rtl -type f | sort | xargs sha256sum) > "$out/release.sha256"
+    diff <(grep -v '^#' "$root/tests/trace/release_1_0.sha256") "$out/release.sha256" > /dev/null || {
+        echo "FAIL the patched copy is not release 1.0's rtl/, so make release-patch must write the patch anew"
+        exit 1
+    }
     reference=$out/release/rtl
 else
     reference=$(cd "$REFERENCE" && pwd)
