@@ -794,8 +794,25 @@ Clock gates
 -----------
 
 Every clock gate is an ``sfa_clock_gate``.  Its enable is the function's
-enable OR the domain's reset OR ``scan_en``, so registers behind a closed gate
-still see the edges that reset them.
+enable OR every reset that clears a register behind it OR ``scan_en``, so
+registers behind a closed gate still see the edges that reset them and every
+scan chain shifts through it.  A group cleared by either reset, such as the
+core's copy of the settings, has a gate held open by both.  Synthesis inserts
+no gates of its own, because they would have no test enable and no name that
+the equivalence proof and the ECO can follow.
+
+Each macro clock pin has its own gate, which is open exactly in the cycles in
+which that port is accessed: a RAM's gate follows its chip enable, and a
+register file has one gate on its read clock (read enable) and one on its
+write clock (write enable).  A macro gate has no reset term, since no
+register behind it is reset.  The macro gate cell is ``ICGx8DC`` in SLVT,
+whose delay and transition into a macro clock pin (26 ps and 33 ps at SS)
+match the strong buffer that fed the pin before gating.  Register gates use
+``ICGx4`` in SLVT.
+
+A gate's enable comes from a register, or from registered state decoded one
+cycle ahead, and never from the metric loop's adders or the subframe
+buffers' read combine.  Each enable path is timed as a clock-gating check.
 
 Register gates
 ``````````````
@@ -1174,6 +1191,58 @@ run 006).
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the mean clock arrival, and timing
 repair runs on the propagated clocks.
+
+Power
+-----
+
+Power is taken at the workload's activity at TT, from the sign-off's power
+run, and split into classes by ``scripts/power_classes`` from its table of
+instances.  The macros' stated power (5 mW for each 256x256 RAM, 2 mW for
+each register file and 1.5 mW for each other macro) is fixed.  The macro
+views add the energy of each clock edge at each clock pin, whether or not
+the macro is enabled, so the macros' share of any saving is an estimate.
+Clock cells are found by following the clock nets from the ports.
+
+.. list-table:: Release 1.0 (run 009)
+   :header-rows: 1
+
+   * - class
+     - power
+   * - macros, stated
+     - 83.0 mW
+   * - macro views (97.0 mW of it clock-pin energy)
+     - 100.2 mW
+   * - registers (13,718)
+     - 13.7 mW
+   * - clock network (670 cells)
+     - 7.2 mW
+   * - other logic
+     - 4.4 mW
+   * - hold buffers (2,755)
+     - 0.15 mW
+   * - total
+     - 208.6 mW
+
+Release 1.1 gates every macro clock pin and the register groups that are
+idle most of the time, as the clock gate rules above describe.  The
+standard cells (registers, clock network, other logic and hold buffers) must
+come to at most 19 mW, and the total to at most 150 mW.  Over the workload
+the macro ports are accessed in the following shares of cycles, which
+``make gate-activity`` measures together with the share of every other gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro port
+     - cycles accessed
+   * - subframe buffer banks
+     - 0.1 to 7.2%
+   * - channel-estimate memory, twiddle table
+     - 0.9%, 1.4%
+   * - IDFT working banks, read and write
+     - 15.9%
+   * - metric banks, read and write
+     - 3.5 to 10.4%
 
 ECO revision
 ------------
