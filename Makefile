@@ -140,6 +140,8 @@ views-sfa views-sfa_eco: views-%: flow/kit.tcl flow/views.tcl constraints/sfa.sd
 # full on each and then the project's own checks on each layout. Each of
 # these must exist, and all run before the verdict, so that one report shows
 # every failure.
+# SIGNOFF_FLAGS=--record writes both runs' figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_SIGNOFF_CHECKS := four-state scan-shift slvt-share clock-figures power-classes hold-buffers check-floorplan
 
 signoff:
@@ -149,8 +151,8 @@ signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) $(ECO) $(VIEWS)
 	$(MAKE) views
 	status=0; \
-	timeout 7200 signoff run signoff/sfa.toml --out build/signoff/sfa || status=1; \
-	timeout 7200 signoff run signoff/sfa_eco.toml --out build/signoff/sfa_eco || status=1; \
+	timeout 7200 signoff run signoff/sfa.toml $(SIGNOFF_FLAGS) --out build/signoff/sfa || status=1; \
+	timeout 7200 signoff run signoff/sfa_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/sfa_eco || status=1; \
 	for target in $(OWN_SIGNOFF_CHECKS); do \
 		$(MAKE) $$target $(BASE_CHECK_SETTINGS) || { echo "signoff: $$target failed on sfa"; status=1; }; \
 		$(MAKE) $$target $(ECO_CHECK_SETTINGS) || { echo "signoff: $$target failed on sfa_eco"; status=1; }; \
