@@ -23,6 +23,7 @@ SHARE_THRESHOLD = 0xFD
 # of about 256 m / k, so splitting 24 + 24 needs a threshold above 245.8
 BUDGET_DEFAULT = 0x100
 BUDGET_WIDE = 0xFFFF
+BUDGET_TOP = 0x8000
 
 HIGH = (110.0, 130.0)
 LOW = (60.0, 68.0)
@@ -299,7 +300,10 @@ def case_adjacent(rng):
     # the later subframes draw their users from their own generator, so that
     # the first three stay as they were
     more = np.random.default_rng(CASES["adjacent"][0] + 1000)
-    return [Subframe(equal_level(rng, [4, 6], 20), settings, note="4 + 6 blocks at one level"),
+    # the first subframe sets only the budget's top bit, which is still far
+    # more than a subframe can spend, so that a lost top bit leaves no budget
+    top = make_settings(budget=BUDGET_TOP, share=SHARE_THRESHOLD)
+    return [Subframe(equal_level(rng, [4, 6], 20), top, note="4 + 6 blocks at one level, budget 0x8000"),
             Subframe(equal_level(rng, [60, 40], 0), settings, note="60 + 40 blocks at one level"),
             Subframe(unmatched(rng), settings, note="pilots that match no base sequence, and one true user"),
             Subframe(below_threshold(more), make_settings(budget=0, share=0xFF),
@@ -723,7 +727,7 @@ def build_case(name):
                 found = compare(entries, recs)
                 problems.extend("subframe %d: %s" % (index, p) for p in found)
                 limit = s.budget_cycles
-                if proc.prefix_searches and (s.split_budget != BUDGET_WIDE or proc.spent > limit):
+                if proc.prefix_searches and (s.split_budget < BUDGET_TOP or proc.spent > limit):
                     problems.append("subframe %d: split search depends on the cycle budget" % index)
                 for entry in entries:
                     lines.append(entry_line(entry))
