@@ -1,7 +1,8 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_control/control
 
-RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_control.sv
+RTL := $(ROOT)/rtl/sfa_pkg.sv $(ROOT)/rtl/sfa_control.sv $(ROOT)/rtl/sfa_clock_gate.sv \
+  $(ROOT)/rtl/macros/ICGx4_ASAP7_75t_SL.sv $(ROOT)/rtl/macros/ICGx8DC_ASAP7_75t_SL.sv
 
 .PHONY: test
 test: $(BUILD)/obj/Vcontrol_tb
@@ -10,5 +11,6 @@ test: $(BUILD)/obj/Vcontrol_tb
 	grep -q "CONTROL PASS" $(BUILD)/run.log
 
 $(BUILD)/obj/Vcontrol_tb: $(RTL) control_tb.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal --top-module control_tb \
 	  -Mdir $(BUILD)/obj $(RTL) control_tb.sv
