@@ -10,10 +10,6 @@ set trunk_buffer [[ord::get_db] findMaster $cts_trunk_root]
 set column_buffer [[ord::get_db] findMaster $cts_column_buffer]
 set tap_buffer [[ord::get_db] findMaster $cts_tap_buffer]
 
-proc dbu {value} {
-    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 # geometry from the placed macros: pin channels between the north pairs,
 # band between the rows, east strip beyond the rows
 set north_bottom 1e9
@@ -50,29 +46,6 @@ set clk_net [$clk_port getNet]
 set band_middle [[$clk_port getBBox] yCenter]
 set north_mouth [expr {$north_bottom + [dbu $cts_mouth_offset]}]
 set south_mouth [expr {$south_top - [dbu $cts_mouth_offset]}]
-
-proc place_cell {master name x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-proc join_cell {inst input_net output_net} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $input_net
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $output_net
-        }
-    }
-}
 
 # sinks of clk before the trunk takes them
 set sinks {}
@@ -135,14 +108,14 @@ foreach x $columns {
 # a column their branches, of 900 to 2,600 registers, ended 80 ps after the
 # free taps.
 set gate_master [[ord::get_db] findMaster $cts_gate_cell]
-set gates 0
+set gate_cells {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     $inst swapMaster $gate_master
     $iterm disconnect
     $iterm connect [trunk_half [lindex [$inst getLocation] 0]]
-    incr gates
+    lappend gate_cells $inst
 }
 
 # Every register goes to its nearest tap that has room. A tap of over about
@@ -175,19 +148,58 @@ foreach entry [lsort -integer -decreasing -index 0 $free_sinks] {
     $iterm connect $tap_net
     incr moved
 }
-puts "clock trunk: [llength $columns] columns, [llength $taps] taps, $gates clock gates, $moved sinks moved"
+puts "clock trunk: [llength $columns] columns, [llength $taps] taps, [llength $gate_cells] clock gates, $moved sinks moved"
 foreach tap $taps {
     set net [lindex $tap 2]
     puts "clock trunk: [$net getName] [expr {[llength [$net getITerms]] - 1}] sinks"
 }
 
-# The trunk runs on M6 and M7 at 0.16 um, the next width in their tables
-# after the least, since double width is not among them.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets { $net getName }]]
+
+# The router takes the wide trunk nets round the grid's via stacks. Between
+# two builds a net grew by 30 um that way, and the mean arrival at sign-off
+# by 18 ps, which no estimate before routing shows. Each trunk net is held
+# to a little over the spanning tree of its pins.
+proc spanning_length {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend points [list [$box xCenter] [$box yCenter]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [$box xCenter] [$box yCenter]]
+    }
+    set tree [list [lindex $points 0]]
+    set left [lrange $points 1 end]
+    set length 0
+    while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach point $left {
+            foreach joined $tree {
+                set distance [expr {abs([lindex $point 0] - [lindex $joined 0]) + abs([lindex $point 1] - [lindex $joined 1])}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+        incr length $best_distance
+        lappend tree [lindex $left $best]
+        set left [lreplace $left $best $best]
+    }
+    return $length
+}
+foreach net $trunk_nets {
+    set limit [expr {$cts_trunk_length_share * [spanning_length $net] / [dbu 1.0] + $cts_trunk_length_slack}]
+    set_net_routing -max_length $limit [get_nets [$net getName]]
+}
 
 # legal places for the trunk, which then stays where it is
 detailed_placement
@@ -199,12 +211,125 @@ foreach net $trunk_nets {
     set_dont_touch [get_nets [$net getName]]
 }
 
-# nets that the tree builder grows: the taps, the gated branches and pclk
+# nets that the tree builder grows: the taps and the gated branches
 set tree_nets [lmap tap $taps { [lindex $tap 2] getName }]
-set gate_cells {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+foreach inst $gate_cells {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    lappend gate_cells $inst
 }
-lappend tree_nets [[[$block findBTerm apb_pclk] getNet] getName]
+
+# The tree builder grows the trees below the taps and gates only. It may
+# make a tree later to spare hold buffers. Without that the latest register
+# came 16 ps earlier, but routing added 2,200 more hold buffers and left
+# 11 ps less setup slack.
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_slew $cts_max_slew -max_skew $cts_max_skew -apply_ndr none
+
+# pclk has a tree of its own. Grown in the same call as the taps, it came out
+# two levels deeper and 13 ps later at sign-off than release 1.0's.
+clock_tree_synthesis -clk_nets [[[$block findBTerm apb_pclk] getNet] getName] -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer -max_slew $cts_max_slew -max_skew $cts_max_skew -apply_ndr none
+
+# The tree builder balances each tap's tree on its own, and the taps lie one
+# to seven trunk stages from the root. Buffers go in front of every tap or
+# clock gate whose latest register is early, until all end within one
+# buffer's delay of the latest.
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[registers_below [$output getNet]]
+                }
+            }
+        } else {
+            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+set tap_ends {}
+foreach tap $taps {
+    set inst [lindex $tap 3]
+    dict set tap_ends [$inst getName] [list [$inst findITerm A] [registers_below [lindex $tap 2]]]
+}
+foreach inst $gate_cells {
+    dict set tap_ends [$inst getName] [list [$inst findITerm CLK] [registers_below [[$inst findITerm GCLK] getNet]]]
+}
+set pad_master [[ord::get_db] findMaster $cts_pad_buffer]
+foreach inst $trunk_cells {
+    unset_dont_touch [get_cells [$inst getName]]
+}
+foreach net $trunk_nets {
+    unset_dont_touch [get_nets [$net getName]]
+}
+set pads 0
+for {set round 0} {$round < $cts_pad_rounds} {incr round} {
+    estimate_parasitics -placement
+    set latest {}
+    dict for {name ends} $tap_ends {
+        dict set latest $name [latest_arrival [lindex $ends 1]]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    if {$round == 0} {
+        set first_target $target
+    }
+    set target [expr {min($target, $first_target)}]
+    if {$round == 0} {
+        dict for {name arrival} $latest {
+            set input [lindex [dict get $tap_ends $name] 0]
+            set at [get_property [get_pins "$name/[[$input getMTerm] getName]"] arrival_max_rise]
+            puts [format "cts: before balance %s input %.1f ps, latest register %.1f ps" $name $at $arrival]
+        }
+        foreach inst $trunk_cells {
+            puts [format "cts: trunk %s output %.1f ps" [$inst getName] [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+        }
+    }
+    set added 0
+    dict for {name arrival} $latest {
+        set deficit [expr {$target - $arrival}]
+        if {$deficit < 0.7 * $cts_pad_step} continue
+        set input [lindex [dict get $tap_ends $name] 0]
+        lassign [[$input getInst] getLocation] x y
+        for {set step 0} {$step < max(1, int($deficit / $cts_pad_step))} {incr step} {
+            set pad [odb::dbInst_create $block $pad_master clock_pad_$pads]
+            set pad_net [clock_net clock_pad_${pads}_net]
+            set net [$input getNet]
+            $input disconnect
+            join_cell $pad $net $pad_net
+            $input connect $pad_net
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            lappend trunk_cells $pad
+            lappend trunk_nets $pad_net
+            incr pads
+            incr added
+        }
+    }
+    puts [format "cts: balance round %d, latest %.1f ps, %d buffers added" $round $target $added]
+    if {$added == 0} break
+    detailed_placement
+}
+foreach inst $trunk_cells {
+    set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $trunk_nets {
+    set_dont_touch [get_nets [$net getName]]
+}
+dict for {name arrival} $latest {
+    puts [format "cts: %s ends at %.1f ps" $name $arrival]
+}
+

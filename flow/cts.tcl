@@ -7,158 +7,119 @@ set_kit_parasitics
 source flow/settings.tcl
 set block [ord::get_db_block]
 
-# The macros' clock pins leave the tree builder's view, since it would put
-# them on a macro tree of their own that reaches them far earlier than the
-# registers. Each macro gets a buffer on the register tree once it is built.
-set macro_clock_pins {}
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc place_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc join_cell {inst input_net output_net} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output_net
+        }
+    }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The nets nearest the clock ports run on M6 and M7 at 0.16 um, the next
+# width in their tables after the least, since double width is not among
+# them.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+
+# Every macro clock pin has a clock gate of its own from the RTL. These gates
+# leave the tree builder's view, since it would put them on a macro tree of
+# their own that reaches them far earlier than the registers, and are hung on
+# the register tree once it is built. They keep their strong cell.
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set loads {}
+    set macro_loads 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            incr macro_loads [[[$iterm getInst] getMaster] isBlock]
+        }
+    }
+    if {![llength $loads] || $macro_loads < [llength $loads]} continue
+    set clock_pin [$inst findITerm CLK]
+    lappend macro_gates [list $inst [[$clock_pin getNet] getName] $loads]
+    $clock_pin disconnect
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin ni {clk wclk rclk}} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lappend macro_clock_pins [list $inst $pin [$net getName]]
-        $iterm disconnect
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "" || [lsearch -exact -index 0 $macro_gates $driver] < 0} {
+            error "cts: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+        }
     }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
-source flow/clock_trunk.tcl
-
-# Clock wires on M5 with the tree's own cells, below the taps only. The
-# tree builder may make a tree later to spare hold buffers. Without that the
-# latest register came 16 ps earlier, but routing added 2,200 more hold
-# buffers and left 11 ps less setup slack.
+# clock wires on M5 with the tree's own cells
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -max_slew $cts_max_slew -max_skew $cts_max_skew -apply_ndr none
-
-# The tree builder balances each tap's tree on its own, and the taps lie one
-# to seven trunk stages from the root. Buffers go in front of every tap or
-# clock gate whose latest register is early, until all end within one
-# buffer's delay of the latest.
-proc registers_below {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match ICG* $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pins {*}[registers_below [$output getNet]]
-                }
-            }
-        } else {
-            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    return $pins
-}
-
-proc latest_arrival {pins} {
-    set latest 0.0
-    foreach pin $pins {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    return $latest
-}
-
-set tap_ends {}
-foreach tap $taps {
-    set inst [lindex $tap 3]
-    dict set tap_ends [$inst getName] [list [$inst findITerm A] [registers_below [lindex $tap 2]]]
-}
-foreach inst $gate_cells {
-    dict set tap_ends [$inst getName] [list [$inst findITerm CLK] [registers_below [[$inst findITerm GCLK] getNet]]]
-}
-set pad_master [[ord::get_db] findMaster $cts_pad_buffer]
-foreach inst $trunk_cells {
-    unset_dont_touch [get_cells [$inst getName]]
-}
-foreach net $trunk_nets {
-    unset_dont_touch [get_nets [$net getName]]
-}
-set pads 0
-for {set round 0} {$round < $cts_pad_rounds} {incr round} {
+if {$cts_tree eq "trunk"} {
+    source flow/clock_trunk.tcl
+    set wide_ports apb_pclk
+    set wide_count [llength $trunk_nets]
+} elseif {$cts_tree eq "builder"} {
     estimate_parasitics -placement
-    set latest {}
-    dict for {name ends} $tap_ends {
-        dict set latest $name [latest_arrival [lindex $ends 1]]
-    }
-    set target [tcl::mathfunc::max {*}[dict values $latest]]
-    if {$round == 0} {
-        set first_target $target
-    }
-    set target [expr {min($target, $first_target)}]
-    if {$round == 0} {
-        dict for {name arrival} $latest {
-            set input [lindex [dict get $tap_ends $name] 0]
-            set at [get_property [get_pins "$name/[[$input getMTerm] getName]"] arrival_max_rise]
-            puts [format "cts: before balance %s input %.1f ps, latest register %.1f ps" $name $at $arrival]
-        }
-        foreach inst $trunk_cells {
-            puts [format "cts: trunk %s output %.1f ps" [$inst getName] [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
-        }
-    }
-    set added 0
-    dict for {name arrival} $latest {
-        set deficit [expr {$target - $arrival}]
-        if {$deficit < 0.7 * $cts_pad_step} continue
-        set input [lindex [dict get $tap_ends $name] 0]
-        lassign [[$input getInst] getLocation] x y
-        for {set step 0} {$step < max(1, int($deficit / $cts_pad_step))} {incr step} {
-            set pad [odb::dbInst_create $block $pad_master clock_pad_$pads]
-            set pad_net [clock_net clock_pad_${pads}_net]
-            set net [$input getNet]
-            $input disconnect
-            join_cell $pad $net $pad_net
-            $input connect $pad_net
-            $pad setLocation $x $y
-            $pad setPlacementStatus PLACED
-            lappend trunk_cells $pad
-            lappend trunk_nets $pad_net
-            incr pads
-            incr added
-        }
-    }
-    puts [format "cts: balance round %d, latest %.1f ps, %d buffers added" $round $target $added]
-    if {$added == 0} break
-    detailed_placement
-}
-foreach inst $trunk_cells {
-    set_dont_touch [get_cells [$inst getName]]
-}
-foreach net $trunk_nets {
-    set_dont_touch [get_nets [$net getName]]
-}
-dict for {name arrival} $latest {
-    puts [format "cts: %s ends at %.1f ps" $name $arrival]
+    clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+        -max_slew $cts_max_slew -max_skew $cts_max_skew -apply_ndr none
+    set wide_ports {clk apb_pclk}
+    set wide_count 0
+} else {
+    error "cts: cts_tree is '$cts_tree', not trunk or builder"
 }
 
-# the levels nearest the pclk port on the trunk's wide rule
-set trunk_count [llength $trunk_nets]
-set level_nets [list [[$block findBTerm apb_pclk] getNet]]
-for {set level 0} {$level < $cts_trunk_levels} {incr level} {
-    set next_nets {}
-    foreach net $level_nets {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk_count
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend next_nets [$output getNet]
+# the levels nearest the ports that the trunk does not cover on its wide rule
+foreach port $wide_ports {
+    set level_nets [list [[$block findBTerm $port] getNet]]
+    for {set level 0} {$level < $cts_trunk_levels} {incr level} {
+        set next_nets {}
+        foreach net $level_nets {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr wide_count
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next_nets [$output getNet]
+                    }
                 }
             }
         }
+        set level_nets $next_nets
     }
-    set level_nets $next_nets
 }
-puts "cts: $trunk_count clock nets on the wide rule"
+puts "cts: $wide_count clock nets on the wide rule"
 
 # The leaf drivers of the tree, each with the nets above it, so that a macro
 # can be hung on a leaf of its own clock or gated branch.
@@ -216,72 +177,191 @@ foreach net [$block getNets] {
 }
 puts "cts: [llength $leaf_drivers] leaf buffers"
 
-# One buffer a macro drives the macro's clock pins. It is fed one level above
-# the nearest leaf buffer of the same branch, so that the macro is clocked a
-# little ahead of its registers: fed beside the leaf, the macros ended 40 ps
-# after the registers, and hold into their inputs missed by 45 ps. A strong
-# cell is used, since a macro clock pin loads as much as 40 register clock
-# pins.
-set macro_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set macro_nets {}
-foreach entry $macro_clock_pins {
-    lassign $entry inst pin net_name
-    dict lappend macro_nets "[$inst getName] $net_name" $pin
-}
-set hung 0
-dict for {key pins} $macro_nets {
-    set inst [$block findInst [lindex $key 0]]
-    set net_name [lindex $key 1]
-    set box [[$inst findITerm [lindex $pins 0]] getBBox]
+# Each macro gate hangs above the nearest leaf buffer of its own branch, on
+# the row of its pin and off the macro's halo. A register file's two gates
+# share one feed and sit side by side.
+set feed_choices {}
+set feed_gates {}
+set feed_reference {}
+set beside {}
+foreach entry $macro_gates {
+    lassign $entry gate net_name loads
+    set macro [[lindex $loads 0] getInst]
+    set box [[lindex $loads 0] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf $leaf_drivers {
-        lassign $leaf driver input_net ancestry
-        if {$net_name ni $ancestry} continue
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+    if {![dict exists $feed_choices [$macro getName]]} {
+        set best ""
+        set best_distance 0
+        foreach leaf $leaf_drivers {
+            lassign $leaf driver input_net ancestry
+            if {$net_name ni $ancestry} continue
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
         }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf of $net_name for [$inst getName]"
-    }
-    lassign $best driver input_net ancestry
-    if {[llength $ancestry] > 2} {
-        set upper [$block findNet [lindex $ancestry 2]]
-        if {![$upper isDoNotTouch]} {
-            set input_net $upper
+        if {$best eq ""} {
+            error "cts: no leaf of $net_name for [$gate getName]"
         }
-    }
-    set name "macro_clock_$hung"
-    set buffer [odb::dbInst_create $block $macro_clock_buffer $name]
-    set output_net [odb::dbNet_create $block ${name}_net]
-    $output_net setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $input_net
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $output_net
+        lassign $best driver input_net ancestry
+        set choices {}
+        foreach name [lrange $ancestry 2 end] {
+            set net [$block findNet $name]
+            if {[$net isDoNotTouch] || [llength $choices] == $cts_macro_feed_levels} break
+            lappend choices $net
         }
+        if {![llength $choices]} {
+            lappend choices $input_net
+        }
+        dict set feed_choices [$macro getName] $choices
+        dict set feed_reference [$macro getName] "[$driver getName]/A"
     }
-    foreach pin $pins {
-        [$inst findITerm $pin] connect $output_net
-    }
-    # the buffer stands off the macro's halo, on the row next to the pin
-    set offset [expr {[$inst getOrient] in {R0 MX} ? -3000 : 3000}]
-    $buffer setLocation [expr {$pin_x + $offset}] $pin_y
-    $buffer setPlacementStatus PLACED
-    incr hung
-}
-puts "cts: $hung macros hung on the register tree"
-global_connect
+    dict lappend feed_gates [$macro getName] $gate
 
+    set width [[$gate getMaster] getWidth]
+    set side [expr {[dict exists $beside [$macro getName]] ? [dict get $beside [$macro getName]] : 0}]
+    dict set beside [$macro getName] [expr {$side + 1}]
+    if {[$macro getOrient] in {R0 MX}} {
+        set x [expr {$pin_x - [dbu 2.5] - ($side + 1) * $width}]
+    } else {
+        set x [expr {$pin_x + [dbu 2.5] + $side * $width}]
+    }
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+}
+
+# The macro then takes the lowest of those feeds at which its gates' outputs
+# come a margin ahead of the leaf buffer's input, which is where the buffer
+# of release 1.0, fed one level above the leaf, brought the macro's clock.
+# Fed beside the leaf, the macros ended 40 ps after the registers, and hold
+# into their inputs missed by 45 ps. The gate is slower than that buffer, so
+# most gates are fed a level higher still. Without the margin two macros came
+# 7 ps later than in release 1.0 at sign-off, where this estimate had them
+# on time.
+dict for {name gates} $feed_gates {
+    foreach gate $gates {
+        [$gate findITerm CLK] connect [lindex [dict get $feed_choices $name] end]
+    }
+}
+global_connect
 detailed_placement
-estimate_parasitics -placement
+set levels {}
+dict for {name gates} $feed_gates {
+    set choices [dict get $feed_choices $name]
+    set reference_pin [get_pins [dict get $feed_reference $name]]
+    foreach net $choices {
+        foreach gate $gates {
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $net
+        }
+        estimate_parasitics -placement
+        set latest 0.0
+        foreach gate $gates {
+            set latest [expr {max($latest, [get_property [get_pins [$gate getName]/GCLK] arrival_max_rise])}]
+        }
+        if {$latest <= [get_property $reference_pin arrival_max_rise] - $cts_macro_feed_margin} break
+    }
+    foreach gate $gates {
+        set_dont_touch [get_cells [$gate getName]]
+    }
+    dict incr levels [expr {[lsearch -exact $choices $net] + 1}]
+}
+puts "cts: [llength $macro_gates] macro gates hung on the register tree, [dict size $feed_gates] feeds, levels above the leaf: $levels"
+
+# Latency match: a tree that is faster than release 1.0's gets buffers between
+# its port and its root, so that the port budgets of the block's users still
+# hold. Each buffer takes the size that brings the mean arrival nearest the
+# release at both corners, and none goes in that would not bring it nearer.
+proc mean_error {clock targets} {
+    estimate_parasitics -placement
+    set worst 0.0
+    dict for {corner target} $targets {
+        set error [expr {[mean_clock_arrival $clock $corner] - $target}]
+        if {abs($error) > abs($worst)} {
+            set worst $error
+        }
+    }
+    return $worst
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set root_pads 0
+dict for {clock targets} $cts_release_arrival {
+    set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set port_net [[$block findBTerm $port] getNet]
+    set added 0
+    set error [mean_error $clock $targets]
+    while {$error < -0.5 * $cts_arrival_window && $added < $cts_pad_rounds} {
+        set loads {}
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set kept {}
+        foreach iterm $loads {
+            if {[[$iterm getInst] isDoNotTouch]} {
+                lappend kept [[$iterm getInst] getName]
+                unset_dont_touch [get_cells [[$iterm getInst] getName]]
+            }
+        }
+        unset_dont_touch [get_nets [$port_net getName]]
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        set pad [place_cell [[ord::get_db] findMaster [lindex $cts_root_pad_buffers 0]] clock_root_pad_$root_pads $x $y]
+        set pad_net [clock_net clock_root_pad_${root_pads}_net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $pad_net
+        }
+        join_cell $pad $port_net $pad_net
+
+        set best ""
+        foreach size $cts_root_pad_buffers {
+            $pad swapMaster [[ord::get_db] findMaster $size]
+            set trial [mean_error $clock $targets]
+            if {$best eq "" || abs($trial) < abs($best_error)} {
+                set best $size
+                set best_error $trial
+            }
+        }
+        set better [expr {abs($best_error) < abs($error)}]
+        if {$better} {
+            $pad swapMaster [[ord::get_db] findMaster $best]
+            assign_ndr -ndr clock_trunk -net [$pad_net getName]
+            set_dont_touch [get_nets [$pad_net getName]]
+            lappend kept [$pad getName]
+            set error $best_error
+            incr root_pads
+            incr added
+        } else {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+        }
+        foreach name $kept {
+            set_dont_touch [get_cells $name]
+        }
+        set_dont_touch [get_nets [$port_net getName]]
+        if {!$better} break
+    }
+    estimate_parasitics -placement
+    dict for {corner target} $targets {
+        set mean [mean_clock_arrival $clock $corner]
+        puts [format "cts: %s mean arrival at %s %.1f ps, release 1.0 %.1f ps, %d root buffers" \
+            $clock $corner $mean $target $added]
+        puts [format "figure: mean_arrival_%s_%s_ps %.1f" $clock $corner $mean]
+    }
+}
+detailed_placement
+
+source flow/scan_order.tcl
 
 # timing with the built tree: the port budgets move with the mean arrival
 set ::clock_tree_built 1

@@ -10,6 +10,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* D
 # placement
 set place_density 0.55
 
+# clock tree: the hand-placed trunk (trunk) or the tree builder's own tree
+# from the west port (builder); CTS_TREE in the environment overrides it
+set cts_tree [expr {[info exists ::env(CTS_TREE)] ? $::env(CTS_TREE) : "trunk"}]
+
 # clock tree: SLVT buffers, since the insertion delay is capped at 350 ps at SS
 set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
@@ -28,10 +32,26 @@ set cts_tap_share 1.2
 set cts_tap_buffer BUFx12f_ASAP7_75t_SL
 set cts_strip_column_offset 6.0
 set cts_mouth_offset 3.0
+# longest trunk net: this share of its pins' spanning tree plus this many um
+set cts_trunk_length_share 1.1
+set cts_trunk_length_slack 5.0
 # buffers in front of early taps, about 15 ps each at SS
 set cts_pad_buffer BUFx4f_ASAP7_75t_SL
 set cts_pad_step 15.0
 set cts_pad_rounds 6
+# highest level above its nearest leaf at which a macro's gate may be fed,
+# and how far ahead of the leaf's input its output must come (ps)
+set cts_macro_feed_levels 2
+set cts_macro_feed_margin 8.0
+
+# Release 1.0's mean clock arrival at the registers (run 009), as this stage
+# measures it on placement estimates. The sign-off's extraction, with via
+# resistance, read 322.2 / 261.8 / 230.3 ps for clk at SS / TT / FF and
+# 90.2 / 68.1 / 56.2 ps for pclk. Buffers of these sizes go between port
+# and root until the new tree's mean is within the window at both corners.
+set cts_release_arrival {clk {slow 281.4 fast 186.0} pclk {slow 89.4 fast 51.8}}
+set cts_arrival_window 5.0
+set cts_root_pad_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 # timing repair after the tree
 set setup_margin 0
