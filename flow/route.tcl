@@ -27,6 +27,7 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 # hold buffers come after the electrical repair, and one of them drove its
 # net at 346 ps against the 320 ps limit, so slew is repaired once more
 repair_design -slew_margin 10
+source flow/vt_recovery.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 

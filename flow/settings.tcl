@@ -57,6 +57,15 @@ set cts_root_pad_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t
 set setup_margin 0
 set hold_margin 5
 
+# threshold recovery at global route: the setup slack kept at SS, rounds
+# of threshold and flavour, and passes that take swaps back
+set vt_recovery_margin 20
+set vt_recovery_rounds {150 R 90 L 60 L 40 L}
+set vt_recovery_passes 8
+# the slowest edge a swapped cell may leave: Liberty's 320 ps less a tenth,
+# as the repair before it keeps
+set vt_recovery_max_slew 288
+
 # routing
 set route_adjustment 0.25
 set route_setup_floor -15
