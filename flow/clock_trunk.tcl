@@ -134,7 +134,15 @@ foreach iterm $sinks {
     set regret [expr {[lindex $distances 1 0] - [lindex $distances 0 0]}]
     lappend free_sinks [list $regret $iterm $distances]
 }
-set room [expr {int(ceil($cts_tap_share * [llength $free_sinks] / [llength $taps]))}]
+# The room counts the registers behind the clock gates too. With most
+# registers gated, a share of the free ones alone gave each tap 144, and the
+# rest went to taps across the block, whose latest register then set the
+# balance target 20 ps late.
+set gated_sinks 0
+foreach inst $gate_cells {
+    incr gated_sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+}
+set room [expr {int(ceil($cts_tap_share * ([llength $free_sinks] + $gated_sinks) / [llength $taps]))}]
 set load {}
 set moved 0
 foreach entry [lsort -integer -decreasing -index 0 $free_sinks] {
