@@ -270,9 +270,14 @@ proc latest_arrival {pins} {
 }
 
 set tap_ends {}
+# A tap that took no registers is left out, since its latest register reads
+# 0 ps and drew a chain of 19 buffers in every round.
 foreach tap $taps {
     set inst [lindex $tap 3]
-    dict set tap_ends [$inst getName] [list [$inst findITerm A] [registers_below [lindex $tap 2]]]
+    set pins [registers_below [lindex $tap 2]]
+    if {[llength $pins]} {
+        dict set tap_ends [$inst getName] [list [$inst findITerm A] $pins]
+    }
 }
 foreach inst $gate_cells {
     dict set tap_ends [$inst getName] [list [$inst findITerm CLK] [registers_below [[$inst findITerm GCLK] getNet]]]
