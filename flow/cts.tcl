@@ -121,160 +121,12 @@ foreach port $wide_ports {
 }
 puts "cts: $wide_count clock nets on the wide rule"
 
-# The leaf drivers of the tree, each with the nets above it, so that a macro
-# can be hung on a leaf of its own clock or gated branch.
-proc clock_ancestry {net} {
-    set names [list [$net getName]]
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} break
-        # a branch behind a clock gate ends at the gate: registers and macros
-        # on the free clock must never be hung below it
-        if {[string match ICG* [[$driver getMaster] getName]]} break
-        set input ""
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "SE"} {
-                set candidate [$iterm getNet]
-                if {[$candidate getSigType] ne "SCAN" && [llength [$candidate getITerms]] > 0} {
-                    set input $candidate
-                    if {[[$iterm getMTerm] getName] in {A CLK}} break
-                }
-            }
-        }
-        if {$input eq ""} break
-        set net $input
-        lappend names [$net getName]
-    }
-    return $names
-}
-
-set leaf_drivers {}
-foreach net [$block getNets] {
-    set clock_loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            incr clock_loads
-        }
-    }
-    if {$clock_loads == 0 || $driver eq ""} continue
-    set driver_master [[$driver getMaster] getName]
-    if {![string match BUF* $driver_master]} continue
-    set input_net ""
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set input_net [$iterm getNet]
-        }
-    }
-    lappend leaf_drivers [list $driver $input_net [clock_ancestry $net]]
-}
-puts "cts: [llength $leaf_drivers] leaf buffers"
-
-# Each macro gate hangs above the nearest leaf buffer of its own branch, on
-# the row of its pin and off the macro's halo. A register file's two gates
-# share one feed and sit side by side.
-set feed_choices {}
-set feed_gates {}
-set feed_reference {}
-set beside {}
-foreach entry $macro_gates {
-    lassign $entry gate net_name loads
-    set macro [[lindex $loads 0] getInst]
-    set box [[lindex $loads 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {![dict exists $feed_choices [$macro getName]]} {
-        set best ""
-        set best_distance 0
-        foreach leaf $leaf_drivers {
-            lassign $leaf driver input_net ancestry
-            if {$net_name ni $ancestry} continue
-            lassign [$driver getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            error "cts: no leaf of $net_name for [$gate getName]"
-        }
-        lassign $best driver input_net ancestry
-        set choices {}
-        foreach name [lrange $ancestry 2 end] {
-            set net [$block findNet $name]
-            if {[$net isDoNotTouch] || [llength $choices] == $cts_macro_feed_levels} break
-            lappend choices $net
-        }
-        if {![llength $choices]} {
-            lappend choices $input_net
-        }
-        dict set feed_choices [$macro getName] $choices
-        dict set feed_reference [$macro getName] "[$driver getName]/A"
-    }
-    dict lappend feed_gates [$macro getName] $gate
-
-    set width [[$gate getMaster] getWidth]
-    set side [expr {[dict exists $beside [$macro getName]] ? [dict get $beside [$macro getName]] : 0}]
-    dict set beside [$macro getName] [expr {$side + 1}]
-    if {[$macro getOrient] in {R0 MX}} {
-        set x [expr {$pin_x - [dbu 2.5] - ($side + 1) * $width}]
-    } else {
-        set x [expr {$pin_x + [dbu 2.5] + $side * $width}]
-    }
-    $gate setLocation $x $pin_y
-    $gate setPlacementStatus PLACED
-}
-
-# The macro then takes the lowest of those feeds at which its gates' outputs
-# come a margin ahead of the leaf buffer's input, which is where the buffer
-# of release 1.0, fed one level above the leaf, brought the macro's clock.
-# Fed beside the leaf, the macros ended 40 ps after the registers, and hold
-# into their inputs missed by 45 ps. The gate is slower than that buffer, so
-# most gates are fed a level higher still. Without the margin two macros came
-# 7 ps later than in release 1.0 at sign-off, where this estimate had them
-# on time.
-dict for {name gates} $feed_gates {
-    foreach gate $gates {
-        [$gate findITerm CLK] connect [lindex [dict get $feed_choices $name] end]
-    }
-}
-global_connect
-detailed_placement
-set levels {}
-dict for {name gates} $feed_gates {
-    set choices [dict get $feed_choices $name]
-    set reference_pin [get_pins [dict get $feed_reference $name]]
-    foreach net $choices {
-        foreach gate $gates {
-            [$gate findITerm CLK] disconnect
-            [$gate findITerm CLK] connect $net
-        }
-        estimate_parasitics -placement
-        set latest 0.0
-        foreach gate $gates {
-            set latest [expr {max($latest, [get_property [get_pins [$gate getName]/GCLK] arrival_max_rise])}]
-        }
-        if {$latest <= [get_property $reference_pin arrival_max_rise] - $cts_macro_feed_margin} break
-    }
-    foreach gate $gates {
-        set_dont_touch [get_cells [$gate getName]]
-    }
-    dict incr levels [expr {[lsearch -exact $choices $net] + 1}]
-}
-puts "cts: [llength $macro_gates] macro gates hung on the register tree, [dict size $feed_gates] feeds, levels above the leaf: $levels"
-
 # Latency match: a tree that is faster than release 1.0's gets buffers between
 # its port and its root, so that the port budgets of the block's users still
 # hold. Each buffer takes the size that brings the mean arrival nearest the
 # release at both corners, and none goes in that would not bring it nearer.
+# It runs before the macro gates are hung, whose targets must see the root
+# buffers.
 proc mean_error {clock targets} {
     estimate_parasitics -placement
     set worst 0.0
@@ -360,6 +212,233 @@ dict for {clock targets} $cts_release_arrival {
     }
 }
 detailed_placement
+
+# The leaf drivers of the tree, each with the nets above it, so that a macro
+# can be hung on a leaf of its own clock or gated branch.
+proc clock_ancestry {net} {
+    set names [list [$net getName]]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        # a branch behind a clock gate ends at the gate: registers and macros
+        # on the free clock must never be hung below it
+        if {[string match ICG* [[$driver getMaster] getName]]} break
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "SE"} {
+                set candidate [$iterm getNet]
+                if {[$candidate getSigType] ne "SCAN" && [llength [$candidate getITerms]] > 0} {
+                    set input $candidate
+                    if {[[$iterm getMTerm] getName] in {A CLK}} break
+                }
+            }
+        }
+        if {$input eq ""} break
+        set net $input
+        lappend names [$net getName]
+    }
+    return $names
+}
+
+set leaf_drivers {}
+foreach net [$block getNets] {
+    set clock_loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            incr clock_loads
+        }
+    }
+    if {$clock_loads == 0 || $driver eq ""} continue
+    set driver_master [[$driver getMaster] getName]
+    if {![string match BUF* $driver_master]} continue
+    set input_net ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input_net [$iterm getNet]
+        }
+    }
+    lappend leaf_drivers [list $driver $input_net [clock_ancestry $net]]
+}
+puts "cts: [llength $leaf_drivers] leaf buffers"
+
+# Each macro gate hangs above the nearest leaf buffer of its own branch, on
+# the row of its pin and off the macro's halo. A register file's two gates
+# share one feed and sit side by side.
+set feed_choices {}
+set feed_gates {}
+set beside {}
+foreach entry $macro_gates {
+    lassign $entry gate net_name loads
+    set macro [[lindex $loads 0] getInst]
+    set box [[lindex $loads 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $feed_choices [$macro getName]]} {
+        set best ""
+        set best_distance 0
+        foreach leaf $leaf_drivers {
+            lassign $leaf driver input_net ancestry
+            if {$net_name ni $ancestry} continue
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no leaf of $net_name for [$gate getName]"
+        }
+        lassign $best driver input_net ancestry
+        set choices {}
+        foreach name [lrange $ancestry 1 end] {
+            lappend choices [$block findNet $name]
+            if {[string match clock_branch_* $name]} break
+        }
+        dict set feed_choices [$macro getName] $choices
+    }
+    dict lappend feed_gates [$macro getName] $gate
+
+    set width [[$gate getMaster] getWidth]
+    set side [expr {[dict exists $beside [$macro getName]] ? [dict get $beside [$macro getName]] : 0}]
+    dict set beside [$macro getName] [expr {$side + 1}]
+    if {[$macro getOrient] in {R0 MX}} {
+        set x [expr {$pin_x - [dbu 2.5] - ($side + 1) * $width}]
+    } else {
+        set x [expr {$pin_x + [dbu 2.5] + $side * $width}]
+    }
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+}
+
+# Each macro's target is its earliest pin in release 1.0's table less the
+# drift from this stage to the final layout. Taps that carry few registers
+# now are padded late, so the leaf's own input, which served as the
+# reference before the register gates, left macros up to 48 ps later than in
+# release 1.0.
+set macro_targets {}
+set reference [open $cts_macro_reference]
+while {[gets $reference line] >= 0} {
+    lassign [split $line \t] kind name scene arrival
+    if {$kind eq "macro" && $scene eq "ss_func"} {
+        dict set macro_targets $name [expr {$arrival - $cts_macro_drift}]
+    }
+}
+close $reference
+set feed_targets {}
+dict for {name gates} $feed_gates {
+    set target ""
+    foreach gate $gates {
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {![dict exists $macro_targets $pin]} {
+                error "cts: $pin is not in $cts_macro_reference"
+            }
+            set pin_target [dict get $macro_targets $pin]
+            if {$target eq "" || $pin_target < $target} {
+                set target $pin_target
+            }
+        }
+    }
+    dict set feed_targets $name $target
+}
+# the trunk's nets are held while the gates try them
+set held {}
+dict for {name choices} $feed_choices {
+    foreach net $choices {
+        if {[$net isDoNotTouch] && [$net getName] ni $held} {
+            lappend held [$net getName]
+            unset_dont_touch [get_nets [$net getName]]
+        }
+    }
+}
+dict for {name gates} $feed_gates {
+    foreach gate $gates {
+        [$gate findITerm CLK] connect [lindex [dict get $feed_choices $name] end]
+    }
+}
+global_connect
+detailed_placement
+# Each macro is fed from its column through a chain of buffers of its own
+# beside its gates, as many as keep the gates on time. Hung on the balance
+# buffers in front of a tap, six gates slowed that chain and its 320
+# registers came 377 ps late.
+set macro_pad_master [[ord::get_db] findMaster $cts_pad_buffer]
+set macro_pads 0
+
+proc macro_chain {gates feed count} {
+    set net $feed
+    set pads {}
+    lassign [[lindex $gates 0] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set pad [place_cell $::macro_pad_master clock_macro_pad_$::macro_pads $x $y]
+        set pad_net [clock_net clock_macro_pad_${::macro_pads}_net]
+        join_cell $pad $net $pad_net
+        incr ::macro_pads
+        lappend pads $pad
+        set net $pad_net
+    }
+    foreach gate $gates {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+    }
+    return $pads
+}
+
+proc macro_latest {gates} {
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach gate $gates {
+        set latest [expr {max($latest, [get_property [get_pins [$gate getName]/GCLK] arrival_max_rise])}]
+    }
+    return $latest
+}
+
+set chain_lengths {}
+dict for {name gates} $feed_gates {
+    set feed [lindex [dict get $feed_choices $name] end]
+    set target [dict get $feed_targets $name]
+    macro_chain $gates $feed 0
+    set latest [macro_latest $gates]
+    set count [expr {max(0, int(floor(($target - $latest) / $cts_pad_step)))}]
+    set pads [macro_chain $gates $feed $count]
+    set latest [macro_latest $gates]
+    while {$latest > $target && $count > 0} {
+        macro_chain $gates $feed 0
+        foreach pad $pads {
+            set pad_net [[$pad findITerm Y] getNet]
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+        }
+        incr count -1
+        set pads [macro_chain $gates $feed $count]
+        set latest [macro_latest $gates]
+    }
+    puts [format "cts: macro %s fed from %s through %d buffers, gates at %.1f ps, target %.1f ps" \
+        $name [$feed getName] $count $latest $target]
+    foreach gate $gates {
+        set_dont_touch [get_cells [$gate getName]]
+    }
+    foreach pad $pads {
+        set_dont_touch [get_cells [$pad getName]]
+        set_dont_touch [get_nets [[[$pad findITerm Y] getNet] getName]]
+    }
+    lappend chain_lengths $count
+}
+foreach name $held {
+    set_dont_touch [get_nets $name]
+}
+detailed_placement
+puts "cts: [llength $macro_gates] macro gates hung on the trunk, [dict size $feed_gates] feeds, [tcl::mathop::+ {*}$chain_lengths] buffers in their chains"
 
 source flow/scan_order.tcl
 
