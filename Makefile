@@ -51,7 +51,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/kit.tcl flow/settings.tcl flow/cts
 # global route with repair, then detailed route and fill
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/kit.tcl flow/settings.tcl flow/route.tcl flow/vt_recovery.tcl flow/report.tcl \
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/kit.tcl flow/settings.tcl flow/route.tcl flow/trunk_balance.tcl flow/vt_recovery.tcl flow/report.tcl \
 		constraints/sfa.sdc
 	$(RUN_PNR_WIDE) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; exit 1)
 

@@ -16,6 +16,9 @@ global_route -guide_file $build/route.guide -congestion_report_file $reports/5_1
 # repair on global routes, then the touched nets are routed again
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {$cts_tree eq "trunk"} {
+    source flow/trunk_balance.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Hold buffers load the nets beside them, which can cost a setup path some

@@ -39,6 +39,8 @@ set cts_trunk_length_slack 5.0
 set cts_pad_buffer BUFx4f_ASAP7_75t_SL
 set cts_pad_step 15.0
 set cts_pad_rounds 6
+# passes of the balance on the global routes
+set cts_balance_passes 2
 # highest level above its nearest leaf at which a macro's gate may be fed,
 # and how far ahead of the leaf's input its output must come (ps)
 set cts_macro_feed_levels 2
