@@ -44,6 +44,8 @@ set cts_pad_rounds 6
 # at SS from this stage to its final layout, and the macros keep 4.5 ps more.
 set cts_macro_reference tests/cases/clock_reference/release_1_0_flow.tsv
 set cts_macro_drift 25.0
+# passes of the balance on the global routes
+set cts_balance_passes 2
 
 # Release 1.0's mean clock arrival at the registers (run 009), as this stage
 # measures it on placement estimates. The sign-off's extraction, with via
