@@ -55,8 +55,12 @@ set block [ord::get_db_block]
 set branches {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # a tap that the register gates left empty has nothing to balance
     if {[string match clock_tap_* [$inst getName]]} {
-        dict set branches [$inst getName] [list [$inst findITerm A] [branch_registers [[$inst findITerm Y] getNet]]]
+        set registers [branch_registers [[$inst findITerm Y] getNet]]
+        if {[llength $registers]} {
+            dict set branches [$inst getName] [list [$inst findITerm A] $registers]
+        }
     } elseif {[string match ICG* $master]} {
         set registers [branch_registers [[$inst findITerm GCLK] getNet]]
         if {[llength $registers]} {
