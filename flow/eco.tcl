@@ -450,7 +450,7 @@ foreach name $held_names {
     [$block findInst $name] setPlacementStatus LOCKED
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 1
 foreach inst $released {
     $inst setDoNotTouch 0

@@ -58,6 +58,10 @@ set cts_root_pad_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t
 
 # timing repair after the tree
 set setup_margin 0
+# The ECO sizes and buffers its own cells alone, and its paths read about
+# 7 ps worse at sign-off than on the router's estimates (run 010), so its
+# repair aims higher.
+set eco_setup_margin 15
 set hold_margin 5
 
 # threshold recovery at global route: the setup slack kept at SS, rounds
