@@ -260,17 +260,18 @@ clean-flow:
 # continuous integration: the test command of the README
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-early-global ci-eco-bench ci-eco-early ci-lane-checks ci-lane-base ci-lane-eco
+.PHONY: ci ci-model ci-bench ci-early-global ci-eco-bench ci-eco-early ci-lane-checks ci-lane-base ci-lane-eco \
+	ci-lane-release
 
-# three lanes side by side: the functional checks, the base revision's flow
-# and the ECO revision's placement, each printed when it ends. The patched
-# sources are made first, since two lanes read them.
+# four lanes side by side: the functional checks, the base revision's flow,
+# the ECO revision's placement with the model's tests, and release 1.1
+# against release 1.0, each printed when it ends. The patched sources are
+# made first, since two lanes read them.
 ci:
 	$(MAKE) eco-sources
-	$(MAKE) -j3 --output-sync=target ci-lane-checks ci-lane-base ci-lane-eco
+	$(MAKE) -j4 --output-sync=target ci-lane-checks ci-lane-base ci-lane-eco ci-lane-release
 
 ci-lane-checks:
-	$(MAKE) ci-model
 	$(MAKE) ci-bench
 	$(MAKE) ci-eco-bench
 
@@ -278,10 +279,14 @@ ci-lane-base:
 	$(MAKE) ci-flow
 	$(MAKE) ci-eq EQ_STAGE=3_1_global
 	$(MAKE) ci-early-global
-	$(MAKE) trace-release
 
 ci-lane-eco:
 	$(MAKE) ci-eco-early
+	$(MAKE) ci-model
+
+# release 1.1 against release 1.0 and the clock gates over the workload
+ci-lane-release:
+	$(MAKE) trace-release
 	$(MAKE) gate-activity gate-activity-bad
 	$(MAKE) compare-registers
 
