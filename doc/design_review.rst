@@ -182,3 +182,55 @@ changed.
      - low
      - Corrected in the specification from the review's trials.
      - the specification's Classification section
+
+Fourth set: power recovery and hand-off findings
+------------------------------------------------
+
+The power recovery of release 1.1 went through the design review before
+the RTL was changed, as findings P1 to P4.  Findings H1 to H3 come from the
+hand-off review of release 1.0's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - P1
+     - A weak gate cell in place of the strong buffer that fed each macro clock pin makes the macros late: a 256x256 pin about 19 ps, a register file about 10 ps, which eats the ECO's metric-loop slack, pushes a pin past 350 ps and brings back the hold misses at the register files' inputs.
+     - high
+     - Fixed.  The macro gate cell is ``ICGx8DC`` in SLVT, a register file's two gates share one feed net, and each macro gate is fed from its column through a buffer chain of its own, sized to reach the pin no later than in release 1.0.  On the release 1.1 base layout every macro pin arrives 7.9 to 51.3 ps earlier than in run 009 at SS and 2.0 to 38.0 ps earlier at FF (runs/014), and the ECO revision's metric loop keeps +18.6 ps at SS on the router's estimates (runs/013).
+     - the clock figures of every macro pin at SS and FF against run 009 (``make clock-figures``); the metric loop's slack in both revisions; the sign-off's hold
+   * - P2
+     - Gates inserted by synthesis have their test enable tied off, so a group whose enable register shifts a 0 gets no edges in shift mode and its chain is corrupted; they also have no name for the equivalence proof and the ECO.
+     - high
+     - Fixed.  Registers are gated only through ``sfa_clock_gate`` in the RTL, with the test enable on ``scan_en``, and synthesis adds no gates.
+     - the scan shift simulation of every chain with random contents on the final netlist (``make scan-shift``); the sign-off's equiv and rtl groups and the equivalence proof
+   * - P3
+     - The core's copy of the settings, cleared by either reset, gated with the core reset alone stays shut during an APB reset alone, so the core keeps taking subframes.
+     - medium
+     - Fixed.  A gate is held open by every reset that clears a register behind it, as the clock gate rule now says; the settings gate takes both resets.  The locked bench's ``reset_apb`` run does not see the fault, because the APB side sends the reset values again after release, so the register comparison with release 1.0 under an APB reset during processing stands in for it.
+     - ``make compare-registers`` (every register equal to release 1.0's, cycle for cycle, with an APB reset alone in mid-traffic) and its bad case, which gates the copy with the core reset alone and fails; the four-state check
+   * - P4
+     - A rebuilt tree moves the mean clock arrival that the front end and the report processor are matched to, by tens of picoseconds, and the block's own sign-off cannot see it.
+     - medium
+     - Fixed.  The mean arrival of each clock is matched to release 1.0 at the clock-tree stage, with buffers at the root where the tree is faster.  The mean arrival of ``clk`` is 324.3 / 264.2 / 233.1 ps and of ``pclk`` 90.6 / 68.8 / 57.4 ps at SS / TT / FF, within 2.8 ps of run 009 (runs/014).
+     - the clock figures against run 009 at SS, TT and FF; the integration notes
+   * - H1
+     - Run 009's worst hold path (+1.4 ps at FF) is a scan link between two band branches of the trunk whose clocks drift 50 ps apart at FF, and the chains are stitched across branches.
+     - medium
+     - Fixed at both causes.  After the tree the chains on ``clk`` are stitched again in the tree's order, so that a link leaves its branch only where a subtree ends, and the taps and gates are balanced once more on the global routes at SS and FF.  In the tree comparison the scan links needed one hold buffer, against 1,766 in run 009, and run 009's worst path no longer exists.  The worst hold slack of the release 1.1 base is +7.4 ps, against +1.4 ps, with 1,115 hold buffers against 2,755 (runs/014).
+     - the sign-off's hold at FF; runs/012
+   * - H2
+     - Finding C3 recorded that a trunk without the feed repeater added 1,300 hold buffers, but not which paths needed them.
+     - low
+     - Traced for the trunk and for the tree builder's own tree (runs/012).  Two thirds of run 009's hold buffers served scan links between branches of the trunk, the likeliest cause of C3's extra buffers, whose layout was not kept.  The trunk stays: the tree builder's tree cost 1.5 mW less clock power, but its mean arrival came 40 ps before release 1.0's, its latest register missed 350 ps, and it needed 2,208 hold buffers against the trunk's 507.
+     - runs/012
+   * - H3
+     - The rebuild of run 009 raised the SLVT share from 9.7% to 16.9%, and nothing recovered it.
+     - low
+     - Fixed.  After the last repair at global route, cells with slack go back to LVT or RVT, and swaps on paths that fall under the setup floor or break a slew limit are taken back.  The SLVT share is 4.1%, against 16.9% (runs/014).
+     - ``make slvt-share``; the flow report

@@ -3,11 +3,12 @@ Bismite-SFA integration notes
 
 The block ``sfa`` is delivered in two revisions with the same outline, pins,
 supply straps, clock tree and scan ports.  The base revision is the design
-frozen at netlist freeze (run 009).  The ECO revision adds the clamp of the
-metric sums and the ``STATUS.SATURATED`` flag by a functional ECO on the
-base revision's routed database (run 010).  Figures below name the run that
-made them.  Power and drop are estimates, because the macros have
-typical-only views and stated power.
+frozen at netlist freeze, with the clock gates of release 1.1.  The ECO
+revision adds the clamp of the metric sums and the ``STATUS.SATURATED``
+flag by a functional ECO on the base revision's routed database.  Figures
+below name the run that made them: release 1.0's come from runs 009 and
+010, release 1.1's from runs/014.  Power and drop are estimates, because
+the macros have typical-only views and stated power.
 
 Clocks
 ------
@@ -15,39 +16,45 @@ Clocks
 Both clocks enter at their ports and are balanced inside the block.  The
 element, report and APB budgets below are taken from the mean arrival of
 each clock at its registers, so the front end and the report processor must
-launch and capture against a clock delayed by about the block's insertion
-delay at the same corner.
+launch and capture against a clock delayed by that mean arrival at the same
+corner.  Release 1.1 is a drop-in replacement for release 1.0: its mean
+arrivals are within 2.8 ps of release 1.0's at every corner.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - period
-     - insertion delay SS / TT / FF, base (run 009)
-     - insertion delay SS / TT / FF, ECO (run 010)
-     - clock-pin slew SS / TT / FF
-   * - ``clk`` (port ``clk``)
-     - 943 ps (1.06 GHz)
-     - 341.0 / 266.8 / 225.7 ps
-     - 341.0 / 266.8 / 225.7 ps
-     - 49.1 / 36.6 / 30.2 ps
-   * - ``pclk`` (port ``apb_pclk``)
-     - 10 ns
-     - 105.6 / 76.8 / 60.3 ps
-     - 105.8 / 76.9 / 60.4 ps
-     - 42.8 / 30.3 / 23.8 ps
+     - mean arrival SS / TT / FF, release 1.0 (run 009)
+     - mean arrival SS / TT / FF, release 1.1 base (runs/014)
+   * - ``clk`` (port ``clk``, 943 ps)
+     - 322.2 / 261.8 / 230.3 ps
+     - 324.3 / 264.2 / 233.1 ps
+   * - ``pclk`` (port ``apb_pclk``, 10 ns)
+     - 90.2 / 68.1 / 56.2 ps
+     - 90.6 / 68.8 / 57.4 ps
 
-The insertion delays are the largest latency to a register or macro clock
-pin, from the project's clock figures on the extracted layout.  The port
-budgets are taken from the mean arrival instead, which the sign-off puts at
-322.2 / 261.8 / 230.3 ps for ``clk`` and 90.2 / 68.1 / 56.2 ps for ``pclk``
-at SS / TT / FF in run 009 (322.2 / 261.9 / 230.3 and 90.0 / 68.0 / 56.1 ps
-in run 010).  This is the delay that the front end and the report processor
-must match.  The block
-was closed with a clock uncertainty of 28 ps for setup and 8 ps for hold on
-both clocks, and with derates of 5% on cells and wires (10% on the macros).
-The two clocks are asynchronous; every crossing is synchronized inside the
-block.
+.. list-table::
+   :header-rows: 1
+
+   * - clock, release 1.1 base (runs/014)
+     - insertion delay SS / TT / FF
+     - clock-pin slew SS / TT / FF
+   * - ``clk``
+     - 340.2 / 273.6 / 241.9 ps
+     - 49.7 / 37.7 / 34.2 ps
+   * - ``pclk``
+     - 92.9 / 71.3 / 60.1 ps
+     - 34.2 / 24.9 / 20.6 ps
+
+The mean arrivals are the sign-off's.  The insertion delays are the
+largest arrival at a register, from the project's clock figures on the
+sign-off's parasitics, midway between early and late; with the derates the
+latest ``clk`` register reads 364.6 ps at SS (368.1 ps in release 1.0).
+Every macro clock pin arrives earlier than in release 1.0, by at least
+7.9 ps at SS and 2.0 ps at FF.  The block was closed with a clock
+uncertainty of 28 ps for setup and 8 ps for hold on both clocks, and with
+derates of 5% on cells and wires (10% on the macros).  The two clocks are
+asynchronous; every crossing is synchronized inside the block.
 
 Ports
 -----
@@ -103,14 +110,14 @@ supplies at the M9 straps, is the block's share of the drop.
    :header-rows: 1
 
    * - figure
-     - base (run 009)
-     - ECO (run 010)
-   * - static drop, ``VDD`` / ``VSS`` (at most 3%)
-     - 1.77 / 1.65%
-     - 1.77 / 1.65%
+     - release 1.0 base (run 009)
+     - release 1.1 base (runs/014)
+   * - static drop (at most 3%)
+     - 1.77 / 1.65% (``VDD`` / ``VSS``)
+     - 1.06% (worst rail)
    * - power at TT, sustained workload (estimate)
      - 208.6 mW
-     - 208.6 mW
+     - 110.6 mW
 
 The power is the sign-off's figure for the bench's workload run, annotated
 on every pin, at TT.  It rests on the macros' stated power (5.0 mW for each
@@ -131,20 +138,20 @@ chain is checked to shift through on the final netlist of each revision.
    * - chain
      - flops, base
      - flops, ECO
-   * - 0, 2, 4
-     - 1,910 each
-     - 1,910 each
-   * - 1, 3, 6
+   * - 0, 1, 3, 4, 5, 6
      - 1,911 each
      - 1,911 each
-   * - 5
+   * - 2
      - 1,911
      - 1,912
    * - 7
      - 330
      - 332
 
-The ECO's flag flop is on chain 5 and both flops of its synchronizer are on
+Release 1.1 stitches the chains on ``clk`` again in the clock tree's order,
+so the order of flops in chains 0 to 6 differs from release 1.0's.  The
+chain file of each build lists it.  The ECO's flag flop is on chain 2 and
+both flops of its synchronizer are on
 chain 7.  No chain ends on a synchronizer's first stage.
 
 Revisions

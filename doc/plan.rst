@@ -1138,6 +1138,13 @@ each such stage, and the chain file records the inversion of every stage.  No
 chain ends on a synchronizer's first stage.  ``scan_en`` reaches every scan
 flop and the clock gates' test enable through a buffer tree.
 
+Once the clock tree is built, the chains on ``clk`` are stitched again in
+the order of the tree, so that a link joins two flops of one leaf wherever
+it can and leaves its branch only where a subtree ends.  A link between two
+branches sees the skew between them, and run 009's worst hold path was such
+a link, with the capture clock 50 ps after the launch at FF.  Chain 7 keeps
+the placement order.
+
 Clocking
 --------
 
@@ -1151,15 +1158,22 @@ mouth, down to one just inside its south mouth, and to one in the band
 beside it, which makes twelve taps.  The root, repeater and trunk drivers
 are BUFx24 and the column buffers BUFx16f, all SLVT.
 
-Every register moves to its nearest tap that has room, at most 1.2 times
-the mean count, because a tap of over about 900 registers needs one more
-level of tree.  The three clock gates hang on the trunk half that passes
-them and are ICGx4 in SLVT, because below a column their branches of 900 to
-2,600 registers ended 80 ps after the free taps.  The tree builder then
+Every free register moves to its nearest tap that has room, at most 1.2
+times the mean count of all registers, those behind gates included, because
+a tap of over about 900 registers needs one more level of tree.  Counted
+over the free registers alone, which are about 1,400 with the register
+gates, the room was 144 and far registers went to far taps.  The 22 register
+gates hang on the trunk half that passes them, because below a column the
+detector's and the IDFT lanes' branches of 900 to 2,600 registers ended 80
+ps after the free taps.  The tree builder then
 grows a tree below each tap and gate alone, with SLVT buffers and a skew
 bound of 30 ps.  Those trees end at different times, since they differ in
 size and spread, so buffers go in front of each tap or gate whose latest
-register is early until all end within 15 ps of the latest.  The trunk
+register is early until all end within 15 ps of the latest.  A tap left
+without registers takes none.  The estimates before routing price the
+trunk's long nets badly, so on the global routes each tap and gate is
+balanced once more around the mean of its registers, at SS and FF, by
+buffers added in front of an early branch and taken from a late one.  The trunk
 reaches all taps through the same cells and nearly the same wire, so that
 the balance holds at every corner.  A trunk with a repeater before each
 column, balanced at SS by buffers in front of the western taps, came out
@@ -1172,22 +1186,38 @@ width.  The other clock nets that reach no register use M4 to M7, and the
 leaf nets M2 to M7.  The trunk cells are fixed, and they and their nets are
 kept out of later repair.
 
-The 34 clock pins of the 24 macros are taken off the tree before it is
-built, so that they do not form a macro tree of their own.  Each macro then
-gets one strong buffer fed one level above the nearest leaf of the free
-clock (never from a branch behind a clock gate), so that it is clocked a
-little ahead of the registers around it.  Fed beside the leaf, the macros
-ended 40 ps after the registers, and hold into the register files' inputs
-missed by 45 ps.  ``pclk`` is a small tree of its own from the north edge,
-with the three levels nearest its port on the trunk's wide rule.
+The 34 macro clock gates are taken off the tree before it is built, so
+that they do not form a macro tree of their own, and keep their strong
+cell.  Each macro's gates (two for a register file, side by side on one
+feed net, beside the pin) are then fed from their column buffer through a
+chain of buffers of their own, as many as keep the gates' output at or
+before a target: the macro's earliest pin in release 1.0 less 25 ps, the
+drift from this stage to the final layout.  Every macro pin so arrives no
+later than in release 1.0, and the macros stay a little ahead of the
+registers around them, since fed beside their leaf they ended 40 ps after
+the registers and hold into the register files' inputs missed by 45 ps.
+Fed above their nearest leaf, as in release 1.0, the macros came up to 54
+ps later than release 1.0, because the taps that the register gates left
+with few registers are padded late.  ``pclk`` is a small tree of its own
+from the north edge, with the three levels nearest its port on the trunk's
+wide rule.
+
+The front end and the report processor are matched to release 1.0's mean
+clock arrival at the registers.  A tree that is faster gets buffers between
+the port and the root, each of the size that brings the mean arrival of
+each clock nearest release 1.0's at SS and FF, before the macro feeds are
+built.
 
 The budget for insertion delay is 350 ps at the slow corner, matched to the
-front end and the report processor, with 300 ps as the aim.  The built tree
-reaches every register and macro clock pin within 329.7 ps at SS (run 008),
-with a clock-pin slew of at most 37.7 ps at TT against the 60 ps limit.  The
-trunk spends about 140 ps reaching the column buffers, so the aim is missed
-by about 30 ps, which the tree builder's own tree from the port met (283 ps,
-run 006).
+front end and the report processor, with 300 ps as the aim.  On the
+sign-off's parasitics, without the on-chip variation derates, the release
+1.1 tree reaches every register within 340.2 ps at SS (342.5 ps in release
+1.0), with a clock-pin slew of at most 37.7 ps at TT against the 60 ps
+limit (runs/014).  The trunk spends about 140 ps reaching the column
+buffers, so the aim is missed by about 40 ps.  The tree builder's own tree
+from the port comes about 40 ps earlier, but then misses release 1.0's mean
+arrival, which the port budgets of the block's users count from, and needs
+four times the hold buffers (runs/012), so the trunk stays.
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the mean clock arrival, and timing
 repair runs on the propagated clocks.
@@ -1243,6 +1273,18 @@ the macro ports are accessed in the following shares of cycles, which
      - 15.9%
    * - metric banks, read and write
      - 3.5 to 10.4%
+
+With the gates, release 1.1's base revision draws 110.6 mW: the macro
+views 11.7 mW and the standard cells 15.9 mW (registers 7.0, clock network
+4.8, other logic 4.1 and hold buffers 0.02 mW, runs/014).
+
+The last repair at global route sizes all cells for slack and takes many to
+SLVT on paths that already met, which raised the share from 9.7% to 16.9%
+in run 009.  Cells with slack then go back to LVT, or to RVT where the
+slack is ample, keeping 20 ps of setup at SS and the hold at FF, and a swap
+that leaves a path under that floor or an edge over the slew limit is taken
+back.  The flavours share one footprint, so placement and global routes
+stand.
 
 ECO revision
 ------------

@@ -28,3 +28,7 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 009_netlist_freeze,final,1,26.9,0.0,20.6,6.4,0,0,13595.7,95657,16.9,3686320
 010_functional_eco,ECO final (trial: flag on chain 5),1,26.9,0.0,20.6,6.4,0,0,13617.6,95850,16.9,scripts of c58a724 with the flag on the nearest chain
 010_functional_eco,ECO final,1,21.5,0.0,20.6,6.4,0,0,13613.7,95844,16.9,c58a724
+013_power_recovery,final (trial: macro gates alone),1,8.6,0.0,23.0,8.4,0,0,13339.8,92772,11.3,5436c0a with the flow of dc24471
+013_power_recovery,final (trial: all register gates before the tree fixes),1,20.5,0.0,25.8,10.1,0,0,13657.4,96053,4.2,697ff83 with the flow of 6c830f5
+014_release_1_1_signoff,final,1,15.0,0.0,23.0,8.2,0,0,13386.0,92654,4.1,6d17a86
+014_release_1_1_signoff,ECO final,1,18.6,0.0,23.0,8.2,0,0,13457.7,93425,4.7,6d17a86
