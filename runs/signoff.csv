@@ -1,18 +1,18 @@
 name,figure,value
 sfa,bench_subframe_cycles,848405
-sfa,cell_area_um2,13595.7
+sfa,cell_area_um2,13386
 sfa,core_area_um2,94289.4
 sfa,die_area_um2,96983.8
-sfa,excepted_endpoints,5642
+sfa,excepted_endpoints,5690
 sfa,exceptions,10
-sfa,hold_slack_ns,0.001387
+sfa,hold_slack_ns,0.007431
 sfa,max_delays_ns,0.943
 sfa,period_ns,0.943
-sfa,power_mw,208.625
-sfa,setup_slack_ns,0.035771
-sfa,synth_cells,83563
-sfa,timed_endpoints,64202
-sfa,wire_length_um,1.07657e+06
+sfa,power_mw,110.566
+sfa,setup_slack_ns,0.020833
+sfa,synth_cells,82475
+sfa,timed_endpoints,64321
+sfa,wire_length_um,1.05702e+06
 sfa_eco,bench_subframe_cycles,848405
 sfa_eco,cell_area_um2,13613.7
 sfa_eco,core_area_um2,94289.4

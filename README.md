@@ -12,114 +12,123 @@ two subframe buffers of six 256x256 banks, ten 128x64 register files (IDFT
 working memory and hypothesis metrics), the channel-estimate memory and the
 twiddle table.
 
-![routed layout of run 009, the frozen base revision](doc/layout.png)
+![routed layout of release 1.1's base revision (runs/014)](doc/layout.png)
 
-Two revisions ship. The base revision was frozen at netlist freeze (commit
-3686320) and signed off in run 009. The ECO revision clamps the metric sums
-at full scale and adds the sticky `STATUS.SATURATED` flag, made by a scripted
-functional ECO on the base revision's routed database and signed off in run
-010.
+Two revisions ship. The base revision's function was frozen at netlist
+freeze (commit 3686320); release 1.1 adds clock gates that leave it
+unchanged at every port and in every register. The ECO revision clamps the
+metric sums at full scale and adds the sticky `STATUS.SATURATED` flag, made
+by a scripted functional ECO on the base revision's routed database.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4fee274, and the figures below come from that commit's
-layouts. From a clean checkout of it, `make signoff` rebuilt both revisions,
-gave SIGNOFF PASS on both configurations, and every own script passed on
-both layouts. `signoff run --release` then gave SIGNOFF PASS on both (29
-checks on signoff/sfa.toml, 30 on signoff/sfa_eco.toml; runs/011). Nothing
-stands in signoff/pending or tb/pending. Closed in this release: the netlist
-freeze of the base revision with the closure findings C1 and C2 fixed and C3
-attempted, the functional ECO, the hand-off views of both revisions and the
-integration notes. What stays open is listed under known weaknesses below.
+| release | commit | what changed | headline figures |
+|---|---|---|---|
+| 1.0 | 4fee274 | netlist freeze, closure findings C1 and C2, the functional ECO, views and integration notes | SIGNOFF PASS on both revisions; 208.6 mW; setup +35.8 ps, hold +1.4 ps; 341.0 ps insertion delay; 2,755 hold buffers; 16.9% SLVT (runs 009 to 011) |
+| 1.1 | not yet named | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order, threshold recovery; the ECO run again on the new base | base revision SIGNOFF PASS from a clean checkout; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
+
+Release 1.0 stays buildable from its commit. Its RTL is also kept as
+patches/release_1_0.patch, against which `make trace-release` and `make
+compare-registers` check release 1.1's RTL.
+
+## Release 1.1
+
+Release 1.1 recovers power in both revisions without changing the
+function, the outline, the pins, the macro placement or any target of the
+specification. Every macro clock pin has its own clock gate, open exactly in
+the cycles in which its port is accessed, and 19 register groups (7,425
+flops) sit behind gates opened by registered state. The clock tree carries
+the gates with release 1.0's mean clock arrivals and no macro pin later
+than before, the scan chains are stitched again in the tree's order, and
+cells with slack go back to LVT or RVT after the last repair. The ECO stage
+ran unchanged on the new base database.
+
+The function is shown unchanged four ways: the locked bench passes every
+run; the port and metric-write trace equals release 1.0's over the workload
+cycle for cycle (`make trace-release`), and so does every register, also
+with an APB reset in mid-traffic (`make compare-registers`); the
+sign-off's equiv and rtl groups prove the netlist against the RTL with the
+gates as enables; and mutants and coverage pass, with the one gate-enable
+survivor caught by `make gate-activity`.
+
+Release 1.1 is not yet released: its commit is named once `signoff run
+--release` has passed on both configurations of a clean checkout. What ran
+and what did not is listed in runs/014 and under known weaknesses below.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 009 (base) and 010 (ECO) and the
-project's own scripts on the same layouts, unless the source column says
-otherwise.
+Figures come from the whole sign-off runs of runs/014 (base and ECO, from a
+clean checkout) and the project's own scripts on the same layouts, unless
+the source column says otherwise. Release 1.0's figures are runs 009 and 010.
 
-| target (specification) | base, run 009 | ECO, run 010 | source |
+| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | source |
 |---|---|---|---|
-| core clock 1.06 GHz at SS, 0.63 V, 100 C, 28 ps setup uncertainty | setup slack +35.8 ps | setup slack +14.8 ps (the metric loop) | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty | worst hold slack +1.4 ps | +1.8 ps | sign-off slack |
-| APB clock 100 MHz, asynchronous | crossings listed and checked | the same and the flag's synchronizer | sign-off crossings |
-| element input 380 ps, report 470 ps, APB 4 ns | met, from the mean clock arrival | met | sign-off sdc, clocks |
-| clock trunk from the west port, branching at the channel mouths | built by script (flow/clock_trunk.tcl) | the same tree, frozen | sign-off frozen |
-| core insertion delay at most 350 ps (aim 300) | 341.0 ps at SS (**aim missed**) | 341.0 ps at SS (**aim missed**) | own clock figures |
-| clock-pin slew within 60 ps at TT | 36.6 ps | 36.6 ps | own clock figures |
-| modes function and 100 MHz shift | both timed at SS, TT and FF | both | sign-off slack |
-| full scan and clock gating | 8 chains, 13,704 flops, all shift through | 8 chains, 13,707 flops, all shift through | own scan shift |
-| SLVT at most 32% of cells | 16.9% | 16.9% | own SLVT share |
-| outline about 1.3:1 at 53% starting utilization | die 354.24 x 273.78 um, aspect 1.299, 52.9% | the same | own floorplan check, sign-off goals |
-| pins: element and clock west, report east, APB north | as stated; scan south | the same pins | own floorplan check, sign-off frozen |
-| signals M1 to M7, power on M8 and M9 | held | held | sign-off routing, own floorplan check |
-| static IR drop at most 3% per rail | 1.77% VDD, 1.65% VSS | 1.77% VDD, 1.65% VSS | sign-off ir |
-| slew, capacitance, port buffers | worst slew 268 ps against 320 ps | worst slew 268 ps | sign-off electrical |
-| DRC, LVS | both pass | both pass | sign-off drc, lvs |
-| fully allocated subframe within 1,060,000 cycles | 848,405 cycles | 848,405 cycles | bench workload |
-| planned size about 94,000 placed cells (corrected from 50,000) | 95,657 | 95,844 | flow report |
-| macro area at least 38,000 um2 | 38,081 um2 | the same | sign-off placement |
-| power at the workload's activity | 208.6 mW (estimate: typical-only macro views, no glitch power) | 208.6 mW (estimate) | sign-off power |
-| metric loop at one cycle, trace equal to the prior revision | 0 differences over 731,907 cycles (runs/metric_loop_restructuring.rst) | loop slack +21.5 ps at SS (base +94.5 ps) | make trace; flow/metric_loop.tcl |
-| one functional ECO, at most 200 cells moved or resized | | 0 moved, 0 resized; 378 cells added, 191 removed; equivalent to the patched RTL | sign-off frozen and goals |
+| core clock 1.06 GHz at SS, 28 ps setup uncertainty | setup +35.8 ps | setup +20.8 ps | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | +1.4 ps | +7.4 ps | sign-off slack |
+| power at the workload's activity, at most 150 mW | 208.6 mW | 110.6 mW (estimate: typical-only macro views) | sign-off power |
+| standard cells at most 19 mW | 25.4 mW | 15.9 mW | own power by class |
+| core insertion delay at most 350 ps at SS | 342.5 ps | 340.2 ps | own clock figures, sign-off parasitics |
+| mean clk arrival SS / TT / FF within 5 ps of release 1.0 | 322.2 / 261.8 / 230.3 ps | 324.3 / 264.2 / 233.1 ps | sign-off clocks |
+| mean pclk arrival SS / TT / FF within 5 ps of release 1.0 | 90.2 / 68.1 / 56.2 ps | 90.6 / 68.8 / 57.4 ps | sign-off clocks |
+| macro clock pins no later than release 1.0 at SS and FF | | all earlier, by at least 7.9 and 2.0 ps | own clock figures |
+| hold buffers fewer than release 1.0 | 2,755 | 1,115 | own hold-buffer count |
+| SLVT share no more than release 1.0 (and at most 32%) | 16.9% | 4.1% | own SLVT share |
+| clock-pin slew within 60 ps at TT | 36.6 ps | 37.7 ps | own clock figures |
+| static IR drop at most 3% per rail | 1.77% | 1.06% | sign-off ir |
+| DRC, LVS | pass | pass | sign-off drc, lvs |
+| fully allocated subframe within 1,060,000 cycles | 848,405 | 848,405 | bench workload |
+| planned size about 94,000 placed cells | 95,657 | 92,654 | sign-off placement |
+| mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
 
-## Netlist freeze
+The ECO revision of release 1.1 (runs/013, runs/014): 0 cells of the base
+moved or resized, 981 added and 210 removed, metric loop +18.6 ps at SS on
+the router's estimates; its whole sign-off is listed in runs/014.
 
-The base revision is frozen at commit 3686320: its RTL, the flow's scripts
-and settings, the clock trunk and the outline (die 354.24 x 273.78 um, core
-349.92 x 269.46 um, `LANES` = 1). Two builds of that commit gave the same
-final DEF and netlist (runs/009). The ECO revision changes none of these and
-starts from that routed database.
+## Power
 
-The planned size is about 94,000 placed cells. The first estimate of 50,000
-was missed by the IDFT lane and the rest of the design alike, and `LANES` = 1
-is the nearest setting (runs/001, doc/plan.rst). The locked cell limit of
-190,000 is twice the corrected figure.
+Power by class, in mW, from the sign-off's power table (`make
+power-classes`; runs/013 has the steps between).
 
-## Closure findings
-
-- C1 (classifier): fixed. The least-error rule became a rule by normalized
-  error against a fit table, in the specification, model and RTL. The
-  `classify` bench run failed on the old RTL before the change and passes
-  now, and the model's statistical test (2,000 flat-channel and 1,000
-  selective-channel trials a point, seed 1) is in CI. The review's
-  limitations are stated in the specification: misreads on
-  frequency-selective records of 6 blocks or more near each order's lowest
-  ratio, degraded records that fall to QPSK or 16-QAM, and little EVM
-  resolution near 256-QAM.
-- C2 (CORDIC): fixed. The model computes the channel estimate's CORDIC bit
-  for bit, and the `freq_offset` run holds a record at a rounding boundary,
-  which catches mutant 5.
-- C3 (clock trunk): attempted and not kept. The trunk without its feed
-  repeater gave 321.4 ps but 4,173 hold buffers against 2,874 (runs/009).
+| class | release 1.0 (run 009) | release 1.1 (runs/014) |
+|---|---|---|
+| macros, stated (fixed) | 83.00 | 83.00 |
+| macro views (estimate) | 100.19 | 11.65 |
+| registers | 13.71 | 7.02 |
+| clock network | 7.18 | 4.76 |
+| other logic | 4.39 | 4.12 |
+| hold buffers | 0.15 | 0.02 |
+| total | 208.63 | 110.57 |
 
 ## Known weaknesses and open items
 
 Nothing stands in signoff/pending or tb/pending. These are known and not
 hidden:
 
-- Clock latency is 341.0 ps at SS in both revisions. It meets the 350 ps
-  limit but misses the 300 ps aim, and the trunk costs about 1,300 hold
-  buffers against the tree builder's own tree (runs/008, runs/009).
-- Hold slack is +1.4 ps (base) and +1.8 ps (ECO) at FF, on a scan link in
-  the control unit: the least margin of the layout.
-- The SLVT share rose from 9.7% (run 008) to 16.9% in the rebuild, from the
-  setup pass after hold repair at global route (runs/009). It is within the
-  32% limit.
+- Release 1.1 is not yet released: the ECO revision's whole sign-off, the
+  own scripts on both layouts and `signoff run --release` on both
+  configurations remain (runs/014 says which ran).
+- The macros' share of the power saving rests on the views' flat clock-pin
+  energy and on stated macro power: an estimate.
+- The macro pins now arrive 7.9 to 51.3 ps earlier than in release 1.0 at
+  SS (2.0 to 38.0 ps at FF). The target was no later; nearer would keep more
+  of the metric loop's slack in the ECO revision.
+- The clock tree's largest transition at a tree pin is 195 ps at SS, within
+  the constraints' limit; the clock-pin slew is 37.7 ps at TT.
+- The APB-reset-alone run of the locked bench does not catch a settings
+  gate that leaves out the APB reset, because the APB side sends the reset
+  values again after release. `make compare-registers` (every register
+  against release 1.0 with an APB reset in mid-traffic) catches it and
+  stands in for it.
+- Gate enables are shown by simulation over the workload and the cases,
+  not formally; the twiddle gate relies on the dispatcher's gaps of nine
+  cycles or more.
+- Surviving mutants: six, argued in tests/cases/FORMAT.rst, and the
+  register file read-gate enable, which only `make gate-activity` catches.
 - Classifier limitations stated in the specification (review findings C1-R1
-  to C1-R3): frequency-selective records of 6 blocks or more are mostly
-  misread near their order's lowest ratio, degraded 64- and 256-QAM records
-  fall to QPSK or 16-QAM, and the EVM has little resolution near 256-QAM.
-- Mutants 14, 17, 25 and 101 survive; tests/cases/FORMAT.rst argues why
-  each changes no output for legal inputs. The sign-off's mutant groups pass
-  (27 of 30 and 19 of 20).
-- The bench runs chosen subframes of the sizes and adjacent cases within the
-  sign-off's 40 s budget.
-- Macro timing, power and drop rest on typical-only macro views and stated
-  macro power: estimates.
+  to C1-R3), the bench's chosen subframes, and typical-only macro views, as
+  in release 1.0.
 - In the ECO revision both stages of the flag's synchronizer are scan flops
-  on chain 7, as the ECO requires, while the base revision keeps the first
-  stage of every synchronizer out of the chains.
+  on chain 7, as the ECO requires.
 
 ## Documents
 
@@ -140,7 +149,10 @@ coverage and mutants groups for the base revision and its lock, design and
 bench groups for the ECO revision, the flow through global placement with
 its constraint, macro and supply checks, the equivalence proof of that
 netlist against the RTL, the early sign-off on the placed layout of each
-revision, and the floorplan and scan check with its bad cases.
+revision, the floorplan and scan check with its bad cases, and release 1.1
+against release 1.0: the trace and register comparisons over the workload
+and the clock gate activity check with its bad case. It runs in four lanes
+side by side.
 
 | target | what it builds |
 |---|---|
@@ -155,6 +167,10 @@ revision, and the floorplan and scan check with its bad cases.
 | `make trace-release` | the RTL of this tree against release 1.0's, rebuilt from patches/release_1_0.patch, over the workload cycle for cycle |
 | `make release-patch` | patches/release_1_0.patch and the hashes of release 1.0's RTL files (tests/trace/release_1_0.sha256), from commit 4fee274 |
 | `make clock-reference` | release 1.0's clock arrival table (tests/cases/clock_reference/) from a final layout of release 1.0 |
+| `make gate-activity` | every macro port clocked exactly in its access cycles, and every gate within its bound of open cycles, over the workload |
+| `make compare-registers` | every register against release 1.0's, cycle for cycle, over the workload and with an APB reset in mid-traffic |
+| `make activity` | each register group's change share and enable duty over a case (tests/power) |
+| `make power-classes`, `make hold-buffers` | power by class from the sign-off's table, and the hold-buffer count, against release 1.0 |
 | `make picture` | doc/layout.png from the base revision's final DEF |
 
 Required tools, all installed on the build machine: the sign-off command
