@@ -41,7 +41,8 @@ flops) sit behind gates opened by registered state. The clock tree carries
 the gates with release 1.0's mean clock arrivals and no macro pin later
 than before, the scan chains are stitched again in the tree's order, and
 cells with slack go back to LVT or RVT after the last repair. The ECO stage
-ran unchanged on the new base database.
+ran again on the new base database, with its repair aiming at 15 ps of
+setup.
 
 The function is shown unchanged four ways: the locked bench passes every
 run; the port and metric-write trace equals release 1.0's over the workload
@@ -57,8 +58,8 @@ and what did not is listed in runs/014 and under known weaknesses below.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of runs/014 (base and ECO, from a
-clean checkout) and the project's own scripts on the same layouts, unless
+Figures come from the base revision's whole sign-off in runs/014 (from a
+clean checkout) and the project's own scripts on the same layout, unless
 the source column says otherwise. Release 1.0's figures are runs 009 and 010.
 
 | target | release 1.0 base (run 009) | release 1.1 base (runs/014) | source |
