@@ -318,6 +318,11 @@ def write_tcl(path, base, eco, directions, net_map, changed, new_cells):
         for pin, net in sorted(connections.items()):
             if net is None:
                 continue
+            # An output whose net the base already drives, such as the second
+            # output of a copied adder, stays open: joined, it would fight the
+            # base's driver.
+            if directions[master].get(pin) == "OUTPUT" and net in net_map:
+                continue
             if net not in net_map:
                 lines.append(f"eco_join_new {{{name}}} {pin} {{{net}}}")
             elif net_map[net].startswith("constant"):

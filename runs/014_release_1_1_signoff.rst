@@ -20,7 +20,7 @@ layouts.
      - ``52e04a5d...``, the same as the build from the same base in the main checkout
    * - ``signoff run --record`` (make signoff)
      - SIGNOFF PASS, 28 passed
-     - every group it had reached passed (lock to gatesim, frozen 6 of 6 included); still running when the session stopped
+     - SIGNOFF FAIL, 28 passed, structure failed
    * - own scripts (make signoff)
      - pass (run ahead of the target, below)
      - not reached when the session stopped
@@ -52,12 +52,23 @@ for the base revision.  Before it, a whole sign-off of the same base layout
 in the main checkout passed every group it reached (lock to lvs, power,
 clocks, gatesim) and was stopped to leave memory to this run.
 
-The ECO revision's sign-off had passed lock, design, bench, structure,
-placement, grid, crossings, equiv, slack, corners, frozen, macros, lvs,
-exceptions, clocks, constrained, sdc and gatesim when the session stopped,
-with the power, drop, DRC and rtl groups and the record still to come.
-runs/signoff.csv therefore holds the base revision's figures of this run
-and still release 1.0's figures for the ECO revision, until the ECO run is
-recorded.  The own scripts on both layouts inside ``make signoff`` and
-``signoff run --release`` on both configurations have not run, so release
-1.1 has no release commit yet.
+The ECO revision's sign-off failed one check::
+
+    FAIL  structure    6 of 7 items passed
+            fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": u_metric._05314_
+    figures: power_mw=110.61 setup_slack_ns=0.020892 hold_slack_ns=0.005634 eco_cells_changed=0
+    SIGNOFF FAIL sfa_eco (not signed off): 28 passed; failed: structure
+
+The ECO's cone copy added a full adder for its carry and joined its sum
+output to a base net that the base's own inverter already drives, with the
+same function, so equiv, rtl and gatesim passed while the net has two
+drivers.  flow/eco_cones.py now leaves such an output open.  The ECO was
+being built again with that change when the session stopped, and its
+sign-off has not run.  Every other group passed: setup +20.9 ps, hold
++5.6 ps, 110.6 mW, frozen 6 of 6 with 0 base cells moved or resized.
+
+runs/signoff.csv holds the base revision's figures of this run and its
+ECO revision's, since ``--record`` wrote both.  The own scripts on both
+layouts inside ``make signoff`` were still running when the session
+stopped, and ``signoff run --release`` has not run, so release 1.1 has no
+release commit yet.

@@ -83,7 +83,9 @@ the source column says otherwise. Release 1.0's figures are runs 009 and 010.
 
 The ECO revision of release 1.1 (runs/013, runs/014): 0 cells of the base
 moved or resized, 981 added and 210 removed, metric loop +18.6 ps at SS on
-the router's estimates; its whole sign-off is listed in runs/014.
+the router's estimates, setup +20.9 ps and hold +5.6 ps at sign-off, but
+SIGNOFF FAIL on one net with two drivers (structure), which the corrected
+ECO stage must clear.
 
 ## Power
 
@@ -105,9 +107,11 @@ power-classes`; runs/013 has the steps between).
 Nothing stands in signoff/pending or tb/pending. These are known and not
 hidden:
 
-- Release 1.1 is not yet released: the ECO revision's whole sign-off, the
-  own scripts on both layouts and `signoff run --release` on both
-  configurations remain (runs/014 says which ran).
+- Release 1.1 is not yet released. The ECO revision's whole sign-off
+  failed the structure check on one net with two drivers of the same
+  function, left by the ECO's cone copy; the copy is corrected and must run
+  again. The own scripts on both layouts and `signoff run --release` on both
+  configurations remain (runs/014 says what ran).
 - The macros' share of the power saving rests on the views' flat clock-pin
   energy and on stated macro power: an estimate.
 - The macro pins now arrive 7.9 to 51.3 ps earlier than in release 1.0 at
