@@ -55,13 +55,20 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/kit.tcl flow/settings.tcl flow/rou
 		constraints/sfa.sdc
 	$(RUN_PNR_WIDE) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; exit 1)
 
+# each scan chain's tail to its port made to invert an even number of times,
+# with only the changed net routed again
+$(BUILD)/5_3_scan_tail.odb: $(BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/scan_tail.tcl \
+		constraints/sfa.sdc
+	$(RUN_PNR) flow/scan_tail.tcl > $(BUILD)/5_3_scan_tail.log 2>&1 || (tail -20 $(BUILD)/5_3_scan_tail.log; exit 1)
+	grep '^scan tail\|^figure: scan_tail' $(BUILD)/5_3_scan_tail.log
+
 # final database, DEF, netlist and parasitics, then the GDS merged from the
 # DEF in its own folder
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
+$(BUILD)/6_final.odb: $(BUILD)/5_3_scan_tail.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
 		constraints/sfa.sdc
-	$(RUN_PNR) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
+	FINAL_FROM=5_3_scan_tail.odb $(RUN_PNR) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/def_to_gds.py
 	cd $(BUILD) && timeout 1800 python3 $(CURDIR)/flow/def_to_gds.py 6_final.def 6_final.gds > 6_final_gds.log 2>&1 \
@@ -103,7 +110,7 @@ $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_edits.tcl $(BUILD)/6_final.odb flow/k
 # the base revision's last stages, on the ECO's folder
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
 		constraints/sfa.sdc
-	FLOW_BUILD=$(ECO_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/final.tcl > $(ECO_BUILD)/6_final.log 2>&1 \
+	FINAL_FROM=5_route.odb FLOW_BUILD=$(ECO_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/final.tcl > $(ECO_BUILD)/6_final.log 2>&1 \
 		|| (tail -20 $(ECO_BUILD)/6_final.log; exit 1)
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def_to_gds.py

@@ -1,7 +1,9 @@
 source flow/kit.tcl
 
 set build $::env(FLOW_BUILD)
-read_db $build/5_route.odb
+# the base revision's last routed database is the scan tail stage's, the
+# ECO revision's its own routing's
+read_db $build/$::env(FINAL_FROM)
 set ::clock_tree_built 1
 read_sdc constraints/sfa.sdc
 set_kit_parasitics

@@ -87,7 +87,10 @@ proc next_scan_input {net} {
 }
 
 # The pin that ends a chain: the port itself, or the input of the first of
-# the cells that repeat the last flop's output to it alone.
+# the cells that repeat the last flop's output to it alone. Those cells may
+# invert an odd number of times, where repair split the old last flop's
+# output into an inverter tree; flow/scan_tail.tcl sets each chain's
+# inversion right after routing.
 proc chain_end {port} {
     set end [$::block findBTerm $port]
     set net [$end getNet]
@@ -102,13 +105,37 @@ proc chain_end {port} {
     }
 }
 
+# The net that starts a chain: the first scan input's net reached from the
+# port through repeaters, which must invert an even number of times.
+proc chain_head {port} {
+    set nets [list [list [[$::block findBTerm $port] getNet] 0]]
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net inversions
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                if {$inversions % 2} {
+                    error "scan: $port reaches its chain through an odd number of inverters"
+                }
+                return $net
+            }
+            set inst [$iterm getInst]
+            if {[repeats $inst]} {
+                lappend nets [list [output_net $inst] \
+                    [expr {$inversions + [string match INV* [[$inst getMaster] getName]]}]]
+            }
+        }
+    }
+    error "scan: $port reaches no scan input"
+}
+
 set core_flops [tree_order [[$block findBTerm clk] getNet]]
 set chain_count 7
 set heads {}
 set ends {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set head [[next_scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]] getNet]
-    lappend heads $head
+    lappend heads [chain_head "scan_in\[$chain\]"]
     lappend ends [chain_end "scan_out\[$chain\]"]
 }
 foreach end $ends {
