@@ -202,7 +202,7 @@ hand-off review of release 1.0's layout.
    * - P1
      - A weak gate cell in place of the strong buffer that fed each macro clock pin makes the macros late: a 256x256 pin about 19 ps, a register file about 10 ps, which eats the ECO's metric-loop slack, pushes a pin past 350 ps and brings back the hold misses at the register files' inputs.
      - high
-     - Fixed.  The macro gate cell is ``ICGx8DC`` in SLVT, a register file's two gates share one feed net, and each macro gate is fed from its column through a buffer chain of its own, sized to reach the pin no later than in release 1.0.  On the release 1.1 base layout every macro pin arrives 7.9 to 51.3 ps earlier than in run 009 at SS and 2.0 to 38.0 ps earlier at FF (runs/014), and the ECO revision's metric loop keeps +18.6 ps at SS on the router's estimates (runs/013).
+     - Fixed.  The macro gate cell is ``ICGx8DC`` in SLVT, a register file's two gates share one feed net, and each macro gate is fed from its column through a buffer chain of its own, sized to reach the pin no later than in release 1.0.  On the release 1.1 base layout every macro pin arrives 7.9 to 51.3 ps earlier than in run 009 at SS and 2.0 to 38.0 ps earlier at FF (runs/014), and the ECO revision's metric loop keeps +40.0 ps at SS on the flow's extraction of its final layout (runs/014).
      - the clock figures of every macro pin at SS and FF against run 009 (``make clock-figures``); the metric loop's slack in both revisions; the sign-off's hold
    * - P2
      - Gates inserted by synthesis have their test enable tied off, so a group whose enable register shifts a 0 gets no edges in shift mode and its chain is corrupted; they also have no name for the equivalence proof and the ECO.
@@ -222,8 +222,8 @@ hand-off review of release 1.0's layout.
    * - H1
      - Run 009's worst hold path (+1.4 ps at FF) is a scan link between two band branches of the trunk whose clocks drift 50 ps apart at FF, and the chains are stitched across branches.
      - medium
-     - Fixed at both causes.  After the tree the chains on ``clk`` are stitched again in the tree's order, so that a link leaves its branch only where a subtree ends, and the taps and gates are balanced once more on the global routes at SS and FF.  In the tree comparison the scan links needed one hold buffer, against 1,766 in run 009, and run 009's worst path no longer exists.  The worst hold slack of the release 1.1 base is +7.4 ps, against +1.4 ps, with 1,115 hold buffers against 2,755 (runs/014).
-     - the sign-off's hold at FF; runs/012
+     - Fixed at both causes.  After the tree the chains on ``clk`` are stitched again in the tree's order, so that a link leaves its branch only where a subtree ends, and the taps and gates are balanced once more on the global routes at SS and FF.  In the tree comparison the scan links needed one hold buffer, against 1,766 in run 009, and run 009's worst path no longer exists.  The worst hold slack of the release 1.1 base is +7.4 ps, against +1.4 ps, with 1,115 hold buffers against 2,755 (runs/014).  The restitch left three chains ending inverted against the chain file, found by the scan shift check; a scan tail stage after routing corrects such tails (runs/014).
+     - the sign-off's hold at FF; runs/012; ``make scan-shift`` on both final layouts
    * - H2
      - Finding C3 recorded that a trunk without the feed repeater added 1,300 hold buffers, but not which paths needed them.
      - low

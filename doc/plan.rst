@@ -1145,6 +1145,16 @@ branches sees the skew between them, and run 009's worst hold path was such
 a link, with the capture clock 50 ps after the launch at FF.  Chain 7 keeps
 the placement order.
 
+A restitched chain ends on the cells that repeated the old last flop's
+output to the scan output alone, and where repair had split that output
+into an inverter tree, those cells invert an odd number of times.  After
+routing, the scan tail stage takes one inverter out of each such tail and
+routes only the net that takes its load, so that every scan output shows
+its chain's last flop as the chain file states.  In release 1.1's first
+builds chains 2, 4 and 5 ended inverted against the chain file; the scan
+shift check found it (runs/014).  The head of each chain is checked at the
+clock stage to reach its first flop through an even number of inverters.
+
 Clocking
 --------
 

@@ -32,3 +32,6 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 013_power_recovery,final (trial: all register gates before the tree fixes),1,20.5,0.0,25.8,10.1,0,0,13657.4,96053,4.2,697ff83 with the flow of 6c830f5
 014_release_1_1_signoff,final,1,15.0,0.0,23.0,8.2,0,0,13386.0,92654,4.1,6d17a86
 014_release_1_1_signoff,ECO final,1,18.6,0.0,23.0,8.2,0,0,13457.7,93425,4.7,6d17a86
+014_release_1_1_signoff,ECO final (cone copy corrected),1,19.5,0.0,23.0,8.2,0,0,13472.4,93538,4.7,432b766
+014_release_1_1_signoff,final (scan tail stage),1,15.0,0.0,23.0,8.2,0,0,13385.8,92651,4.1,290c5b4
+014_release_1_1_signoff,ECO final (scan tail stage),1,19.7,0.0,23.0,8.2,0,0,13466.7,93514,4.7,290c5b4

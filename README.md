@@ -78,14 +78,16 @@ the source column says otherwise. Release 1.0's figures are runs 009 and 010.
 | static IR drop at most 3% per rail | 1.77% | 1.06% | sign-off ir |
 | DRC, LVS | pass | pass | sign-off drc, lvs |
 | fully allocated subframe within 1,060,000 cycles | 848,405 | 848,405 | bench workload |
-| planned size about 94,000 placed cells | 95,657 | 92,654 | sign-off placement |
+| planned size about 94,000 placed cells | 95,657 | 92,651 | flow report of the final layout |
 | mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
 
-The ECO revision of release 1.1 (runs/013, runs/014): 0 cells of the base
-moved or resized, 981 added and 210 removed, metric loop +18.6 ps at SS on
-the router's estimates, setup +20.9 ps and hold +5.6 ps at sign-off, but
-SIGNOFF FAIL on one net with two drivers (structure), which the corrected
-ECO stage must clear.
+The ECO revision of release 1.1 (runs/014, from the clean checkout of
+290c5b4): SIGNOFF PASS, 29 checks, frozen 6 of 6; 0 cells of the base moved
+or resized, 1,073 added and 210 removed; setup +28.2 ps and hold +5.7 ps at
+sign-off; 110.6 mW (standard cells 16.0 mW); mean `clk` arrival 324.8 /
+264.6 / 233.4 ps; latest register 341.0 ps at SS; 1,102 hold buffers; 4.7%
+SLVT; metric loop +40.0 ps at SS (`make metric-loop`, the flow's
+extraction).
 
 ## Power
 
@@ -107,11 +109,13 @@ power-classes`; runs/013 has the steps between).
 Nothing stands in signoff/pending or tb/pending. These are known and not
 hidden:
 
-- Release 1.1 is not yet released. The ECO revision's whole sign-off
-  failed the structure check on one net with two drivers of the same
-  function, left by the ECO's cone copy; the copy is corrected and must run
-  again. The own scripts on both layouts and `signoff run --release` on both
-  configurations remain (runs/014 says what ran).
+- Release 1.1 is not yet released: both configurations pass `make
+  signoff` from a clean checkout (runs/014), and `signoff run --release`
+  on both remains.
+- The scan chains' restitch in clock-tree order left three chains ending
+  inverted against the chain file, which only the own scan shift check
+  found, since the sign-off's equivalence compares with scan off. A scan
+  tail stage after routing now corrects any such tail (runs/014).
 - The macros' share of the power saving rests on the views' flat clock-pin
   energy and on stated macro power: an estimate.
 - The macro pins now arrive 7.9 to 51.3 ps earlier than in release 1.0 at
@@ -161,7 +165,7 @@ side by side.
 
 | target | what it builds |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the base revision, one database and DEF per stage under build/sfa/ |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the base revision, one database and DEF per stage under build/sfa/, with the scan tail stage (5_3) between routing and final |
 | `make eco` | the ECO revision from the base revision's final database, under build/sfa_eco/ |
 | `make eco-bench` | every run of the patched bench |
 | `make eco-eq` | the equivalence proof of the ECO's final netlist against the patched RTL |
