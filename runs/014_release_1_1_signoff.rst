@@ -221,4 +221,15 @@ runs/signoff.csv holds both revisions' figures of this run.
 ``signoff run --release``
 -------------------------
 
-Run on both configurations from a clean checkout of this commit after it; the README and this record are completed with the result in the commit that names the release.
+After the records were committed as 2a0429a, the checkout of 290c5b4 was
+brought to 2a0429a, which changes only records and documents, and
+``signoff run --release`` ran on each configuration, one after the other,
+with an empty home folder::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS sfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS sfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 is commit 2a0429a.

@@ -25,7 +25,7 @@ by a scripted functional ECO on the base revision's routed database.
 | release | commit | what changed | headline figures |
 |---|---|---|---|
 | 1.0 | 4fee274 | netlist freeze, closure findings C1 and C2, the functional ECO, views and integration notes | SIGNOFF PASS on both revisions; 208.6 mW; setup +35.8 ps, hold +1.4 ps; 341.0 ps insertion delay; 2,755 hold buffers; 16.9% SLVT (runs 009 to 011) |
-| 1.1 | not yet named | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order, threshold recovery; the ECO run again on the new base | base revision SIGNOFF PASS from a clean checkout; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
+| 1.1 | 2a0429a | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order with a scan tail stage after routing, threshold recovery; the ECO run again on the new base | SIGNOFF PASS on both revisions from a clean checkout and with `--release`; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
 
 Release 1.0 stays buildable from its commit. Its RTL is also kept as
 patches/release_1_0.patch, against which `make trace-release` and `make
@@ -52,9 +52,12 @@ sign-off's equiv and rtl groups prove the netlist against the RTL with the
 gates as enables; and mutants and coverage pass, with the one gate-enable
 survivor caught by `make gate-activity`.
 
-Release 1.1 is not yet released: its commit is named once `signoff run
---release` has passed on both configurations of a clean checkout. What ran
-and what did not is listed in runs/014 and under known weaknesses below.
+Release 1.1 is commit 2a0429a. From a clean checkout of 290c5b4, whose
+build it shares (2a0429a adds only records and documents), `make signoff`
+gave SIGNOFF PASS on both configurations and every own script passed on
+both layouts; `signoff run --release` then gave SIGNOFF PASS on both
+configurations of the checkout of 2a0429a, its record check comparing
+runs/signoff.csv (runs/014).
 
 ## Targets and results
 
@@ -109,9 +112,6 @@ power-classes`; runs/013 has the steps between).
 Nothing stands in signoff/pending or tb/pending. These are known and not
 hidden:
 
-- Release 1.1 is not yet released: both configurations pass `make
-  signoff` from a clean checkout (runs/014), and `signoff run --release`
-  on both remains.
 - The scan chains' restitch in clock-tree order left three chains ending
   inverted against the chain file, which only the own scan shift check
   found, since the sign-off's equivalence compares with scan off. A scan
