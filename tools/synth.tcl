@@ -22,10 +22,28 @@ read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 # every flop must have a scan twin (SDFH, SDFL), so the Q-output, set-reset and
 # latch cells stay out. Scan flops and clock gates come only from the flow and
 # the RTL's own sfa_clock_gate.
+# A synthesis for the spare cells maps onto their types alone, so every
+# other standard cell is barred by name.
+set only_cells {}
+set barred {}
+if {[info exists ::env(SYNTH_ONLY_CELLS)]} {
+    set only_cells $::env(SYNTH_ONLY_CELLS)
+}
+if {[llength $only_cells]} {
+    foreach vt {L R SL} {
+        set lef [open $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+        foreach {line name} [regexp -all -inline -line {^MACRO (\S+)} [read $lef]] {
+            if {$name ni $only_cells} {
+                lappend barred $name
+            }
+        }
+        close $lef
+    }
+}
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* \
                    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* \
                    SDF* ICG* \
-                   {*}$::env(SYNTH_EXTRA_DONT_USE)]
+                   {*}$::env(SYNTH_EXTRA_DONT_USE) {*}$barred]
 
 set_thread_count $::env(NUM_CORES)
 
