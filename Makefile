@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final views signoff ci-flow ci-eq early check-flow-bad check-floorplan check-floorplan-bad picture clean-flow
+.PHONY: all synth floorplan place cts route final views signoff ci-flow ci-eq early check-flow-bad check-floorplan check-floorplan-bad check-spares-bad picture clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -34,7 +34,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/kit.tcl flow/floorplan.tcl flo
 place: $(BUILD)/3_place.odb
 
 $(BUILD)/3_1_global.odb: $(BUILD)/2_floorplan.odb flow/kit.tcl flow/settings.tcl flow/global_place.tcl \
-		flow/scan_stitch.tcl constraints/sfa.sdc
+		flow/spare_cells.tcl flow/scan_stitch.tcl constraints/sfa.sdc
 	$(RUN_PNR) flow/global_place.tcl > $(BUILD)/3_1_global.log 2>&1 || (tail -20 $(BUILD)/3_1_global.log; exit 1)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb flow/kit.tcl flow/settings.tcl flow/place.tcl flow/report.tcl \
@@ -55,20 +55,13 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/kit.tcl flow/settings.tcl flow/rou
 		constraints/sfa.sdc
 	$(RUN_PNR_WIDE) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; exit 1)
 
-# each scan chain's tail to its port made to invert an even number of times,
-# with only the changed net routed again
-$(BUILD)/5_3_scan_tail.odb: $(BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/scan_tail.tcl \
-		constraints/sfa.sdc
-	$(RUN_PNR) flow/scan_tail.tcl > $(BUILD)/5_3_scan_tail.log 2>&1 || (tail -20 $(BUILD)/5_3_scan_tail.log; exit 1)
-	grep '^scan tail\|^figure: scan_tail' $(BUILD)/5_3_scan_tail.log
-
 # final database, DEF, netlist and parasitics, then the GDS merged from the
 # DEF in its own folder
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_scan_tail.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
 		constraints/sfa.sdc
-	FINAL_FROM=5_3_scan_tail.odb $(RUN_PNR) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
+	$(RUN_PNR) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/def_to_gds.py
 	cd $(BUILD) && timeout 1800 python3 $(CURDIR)/flow/def_to_gds.py 6_final.def 6_final.gds > 6_final_gds.log 2>&1 \
@@ -102,6 +95,7 @@ $(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb flow/eco
 	grep -v endpoint $(ECO_BUILD)/eco_cones.log
 
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_edits.tcl $(BUILD)/6_final.odb flow/kit.tcl flow/settings.tcl flow/eco.tcl \
+		flow/eco_common.tcl \
 		constraints/sfa.sdc
 	FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) $(PNR_THREADS) $(WIDE_CORES) \
 		-exit flow/eco.tcl > $(ECO_BUILD)/5_route.log 2>&1 || (tail -20 $(ECO_BUILD)/5_route.log; exit 1)
@@ -110,7 +104,7 @@ $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_edits.tcl $(BUILD)/6_final.odb flow/k
 # the base revision's last stages, on the ECO's folder
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
 		constraints/sfa.sdc
-	FINAL_FROM=5_route.odb FLOW_BUILD=$(ECO_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/final.tcl > $(ECO_BUILD)/6_final.log 2>&1 \
+	FLOW_BUILD=$(ECO_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/final.tcl > $(ECO_BUILD)/6_final.log 2>&1 \
 		|| (tail -20 $(ECO_BUILD)/6_final.log; exit 1)
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def_to_gds.py
@@ -119,16 +113,82 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def_to_gds.py
 	tail -1 $(ECO_BUILD)/6_final_gds.log
 endif
 
+# metal-only revision of the ECO revision: the twice-patched RTL is
+# synthesized onto the spare groups' cell types, its changed cones are mapped
+# onto the nearest free spares of the ECO revision's routed database, and
+# only the nets whose pins changed are routed again
+METAL_BUILD := build/sfa_metal
+METAL_RTL = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+METAL_CELLS := INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
+	AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx4f_ASAP7_75t_R TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R \
+	DFFHQNx1_ASAP7_75t_R
+
+.PHONY: metal metal-synth
+
+metal: $(METAL_BUILD)/6_final.gds
+
+metal-synth: $(METAL_BUILD)/1_synth.v
+
+ifneq ($(BUILD),$(METAL_BUILD))
+$(METAL_BUILD)/1_synth.v: $(METAL_SRC)/design.json constraints/sfa.sdc constraints/sfa_func.sdc tools/synth.tcl \
+		tools/tools.mk flow/unit_counts.py
+	$(MAKE) $@ BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL)" SYNTH_ONLY_CELLS="$(METAL_CELLS)"
+
+$(METAL_BUILD)/metal_edits.tcl: $(METAL_BUILD)/1_synth.v $(ECO_BUILD)/6_final.odb flow/eco_cones.py
+	python3 flow/eco_cones.py --base $(ECO_BUILD)/6_final.v --eco $(METAL_BUILD)/1_synth.v --ignore-port 'scan_out*' \
+		--tcl $@ > $(METAL_BUILD)/eco_cones.log || (tail -5 $(METAL_BUILD)/eco_cones.log; exit 1)
+	grep -v endpoint $(METAL_BUILD)/eco_cones.log
+
+$(METAL_BUILD)/5_route.odb: $(METAL_BUILD)/metal_edits.tcl $(ECO_BUILD)/6_final.odb flow/kit.tcl flow/settings.tcl \
+		flow/eco_common.tcl flow/metal.tcl constraints/sfa.sdc
+	FLOW_BUILD=$(METAL_BUILD) METAL_BASE=$(ECO_BUILD) $(PNR_THREADS) $(WIDE_CORES) \
+		-exit flow/metal.tcl > $(METAL_BUILD)/5_route.log 2>&1 || (tail -20 $(METAL_BUILD)/5_route.log; exit 1)
+	grep '^figure: \|^metal: ' $(METAL_BUILD)/5_route.log
+
+$(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
+		constraints/sfa.sdc
+	FLOW_BUILD=$(METAL_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/final.tcl > $(METAL_BUILD)/6_final.log 2>&1 \
+		|| (tail -20 $(METAL_BUILD)/6_final.log; exit 1)
+
+$(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.odb flow/def_to_gds.py
+	cd $(METAL_BUILD) && timeout 1800 python3 $(CURDIR)/flow/def_to_gds.py 6_final.def 6_final.gds > 6_final_gds.log 2>&1 \
+		|| (tail -20 6_final_gds.log; exit 1)
+	tail -1 $(METAL_BUILD)/6_final_gds.log
+endif
+
+# the new paths of the metal-only revision: setup at SS and hold at FF
+# through the spares used, in both modes
+.PHONY: metal-paths metal-layers metal-layers-bad
+metal-paths: $(METAL_BUILD)/6_final.odb
+	FLOW_BUILD=$(METAL_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/metal_paths.tcl > $(METAL_BUILD)/metal_paths.log 2>&1 \
+		|| { tail -5 $(METAL_BUILD)/metal_paths.log; exit 1; }
+	grep '^figure:' $(METAL_BUILD)/metal_paths.log
+
+# layers whose shapes the metal-only revision changed against the ECO
+# revision: M1 to M7 and V1 to V6 only, and every cell as it was
+metal-layers: $(METAL_BUILD)/6_final.odb
+	scripts/layer_changes $(ECO_BUILD)/6_final.def $(METAL_BUILD)/6_final.def
+
+# The bad case moves a supply stripe on M8 with its via and a cell.
+metal-layers-bad:
+	mkdir -p $(CHECKS)
+	sed -f tests/cases/layers_bad/move.sed tests/cases/layers_bad/before.def > $(CHECKS)/layers_bad_after.def
+	! scripts/layer_changes tests/cases/layers_bad/before.def $(CHECKS)/layers_bad_after.def > $(CHECKS)/layers_bad.log
+	grep -q "^miss: layer M8 changed" $(CHECKS)/layers_bad.log
+	grep -q "^miss: layer V8 changed" $(CHECKS)/layers_bad.log
+	grep -q "^miss: cell u_flop is not as it was" $(CHECKS)/layers_bad.log
+	@echo "metal-layers-bad: the bad case fails as expected"
+
 # hand-off views of each revision in its own folder: GDS, abstract, netlist,
 # the constraints of both modes, and Liberty and SPEF for each corner. The
 # models read the constraints without the board's driving cell.
 VIEWS := build/views
 VIEW_CORNERS := slow typical fast
-REVISIONS := sfa sfa_eco
+REVISIONS := sfa sfa_eco sfa_metal
 
 views: $(addprefix views-,$(REVISIONS))
 
-views-sfa views-sfa_eco: views-%: flow/kit.tcl flow/views.tcl constraints/sfa.sdc constraints/sfa_func.sdc \
+views-sfa views-sfa_eco views-sfa_metal: views-%: flow/kit.tcl flow/views.tcl constraints/sfa.sdc constraints/sfa_func.sdc \
 		constraints/sfa_shift.sdc
 	$(MAKE) build/$*/6_final.gds
 	rm -rf $(VIEWS)/$*
@@ -143,26 +203,32 @@ views-sfa views-sfa_eco: views-%: flow/kit.tcl flow/views.tcl constraints/sfa.sd
 	done
 	ls $(VIEWS)/$*
 
-# Sign-off rebuilds both revisions from the RTL, runs the sign-off command in
-# full on each and then the project's own checks on each layout. Each of
+# Sign-off rebuilds the three revisions from the RTL, runs the sign-off
+# command in full on each and then the project's own checks on each layout. Each of
 # these must exist, and all run before the verdict, so that one report shows
 # every failure.
-# SIGNOFF_FLAGS=--record writes both runs' figures into runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_SIGNOFF_CHECKS := four-state scan-shift slvt-share clock-figures power-classes hold-buffers check-floorplan
+OWN_METAL_CHECKS := metal-layers metal-paths
 
 signoff:
-	for target in $(OWN_SIGNOFF_CHECKS); do \
+	for target in $(OWN_SIGNOFF_CHECKS) $(OWN_METAL_CHECKS); do \
 		$(MAKE) -n $$target > /dev/null 2>&1 || { echo "signoff: no make target $$target"; exit 1; }; \
 	done
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO) $(VIEWS)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO) $(METAL_BUILD) $(METAL) $(VIEWS)
 	$(MAKE) views
 	status=0; \
-	timeout 7200 signoff run signoff/sfa.toml $(SIGNOFF_FLAGS) --out build/signoff/sfa || status=1; \
-	timeout 7200 signoff run signoff/sfa_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/sfa_eco || status=1; \
+	for revision in $(REVISIONS); do \
+		timeout 7200 signoff run signoff/$$revision.toml $(SIGNOFF_FLAGS) --out build/signoff/$$revision || status=1; \
+	done; \
 	for target in $(OWN_SIGNOFF_CHECKS); do \
 		$(MAKE) $$target $(BASE_CHECK_SETTINGS) || { echo "signoff: $$target failed on sfa"; status=1; }; \
 		$(MAKE) $$target $(ECO_CHECK_SETTINGS) || { echo "signoff: $$target failed on sfa_eco"; status=1; }; \
+		$(MAKE) $$target $(METAL_CHECK_SETTINGS) || { echo "signoff: $$target failed on sfa_metal"; status=1; }; \
+	done; \
+	for target in $(OWN_METAL_CHECKS); do \
+		$(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -172,6 +238,12 @@ eco-eq: $(ECO_BUILD)/6_final.gds
 
 eco-eq-run:
 	$(RUN_EQUIV) --netlist $(BUILD)/6_final.v --out $(BUILD)/eq_6_final $(RTL_FILES)
+
+# equivalence of the metal-only revision's final netlist with the
+# twice-patched RTL, scan held off
+.PHONY: metal-eq
+metal-eq: $(METAL_BUILD)/6_final.gds
+	$(MAKE) eco-eq-run BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL)"
 
 # slack of the metric loop on the final layout of each revision
 metric-loop: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
@@ -193,8 +265,10 @@ eco-checks: $(ECO_BUILD)/6_final.gds
 # clock figures as the sign-off states them. The flow's own extraction puts
 # the wide trunk nets about 20 ps earlier, so work before sign-off compares
 # with the release 1.0 table from the flow's parasitics.
-BASE_CHECK_SETTINGS := CLOCK_SPEF=build/signoff/sfa/parasitics/SS.spef \
-	CLOCK_REFERENCE=tests/cases/clock_reference/release_1_0.tsv
+# Release 1.2's own targets on the base: at most 6% SLVT, 1,300 hold
+# buffers and 16.5 mW in standard cells.
+BASE_CHECK_SETTINGS := CLOCK_SPEF=build/signoff/sfa/parasitics/SS.spef FLOORPLAN_DEF=$(BUILD)/6_final.def \
+	CLOCK_REFERENCE=tests/cases/clock_reference/release_1_0.tsv SLVT_MAX=6 HOLD_BUFFER_MAX=1300 STANDARD_MW_MAX=16.5
 
 # the own checks on the ECO layout; release 1.0's ECO layout (run 010) has
 # 2,750 hold buffers
@@ -205,9 +279,18 @@ ECO_CHECK_SETTINGS := CHECKS=build/checks_eco NETLIST=$(ECO_BUILD)/6_final.v CHA
 	SIGNOFF_OUT=build/signoff/sfa_eco HOLD_BUFFER_MAX=2749 \
 	CLOCK_REFERENCE=tests/cases/clock_reference/release_1_0_eco.tsv
 
+# the metal-only revision keeps the ECO revision's tree, so its arrivals
+# are held to release 1.0's ECO layout too
+METAL_CHECK_SETTINGS := CHECKS=build/checks_metal NETLIST=$(METAL_BUILD)/6_final.v CHAINS=$(METAL_BUILD)/scan_chains.tsv \
+	DEF_OR_NETLIST=$(METAL_BUILD)/6_final.def CLOCK_DEF=$(METAL_BUILD)/6_final.def \
+	CLOCK_SPEF=build/signoff/sfa_metal/parasitics/SS.spef \
+	FOUR_STATE_PATCH="eco/rtl.patch eco/metal_rtl.patch" FLOORPLAN_DEF=$(METAL_BUILD)/6_final.def \
+	FLOORPLAN_SYNTH=$(METAL_BUILD)/1_synth.v SIGNOFF_OUT=build/signoff/sfa_metal HOLD_BUFFER_MAX=2749 \
+	CLOCK_REFERENCE=tests/cases/clock_reference/release_1_0_eco.tsv
+
 # continuous integration: through global placement, with the constraint,
 # macro and supply checks and the floorplan targets
-ci-flow: $(BUILD)/3_1_global.odb check-floorplan-bad check-flow-bad
+ci-flow: $(BUILD)/3_1_global.odb check-floorplan-bad check-spares-bad check-flow-bad
 	$(RUN_PNR) flow/check_flow.tcl > $(BUILD)/check_flow.log 2>&1 || (grep FAIL $(BUILD)/check_flow.log; tail -5 $(BUILD)/check_flow.log; exit 1)
 	tail -1 $(BUILD)/check_flow.log
 	python3 scripts/check_floorplan.py --global-placement --def $(BUILD)/3_1_global.def \
@@ -251,6 +334,14 @@ check-floorplan-bad:
 	grep -q "chain 7 shifts on \['clk'\]" $(BUILD)/check_floorplan_bad.log
 	grep -q "die 309.58 x 254.88 um is not the frozen" $(BUILD)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the bad case fails as expected"
+
+# The bad case leaves out the spare group nearest the least covered site.
+check-spares-bad: $(BUILD)/3_1_global.odb
+	python3 tests/cases/spares_bad/remove_group.py $(BUILD)/3_1_global.def > $(BUILD)/spares_bad.def
+	! python3 scripts/check_floorplan.py --global-placement --def $(BUILD)/spares_bad.def --synth $(BUILD)/1_synth.v \
+		--chains $(BUILD)/scan_chains.tsv > $(BUILD)/check_spares_bad.log
+	grep -q "sites farther than 30 um from a spare group" $(BUILD)/check_spares_bad.log
+	@echo "check-spares-bad: the bad case fails as expected"
 
 # layout picture from the placed DEF: drawn three times as wide, then shrunk,
 # since cells under a pixel are not drawn
@@ -332,6 +423,8 @@ CLOCK_REFERENCE ?= tests/cases/clock_reference/release_1_0_flow.tsv
 SIGNOFF_OUT ?= build/signoff/sfa
 POWER_REFERENCE ?=
 HOLD_BUFFER_MAX ?= 2754
+SLVT_MAX ?= 32
+STANDARD_MW_MAX ?= 19
 
 .PHONY: own-checks own-checks-bad four-state four-state-bad scan-shift scan-shift-bad slvt-share slvt-share-bad \
 	clock-figures clock-figures-bad clock-reference clock-reference-bad power-classes power-classes-bad hold-buffers \
@@ -371,7 +464,7 @@ scan-shift-bad:
 
 # share of SLVT cells
 slvt-share:
-	scripts/slvt_share $(DEF_OR_NETLIST)
+	scripts/slvt_share $(DEF_OR_NETLIST) --max $(SLVT_MAX)
 
 # The bad case has three SLVT cells in six.
 slvt-share-bad:
@@ -429,7 +522,8 @@ clock-reference-bad:
 # power by class from the sign-off's table, the macros apart; give
 # POWER_REFERENCE the sign-off folder of release 1.0 to see both
 power-classes:
-	scripts/power_classes $(SIGNOFF_OUT) $(DEF_OR_NETLIST) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
+	scripts/power_classes $(SIGNOFF_OUT) $(DEF_OR_NETLIST) --max-standard-mw $(STANDARD_MW_MAX) \
+		$(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
 
 # The bad case's four registers alone draw 19.6 mW, and its clock cells and
 # hold buffers carry names that only the tracing finds.

@@ -21,56 +21,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# odb escapes the brackets of flat names
-proc db_inst {name} {
-    foreach form [list [string map {[ \\[ ] \\]} $name] $name] {
-        set inst [$::block findInst $form]
-        if {$inst ne "NULL"} {
-            return $inst
-        }
-    }
-    error "eco: no instance $name in the database"
-}
-
-proc db_port_net {name} {
-    foreach form [list [string map {[ \\[ ] \\]} $name] $name] {
-        set bterm [$::block findBTerm $form]
-        if {$bterm ne "NULL"} {
-            return [$bterm getNet]
-        }
-    }
-    error "eco: no port $name in the database"
-}
-
-# Input ports are buffered and their nets held, so new loads take the port
-# buffer's output.
-proc source_net {driver pin} {
-    if {$driver eq "port"} {
-        set net [db_port_net $pin]
-        if {[$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
-            set buffered ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    foreach output [[$iterm getInst] getITerms] {
-                        if {[$output isOutputSignal]} {
-                            set buffered [$output getNet]
-                        }
-                    }
-                }
-            }
-            if {$buffered eq "" || $buffered eq "NULL"} {
-                error "eco: port $pin has a held net and no buffer"
-            }
-            set net $buffered
-        }
-        return $net
-    }
-    set net [[[db_inst $driver] findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "eco: $driver/$pin drives no net"
-    }
-    return $net
-}
+source flow/eco_common.tcl
 
 # edits from the patched netlist; registers keep their names and become
 # scan flops, gates and nets get names of their own
@@ -239,27 +190,6 @@ foreach inst $added {
 
 # Each new register joins the leaf net of the nearest register on the same
 # ungated branch of its clock.
-proc ungated_root {net} {
-    if {[dict exists $::root_of $net]} {
-        return [dict get $::root_of $net]
-    }
-    set root ""
-    if {[llength [$net getBTerms]]} {
-        set root [[lindex [$net getBTerms] 0] getName]
-    } else {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} break
-            set input [[$driver findITerm A] getNet]
-            if {$input ne "NULL"} {
-                set root [ungated_root $input]
-            }
-        }
-    }
-    dict set ::root_of $net $root
-    return $root
-}
 set root_of {}
 foreach entry $clock_pins {
     lassign $entry iterm port_net
@@ -346,6 +276,9 @@ foreach inst $new_registers {
         }
         set members [dict get $chains $chain]
         set index [lsearch -exact $members $name]
+        # a spare flop keeps the scan input it was built with, so that the
+        # metal-only revision rewires only its D and QN
+        if {[string match spare_* [lindex $members [expr {$index + 1}]]]} continue
         if {[llength $next] != 1 || [plain_name [[lindex $next 0] getInst]] ne [lindex $members [expr {$index + 1}]]} {
             continue
         }

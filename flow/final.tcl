@@ -1,9 +1,7 @@
 source flow/kit.tcl
 
 set build $::env(FLOW_BUILD)
-# the base revision's last routed database is the scan tail stage's, the
-# ECO revision's its own routing's
-read_db $build/$::env(FINAL_FROM)
+read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/sfa.sdc
 set_kit_parasitics

@@ -8,6 +8,7 @@ source flow/settings.tcl
 
 global_placement -timing_driven -density $place_density
 
+source flow/spare_cells.tcl
 source flow/scan_stitch.tcl
 
 write_db $build/3_1_global.odb

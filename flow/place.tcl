@@ -16,6 +16,8 @@ foreach port [get_ports *] {
         set_dont_touch [get_nets -of_objects $port]
     }
 }
+# repair would give each load of a spare group's tie net a tie cell of its own
+set_dont_touch [get_nets spare_*_low]
 repair_design
 
 # setup repair before the clock tree

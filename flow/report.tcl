@@ -21,6 +21,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     report_clock_skew -hold -corner fast > $reports/${stage}_skew_fast.rpt
 }
 
+# spares keep the master they were made with: repair must never take one
+set spare_masters [concat $spare_gates [list $spare_tie $spare_flop]]
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ni $spare_masters} {
+        error "report: spare [$inst getName] is now [[$inst getMaster] getName]"
+    }
+    incr spare_count
+}
+
 set cell_area 0.0
 set cells 0
 set vt_counts {L 0 R 0 SL 0}
@@ -39,6 +50,7 @@ set figures [dict create \
     hold_ss_ps [worst_slack -min -corner slow] \
     hold_ff_ps [worst_slack -min -corner fast] \
     cells $cells \
+    spare_cells $spare_count \
     cell_area_um2 [format %.1f $cell_area] \
     slvt_pct [format %.1f [expr {100.0 * [dict get $vt_counts SL] / $cells}]]]
 set out [open $reports/${stage}_figures.txt w]

@@ -20,12 +20,12 @@ if {$cts_tree eq "trunk"} {
     source flow/trunk_balance.tcl
 }
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 # Hold buffers load the nets beside them, which can cost a setup path some
 # picoseconds, so setup is repaired once more after them and hold checked
 # again without padding.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 # hold buffers come after the electrical repair, and one of them drove its
 # net at 346 ps against the 320 ps limit, so slew is repaired once more

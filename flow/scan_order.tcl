@@ -19,11 +19,14 @@ proc clock_passes {inst} {
     return [expr {[string match BUF* $master] || [string match ICG* $master]}]
 }
 
-# Repair buffers scan links with buffers and with pairs of inverters, and
-# the chains are walked through both.
+# Repair buffers scan links with buffers and with pairs of inverters, clock
+# inverters among them, and the chains are walked through both.
 proc repeats {inst} {
-    set master [[$inst getMaster] getName]
-    return [expr {[string match BUF* $master] || [string match INV* $master]}]
+    return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc inverts {inst} {
+    return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # snake of 10 um bands over {x y item} entries, west to east in even bands
@@ -86,21 +89,28 @@ proc next_scan_input {net} {
     return ""
 }
 
-# The pin that ends a chain: the port itself, or the input of the first of
-# the cells that repeat the last flop's output to it alone. Those cells may
-# invert an odd number of times, where repair split the old last flop's
-# output into an inverter tree; flow/scan_tail.tcl sets each chain's
-# inversion right after routing.
+# The pin that ends a chain: the port itself, or the input of one of the
+# cells that repeat the last flop's output to it alone. Where repair split
+# the old last flop's output into an inverter tree, those cells can invert an
+# odd number of times, so the chain ends at the farthest of them from which
+# the port is reached through an even number of inverters. The repeaters
+# before it then feed only the cut link and go.
 proc chain_end {port} {
     set end [$::block findBTerm $port]
     set net [$end getNet]
+    set best $end
+    set inversions 0
     while {1} {
         set driver [driver_of $net]
         if {$driver eq "" || ![repeats $driver] ||
             [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-            return $end
+            return $best
         }
+        incr inversions [inverts $driver]
         set end [$driver findITerm A]
+        if {$inversions % 2 == 0} {
+            set best $end
+        }
         set net [$end getNet]
     }
 }
@@ -123,7 +133,7 @@ proc chain_head {port} {
             set inst [$iterm getInst]
             if {[repeats $inst]} {
                 lappend nets [list [output_net $inst] \
-                    [expr {$inversions + [string match INV* [[$inst getMaster] getName]]}]]
+                    [expr {$inversions + [inverts $inst]}]]
             }
         }
     }

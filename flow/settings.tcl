@@ -10,6 +10,21 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* D
 # placement
 set place_density 0.55
 
+# spare cells: a group every 28 um, and no site over 30 um from the centre
+# of one (Manhattan). The groups are placed for 28.5 um, since the placement
+# samples the area every 1 um and legalizing moves their cells a little. All
+# in RVT for their leakage.
+set spare_pitch 28.0
+set spare_reach 28.5
+set spare_halo 2.0
+set spare_gates {}
+foreach cell {INVx2 INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO21x1 OA21x2 XOR2x1 BUFx4f} {
+    lappend spare_gates ${cell}_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_pclk_groups 6
+
 # clock tree: the hand-placed trunk (trunk) or the tree builder's own tree
 # from the west port (builder); CTS_TREE in the environment overrides it
 set cts_tree [expr {[info exists ::env(CTS_TREE)] ? $::env(CTS_TREE) : "trunk"}]
@@ -58,6 +73,13 @@ set cts_root_pad_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t
 
 # timing repair after the tree
 set setup_margin 0
+# At global route the repair aims 20 ps above zero: with the spare groups
+# in the base, detailed routing and extraction took 14 ps off the worst
+# port path (rpt_ready into the report unit), which ended 0.7 ps short.
+set route_setup_margin 20
+if {[info exists ::env(ROUTE_SETUP_MARGIN)]} {
+    set route_setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
 # The ECO sizes and buffers its own cells alone, and its paths read about
 # 7 ps worse at sign-off than on the router's estimates (run 010), so its
 # repair aims higher.

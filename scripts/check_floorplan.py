@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import numpy as np
+
 KIT = Path("/opt/orfs/flow/platforms/asap7/lef")
 BUFFER = "fakeram7_256x256"
 BANK = "fakeregfile_128x64"
@@ -24,6 +26,15 @@ SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 PIN_SIDES = {"west": ("clk", "rst_n", "re_"), "east": ("rpt_",), "north": ("apb_",), "south": ("scan_",)}
 # DEF orientations: N = R0, S = R180, FN = MY, FS = MX; the LEF pins are on the west edge
 PIN_EDGE = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
+
+# spare cells: the content of each group, the reach from every site, the
+# share of the placed cells, and the pclk flops near the APB registers
+SPARE_GROUP = {"TIELOx1": 1, "INVx2": 2, "NAND2x1": 1, "NOR2x1": 1, "AOI21x1": 1, "OAI21x1": 1, "AO21x1": 1,
+               "OA21x2": 1, "XOR2x1": 1, "BUFx4f": 1, "SDFHx1": 2}
+SPARE_REACH = 30.0
+SPARE_SHARE = (0.8, 1.3)
+SPARE_PCLK_FLOPS = 6
+SPARE_PCLK_DISTANCE = 60.0
 
 failures = []
 
@@ -259,6 +270,105 @@ def check_chains(design, chain_file):
              f"{len(set(stitched) - scan_flops)} chain members that are no scan flop")
 
 
+def site_reach(design, groups):
+    """Each site of every row, every 0.5 um, with its distance to the nearest group's centre."""
+    xs, ys = [], []
+    for x0, y0, x1 in design["rows"]:
+        line = np.arange(x0 + 0.25, x1, 0.5)
+        xs.append(line)
+        ys.append(np.full(line.shape, y0 + 0.135))
+    xs, ys = np.concatenate(xs), np.concatenate(ys)
+    nearest = np.full(xs.shape, np.inf)
+    owner = np.zeros(xs.shape, dtype=int)
+    for index, (group, (x0, y0, x1, y1)) in enumerate(groups):
+        distance = np.abs(xs - (x0 + x1) / 2) + np.abs(ys - (y0 + y1) / 2)
+        owner = np.where(distance < nearest, index, owner)
+        nearest = np.minimum(nearest, distance)
+    return xs, ys, nearest, owner
+
+
+def spare_groups(design, sizes):
+    groups = {}
+    for name, cell in design["components"].items():
+        found = re.fullmatch(r"(spare_\d+)_\w+", name)
+        if found:
+            groups.setdefault(found.group(1), []).append((name, cell))
+    return groups
+
+
+def group_outline(members, sizes):
+    """The outline of a group's cells, whose centre its reach is measured from."""
+    return (min(cell["x"] for name, cell in members), min(cell["y"] for name, cell in members),
+            max(cell["x"] + sizes[cell["master"]][0] for name, cell in members),
+            max(cell["y"] + sizes[cell["master"]][1] for name, cell in members))
+
+
+def check_spares(design, sizes, chain_file):
+    groups = spare_groups(design, sizes)
+    if not groups:
+        fail("no spare cells")
+        return
+    counts = {}
+    centres = []
+    for group, members in sorted(groups.items()):
+        content = {}
+        for name, cell in members:
+            kind = re.sub(r"_ASAP7_75t_\w+$", "", cell["master"])
+            content[kind] = content.get(kind, 0) + 1
+            counts[kind] = counts.get(kind, 0) + 1
+        if content != SPARE_GROUP:
+            fail(f"spare group {group} holds {dict(sorted(content.items()))}")
+        if any(cell["x"] is None for name, cell in members):
+            fail(f"spare group {group} is not placed")
+            continue
+        centres.append((group, group_outline(members, sizes)))
+    placed = sum(1 for c in design["components"].values()
+                 if c["master"] in sizes and c["master"] not in MACROS
+                 and not re.match(r"(FILLER|DECAP|TAPCELL)", c["master"]))
+    spare_cells = sum(counts.values())
+    share = 100.0 * spare_cells / placed
+    print(f"spares: {len(groups)} groups, {spare_cells} cells, {share:.2f}% of {placed} placed cells")
+    print("spares by type: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        fail(f"spare cells are {share:.2f}% of the placed cells, outside {SPARE_SHARE}")
+
+    xs, ys, nearest, owner = site_reach(design, centres)
+    worst = int(np.argmax(nearest))
+    print(f"spares: farthest site ({xs[worst]:.2f}, {ys[worst]:.2f}) um is {nearest[worst]:.1f} um from a group")
+    far = int(np.count_nonzero(nearest > SPARE_REACH))
+    if far:
+        fail(f"{far} sites farther than {SPARE_REACH:.0f} um from a spare group, the farthest "
+             f"({xs[worst]:.2f}, {ys[worst]:.2f}) um at {nearest[worst]:.1f} um")
+
+    # the pclk spare flops are those on chain 7
+    apb = []
+    pclk_groups = []
+    with open(chain_file) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            if row["chain"] != "7":
+                continue
+            cell = design["components"].get(row["instance"])
+            if cell is None or cell["x"] is None:
+                continue
+            found = re.fullmatch(r"(spare_\d+)_\w+", row["instance"])
+            if found:
+                pclk_groups.append(found.group(1))
+            else:
+                apb.append((cell["x"], cell["y"]))
+    if len(pclk_groups) < SPARE_PCLK_FLOPS or not apb:
+        fail(f"{len(pclk_groups)} spare flops on pclk, at least {SPARE_PCLK_FLOPS} expected")
+        return
+    ax = sum(p[0] for p in apb) / len(apb)
+    ay = sum(p[1] for p in apb) / len(apb)
+    where = {group: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for group, box in centres}
+    distances = sorted(abs(where[g][0] - ax) + abs(where[g][1] - ay) for g in pclk_groups)
+    print(f"spares: {len(pclk_groups)} flops on pclk, {distances[0]:.1f} to {distances[-1]:.1f} um "
+          f"from the APB registers' centre ({ax:.1f}, {ay:.1f}) um")
+    if distances[-1] > SPARE_PCLK_DISTANCE:
+        fail(f"a spare flop on pclk stands {distances[-1]:.1f} um from the APB registers, over "
+             f"{SPARE_PCLK_DISTANCE:.0f} um")
+
+
 def check_settings(settings, pdn):
     found = re.search(r"set_routing_layers\s+-signal\s+(M\d+)-(M\d+)", Path(settings).read_text())
     if not found or f"M{int(found.group(2)[1:])}" not in SIGNAL_LAYERS or int(found.group(1)[1:]) < 1:
@@ -291,6 +401,7 @@ def main():
         design = read_def(args.def_file)
         check_layout(design, sizes, synthesized_area(args.synth, sizes), not args.global_placement)
         check_chains(design, args.chains)
+        check_spares(design, sizes, args.chains)
         check_settings(args.settings, args.pdn)
     for message in failures:
         print(f"FAIL {message}")

@@ -1,0 +1,31 @@
+source flow/kit.tcl
+
+set build $::env(FLOW_BUILD)
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+set_kit_parasitics
+source flow/settings.tcl
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+
+# the spares that the metal stage used, and every path through them, in
+# both modes: setup at SS, hold at FF
+set names {}
+set listing [open $build/metal_spares.txt]
+while {[gets $listing line] >= 0} {
+    lappend names [lindex $line 0]
+}
+close $listing
+if {![llength $names]} {
+    error "metal paths: no spares listed"
+}
+set through [get_pins -of_objects [get_cells $names]]
+foreach mode {func shift} {
+    read_sdc constraints/sfa_$mode.sdc
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -through $through] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -through $through] 0] slack]
+    puts [format "figure: metal_%s_setup_ss_ps %.1f" $mode $setup]
+    puts [format "figure: metal_%s_hold_ff_ps %.1f" $mode $hold]
+    report_checks -corner slow -path_delay max -through $through -group_path_count 3 -format end -digits 1
+    report_checks -corner fast -path_delay min -through $through -group_path_count 3 -format end -digits 1
+}
