@@ -185,7 +185,9 @@ def simulate(netlist, directions, functions, seeds):
             if net:
                 values[net] = eval(code, {}, scope)
                 ready.extend(waiting.get(net, []))
-    missing = [n for n, (m, _) in netlist.cells.items() if not boundary(m) and n not in done]
+    # a gate with open outputs, such as a spare, drives nothing to reach
+    missing = [n for n, (m, c) in netlist.cells.items() if not boundary(m) and n not in done
+               and any(net and directions[m].get(p) == "OUTPUT" for p, net in c.items())]
     if missing:
         sys.exit(f"eco-cones: {len(missing)} cells not reached, such as {missing[0]} (a loop?)")
     return values

@@ -73,10 +73,12 @@ set cts_root_pad_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t
 
 # timing repair after the tree
 set setup_margin 0
-# At global route the repair aims 20 ps above zero: with the spare groups
+# At global route the repair aims 10 ps above zero: with the spare groups
 # in the base, detailed routing and extraction took 14 ps off the worst
-# port path (rpt_ready into the report unit), which ended 0.7 ps short.
-set route_setup_margin 20
+# port path (rpt_ready into the report unit) in one build. Aiming at 0, 10
+# and 20 ps left the final flow slack at +15.5, +25.6 and +31.8 ps with
+# 1,458, 1,455 and 1,478 hold buffers.
+set route_setup_margin 10
 if {[info exists ::env(ROUTE_SETUP_MARGIN)]} {
     set route_setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
