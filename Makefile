@@ -435,10 +435,11 @@ own-checks: four-state scan-shift slvt-share clock-figures power-classes hold-bu
 own-checks-bad: four-state-bad scan-shift-bad slvt-share-bad clock-figures-bad clock-reference-bad power-classes-bad \
 	hold-buffers-bad gate-activity-bad
 
-# no control output unknown after both resets, from an unknown start
+# no control output unknown after both resets, from an unknown start; the
+# patches of FOUR_STATE_PATCH are applied in order
 four-state:
 	scripts/four_state --simulator "$(RUN_FOUR_STATE)" --out $(CHECKS)/four_state \
-		$(if $(FOUR_STATE_PATCH),--patch $(FOUR_STATE_PATCH))
+		$(foreach patch,$(FOUR_STATE_PATCH),--patch $(patch))
 
 # The bad case drops the reset of rpt_valid.
 four-state-bad:
