@@ -113,6 +113,10 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def_to_gds.py
 	tail -1 $(ECO_BUILD)/6_final_gds.log
 endif
 
+# the metal-only revision: the ECO revision's RTL and bench, each with a
+# second patch, and their synthesis
+include eco/metal.mk
+
 # metal-only revision of the ECO revision: the twice-patched RTL is
 # synthesized onto the spare groups' cell types, its changed cones are mapped
 # onto the nearest free spares of the ECO revision's routed database, and
