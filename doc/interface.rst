@@ -209,8 +209,8 @@ old.
      - ``ID``
      - RO
      - APB
-     - 0x5FA0_0L01
-     - constant; bits 11:8 give ``LANES``
+     - 0x5FA0_0LRR
+     - constant; bits 11:8 give ``LANES``, bits 7:0 the revision (``RR``, see below)
    * - 0x004
      - ``CTRL``
      - RW
@@ -237,10 +237,10 @@ old.
      - 15:0 prefix-search cycles a subframe, in units of 1,024
    * - 0x014
      - ``STATUS``
-     - RO
+     - RO, bit 3 W1C in the metal revision
      - APB
      - 0x0000_0001
-     - 0 ``CORE_RESET`` (core in reset); 1 ``CORE_IDLE`` (disabled and idle, from the snapshot); 2 ``SYNC_PENDING`` (settings not yet acknowledged by the core); 3 ``SATURATED`` (ECO revision only: a metric sum has clamped at full scale since the core reset, kept over an APB reset, 0 while ``CORE_RESET`` is set; reads 0 in the base revision)
+     - 0 ``CORE_RESET`` (core in reset); 1 ``CORE_IDLE`` (disabled and idle, from the snapshot); 2 ``SYNC_PENDING`` (settings not yet acknowledged by the core); 3 ``SATURATED`` (a metric sum has clamped at full scale since the core reset, or since the last clear in the metal revision, kept over an APB reset and 0 while ``CORE_RESET`` is set; reads 0 in the base revision)
    * - 0x018
      - ``OVERRUN_COUNT``
      - RO
@@ -278,7 +278,77 @@ old.
      -
      - twiddle table word ``(address - 0x400) / 4``; reads return zero
 
-Counters saturate at 0xFFFF.  ``ID`` reads ``0x5FA0_0001 | (LANES << 8)``.
+Counters saturate at 0xFFFF.  ``ID`` reads ``0x5FA0_0000 | (LANES << 8) |
+RR``, where the revision field ``RR`` tells software which of the three
+revisions it runs on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - configuration
+     - ``ID`` bits 7:0
+     - ``STATUS.SATURATED``
+   * - base
+     - ``sfa``
+     - 0x01
+     - reads 0
+   * - ECO
+     - ``sfa_eco``
+     - 0x01
+     - sticky until the core reset
+   * - metal
+     - ``sfa_metal``
+     - 0x02
+     - sticky until the core reset or a write of 1
+
+Clearing SATURATED
+------------------
+
+In the metal revision a write to ``STATUS`` with bit 3 set clears
+``SATURATED``.  The other bits of the write are ignored, and the rest of
+``STATUS`` stays read-only.  The write completes in its access phase without
+wait state or ``apb_pslverr``.  In the base and ECO revisions a write to
+``STATUS`` has no effect.
+
+The write is taken at the rising ``pclk`` edge that ends its access phase,
+called W below.  From W a request flop is high for one ``pclk`` cycle, which
+is 10 or 11 ``clk`` cycles.  Two ``clk`` flops carry it into the core, where
+it rises at the second ``clk`` edge after W, or at the third when the first
+stage resolves late.  The flag is cleared once, at the next ``clk`` edge,
+which therefore comes at most 4 x 0.943 ns = 3.8 ns after W.  A clamp in the
+``clk`` cycle that ends at that edge leaves the flag set, and a clamp in any
+later cycle sets it again, also while the synchronized request is still high.
+
+The flag reaches ``STATUS`` through the existing two-flop synchronizer, whose
+first stage therefore samples the cleared flag at W + 1.  A read returns
+``STATUS`` as it stands at the ``pclk`` edge that ends its setup phase, so,
+with no clamp after the clear, reads return the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup phase of the read ends at
+     - idle ``pclk`` cycles between the write and the read
+     - ``SATURATED``
+   * - W + 1
+     - 0 (back to back)
+     - the flag as it was before the write
+   * - W + 2
+     - 1
+     - the flag as it was before the write
+   * - W + 3 or later
+     - 2 or more
+     - 0
+
+The read latency is therefore 3 ``pclk`` cycles from W to the end of the
+read's setup phase.  A clamp after the clear makes later reads return 1, from
+the first read whose setup phase ends two ``pclk`` edges after the first
+synchronizer stage sampled the new clamp.
+
+Each write with bit 3 set clears the flag once.  Of two writes back to back,
+whose requests are one ``pclk`` cycle apart, the second clears a clamp that
+came after the first.
 
 Outcomes where requests meet
 ----------------------------
@@ -312,3 +382,13 @@ Outcomes where requests meet
      - ignored
    * - ``ENABLE`` cleared while filling
      - the filling subframe is dropped, full buffers not yet taken are freed, the subframe in processing completes
+   * - ``STATUS`` write with bit 3 set during core reset (metal revision)
+     - completes in its access phase without ``apb_pslverr`` and has no effect, since the core reset has already cleared the flag
+   * - ``apb_presetn`` alone during a clear (metal revision)
+     - a write whose access phase has ended still clears the flag, because the request flop is already set and the flops in the core are not reset by the APB reset.  A write that the reset cuts short is not taken, and the flag is kept.
+   * - ``rst_n`` alone during a clear (metal revision)
+     - the flag reads 0 while ``CORE_RESET`` is set and after release until the next clamp, and the write completes without ``apb_pslverr``
+   * - both resets during a clear (metal revision)
+     - as ``rst_n`` alone
+   * - clamp in the ``clk`` cycle in which a clear takes effect (metal revision)
+     - the flag stays set
