@@ -74,6 +74,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/def_to_gds.py
 include eco/eco.mk
 
 ECO_BUILD := build/sfa_eco
+
 ECO_CHANGE_LIMIT := 200
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
@@ -103,9 +104,10 @@ $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_edits.tcl $(BUILD)/6_final.odb flow/k
 
 # the base revision's last stages, on the ECO's folder
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
-		constraints/sfa.sdc
+		constraints/sfa.sdc scripts/cones_left
 	FLOW_BUILD=$(ECO_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/final.tcl > $(ECO_BUILD)/6_final.log 2>&1 \
 		|| (tail -20 $(ECO_BUILD)/6_final.log; exit 1)
+	scripts/cones_left $(ECO_BUILD)/6_final.v $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/cones_left
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def_to_gds.py
 	cd $(ECO_BUILD) && timeout 1800 python3 $(CURDIR)/flow/def_to_gds.py 6_final.def 6_final.gds > 6_final_gds.log 2>&1 \
@@ -138,9 +140,18 @@ $(METAL_BUILD)/1_synth.v: $(METAL_SRC)/design.json constraints/sfa.sdc constrain
 		tools/tools.mk flow/unit_counts.py
 	$(MAKE) $@ BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL)" SYNTH_ONLY_CELLS="$(METAL_CELLS)"
 
+# The change lies in the APB unit, the metric unit and the top's wiring, so
+# only their registers may take a new input. Synthesis onto the spare types
+# builds the other units anew too, and some of their registers then show a
+# different function on states outside any reachable one. A read of ID is too
+# rare under random values to show the new revision field, so a quarter of
+# the patterns make it.
+METAL_CONES_FLAGS := --scope 'u_apb.*' --scope 'u_metric.*' --scope 'u_saturated_sync.*' \
+	--hold 'apb_paddr*=0' --hold 'apb_psel=1' --hold 'apb_penable=0' --hold 'apb_pwrite=0'
+
 $(METAL_BUILD)/metal_edits.tcl: $(METAL_BUILD)/1_synth.v $(ECO_BUILD)/6_final.odb flow/eco_cones.py
 	python3 flow/eco_cones.py --base $(ECO_BUILD)/6_final.v --eco $(METAL_BUILD)/1_synth.v --ignore-port 'scan_out*' \
-		--tcl $@ > $(METAL_BUILD)/eco_cones.log || (tail -5 $(METAL_BUILD)/eco_cones.log; exit 1)
+		$(METAL_CONES_FLAGS) --tcl $@ > $(METAL_BUILD)/eco_cones.log || (tail -5 $(METAL_BUILD)/eco_cones.log; exit 1)
 	grep -v endpoint $(METAL_BUILD)/eco_cones.log
 
 $(METAL_BUILD)/5_route.odb: $(METAL_BUILD)/metal_edits.tcl $(ECO_BUILD)/6_final.odb flow/kit.tcl flow/settings.tcl \
@@ -150,9 +161,11 @@ $(METAL_BUILD)/5_route.odb: $(METAL_BUILD)/metal_edits.tcl $(ECO_BUILD)/6_final.
 	grep '^figure: \|^metal: ' $(METAL_BUILD)/5_route.log
 
 $(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/5_route.odb flow/kit.tcl flow/settings.tcl flow/final.tcl flow/report.tcl \
-		constraints/sfa.sdc
+		constraints/sfa.sdc scripts/cones_left
 	FLOW_BUILD=$(METAL_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/final.tcl > $(METAL_BUILD)/6_final.log 2>&1 \
 		|| (tail -20 $(METAL_BUILD)/6_final.log; exit 1)
+	scripts/cones_left $(METAL_BUILD)/6_final.v $(METAL_BUILD)/1_synth.v $(METAL_BUILD)/cones_left $(METAL_CONES_FLAGS) \
+		--alias $(METAL_BUILD)/metal_spares.txt
 
 $(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.odb flow/def_to_gds.py
 	cd $(METAL_BUILD) && timeout 1800 python3 $(CURDIR)/flow/def_to_gds.py 6_final.def 6_final.gds > 6_final_gds.log 2>&1 \
@@ -242,6 +255,17 @@ eco-eq: $(ECO_BUILD)/6_final.gds
 
 eco-eq-run:
 	$(RUN_EQUIV) --netlist $(BUILD)/6_final.v --out $(BUILD)/eq_6_final $(RTL_FILES)
+
+# The cone finder's simulation of a patched revision's final netlist against
+# its synthesis (scripts/cones_left, run when the final netlist is written).
+# The bad case holds the base revision's final netlist against the ECO
+# revision's synthesis.
+.PHONY: cones-left-bad
+cones-left-bad:
+	mkdir -p $(CHECKS)
+	! scripts/cones_left $(BUILD)/6_final.v $(ECO_BUILD)/1_synth.v $(CHECKS)/cones_left_bad > $(CHECKS)/cones_left_bad.log
+	grep -q "^cones-left: FAIL .* differs from" $(CHECKS)/cones_left_bad.log
+	@echo "cones-left-bad: the bad case fails as expected"
 
 # equivalence of the metal-only revision's final netlist with the
 # twice-patched RTL, scan held off
@@ -362,7 +386,7 @@ clean-flow:
 # continuous integration: the test command of the README
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-early-global ci-eco-bench ci-eco-early ci-lane-checks ci-lane-base ci-lane-eco \
+.PHONY: ci ci-model ci-bench ci-early-global ci-eco-bench ci-metal-bench ci-eco-early ci-lane-checks ci-lane-base ci-lane-eco \
 	ci-lane-release
 
 # four lanes side by side: the functional checks, the base revision's flow,
@@ -370,12 +394,13 @@ CI_OUT := build/ci
 # against release 1.0, each printed when it ends. The patched sources are
 # made first, since two lanes read them.
 ci:
-	$(MAKE) eco-sources
+	$(MAKE) eco-sources metal-sources
 	$(MAKE) -j4 --output-sync=target ci-lane-checks ci-lane-base ci-lane-eco ci-lane-release
 
 ci-lane-checks:
 	$(MAKE) ci-bench
 	$(MAKE) ci-eco-bench
+	$(MAKE) ci-metal-bench metal-bench-bad metal-layers-bad
 
 ci-lane-base:
 	$(MAKE) ci-flow
@@ -407,6 +432,10 @@ ECO_CI_BUILD := build/ci_eco
 
 ci-eco-bench: eco-sources
 	timeout 1800 signoff run signoff/sfa_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_bench
+
+# the metal-only revision's lock, design and bench
+ci-metal-bench: metal-sources
+	timeout 1800 signoff run signoff/sfa_metal.toml --only lock,design,bench --out $(CI_OUT)/metal_bench
 
 ci-eco-early: eco-sources
 	$(MAKE) $(ECO_CI_BUILD)/3_1_global.odb BUILD=$(ECO_CI_BUILD) RTL_FILES="$(ECO_RTL)"

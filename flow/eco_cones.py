@@ -22,8 +22,8 @@ MACROS = ["fakeram7_256x256", "fakeregfile_128x64", "fakeram_256x128", "fakeram7
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 # Random patterns a net is simulated with. A response with fewer ones or
 # zeros than the margin is too close to a constant to identify a net by.
-PATTERNS = 2048
-MARGIN = 64
+PATTERNS = 8192
+MARGIN = 256
 
 
 def lef_directions():
@@ -144,13 +144,16 @@ def boundary(master):
     return bool(SEQUENTIAL.match(master)) or master.startswith("fake") or master.startswith("TIE")
 
 
-def simulate(netlist, directions, functions, seeds):
-    """Responses of every net, from the values of ports and boundary outputs."""
+def simulate(netlist, directions, functions, seeds, leaf):
+    """Responses of every net, from the values of ports and boundary outputs,
+    and the set of those that each net depends on, as a bit mask."""
     mask = (1 << PATTERNS) - 1
     values = {"constant 0": 0, "constant 1": mask}
+    supports = {"constant 0": 0, "constant 1": 0}
     for net, kind in netlist.ports.items():
         if kind == "input":
             values[net] = seeds(("port", net))
+            supports[net] = leaf(("port", net))
     waiting = defaultdict(list)
     ready = []
     for name, (master, connections) in netlist.cells.items():
@@ -161,6 +164,7 @@ def simulate(netlist, directions, functions, seeds):
             for pin, net in outputs:
                 values[net] = mask if master.startswith("TIEHI") else 0 if master.startswith("TIELO") \
                     else seeds((name, pin))
+                supports[net] = 0 if master.startswith("TIE") else leaf((name, pin))
             continue
         if master not in functions:
             sys.exit(f"eco-cones: no function for {master}")
@@ -179,18 +183,22 @@ def simulate(netlist, directions, functions, seeds):
             continue
         scope = {p: values.get(n, 0) for p, n in inputs.items()}
         scope["mask"] = mask
+        support = 0
+        for n in inputs.values():
+            support |= supports.get(n, 0)
         done.add(name)
         for pin, (code, names) in functions[master].items():
             net = connections.get(pin)
             if net:
                 values[net] = eval(code, {}, scope)
+                supports[net] = support
                 ready.extend(waiting.get(net, []))
     # a gate with open outputs, such as a spare, drives nothing to reach
     missing = [n for n, (m, c) in netlist.cells.items() if not boundary(m) and n not in done
                and any(net and directions[m].get(p) == "OUTPUT" for p, net in c.items())]
     if missing:
         sys.exit(f"eco-cones: {len(missing)} cells not reached, such as {missing[0]} (a loop?)")
-    return values
+    return values, supports
 
 
 def informative(value):
@@ -198,18 +206,52 @@ def informative(value):
     return MARGIN <= ones <= PATTERNS - MARGIN
 
 
-def patch(base, eco, directions, functions, ignored_ports):
+def pattern():
+    """Half the patterns even, a quarter with ones one time in eight and a
+    quarter with zeros one time in eight, so that a compare of a wide value
+    with a constant (an address decode) is met too."""
+    half, quarter = PATTERNS // 2, PATTERNS // 4
+    even = random.getrandbits(half)
+    words = [random.getrandbits(quarter) for _ in range(3)]
+    sparse = words[0] & words[1] & words[2]
+    dense = (words[0] | words[1] | words[2]) & ((1 << quarter) - 1)
+    return even | (sparse << half) | (dense << (half + quarter))
+
+
+def patch(base, eco, directions, functions, ignored_ports, scope=None, held=()):
     drawn = {}
+
+    # Held ports take their value in the last quarter of the patterns, so
+    # that a state that random values seldom reach, such as a read of one
+    # register, is met there.
+    quarter = PATTERNS // 4
+    held_bits = ((1 << quarter) - 1) << (PATTERNS - quarter)
 
     def seeds(key):
         if key not in drawn:
-            drawn[key] = random.getrandbits(PATTERNS)
+            drawn[key] = pattern()
+            if key[0] == "port":
+                for glob, value in held:
+                    if fnmatch.fnmatchcase(key[1], glob):
+                        drawn[key] = (drawn[key] & ~held_bits) | (held_bits if value else 0)
+                        break
         return drawn[key]
 
-    # registers and macros take their values by name, and the patched
-    # netlist's new ones get values of their own
-    base_values = simulate(base, directions, functions, seeds)
-    eco_values = simulate(eco, directions, functions, seeds)
+    leaves = {}
+
+    def leaf(key):
+        if key not in leaves:
+            leaves[key] = 1 << len(leaves)
+        return leaves[key]
+
+    # Registers and macros take their values by name, and the patched
+    # netlist's new ones get values of their own. A net matches only a net
+    # with the same response that has every register, macro and port behind
+    # it too: a new function that differs from an old one only on rare
+    # patterns, such as a match of two wide values, had matched the old net
+    # and kept the old function in an ECO.
+    base_values, base_supports = simulate(base, directions, functions, seeds, leaf)
+    eco_values, eco_supports = simulate(eco, directions, functions, seeds, leaf)
 
     # a base net for every response; a register's or a gate's output is
     # preferred to a buffer's
@@ -220,8 +262,7 @@ def patch(base, eco, directions, functions, ignored_ports):
         driver = base.drivers.get(net)
         rank = 0 if driver is None or driver[0] == "port" or boundary(base.cells[driver[0]][0]) else \
             2 if family(base.cells[driver[0]][0]) in ("BUF", "HB1", "HB2", "HB3", "HB4") else 1
-        if value not in by_value or rank < by_value[value][0]:
-            by_value[value] = (rank, net)
+        by_value.setdefault(value, []).append((rank, net))
     # A net that a new register reaches can differ from every base net on
     # patterns too rare for random values (a register read at one address),
     # so it is never matched, and an endpoint that it reaches has changed.
@@ -254,7 +295,11 @@ def patch(base, eco, directions, functions, ignored_ports):
         if driver and driver[0] != "port" and eco.cells[driver[0]][0].startswith("TIE"):
             net_map[net] = "constant 1" if value else "constant 0"
         elif value in by_value:
-            net_map[net] = by_value[value][1]
+            support = eco_supports.get(net, 0)
+            covering = [(rank, base_net) for rank, base_net in by_value[value]
+                        if support & ~base_supports.get(base_net, 0) == 0]
+            if covering:
+                net_map[net] = min(covering)[1]
 
     # endpoints: input pins of registers and macros whose response differs
     changed = []
@@ -263,18 +308,22 @@ def patch(base, eco, directions, functions, ignored_ports):
         if not boundary(master) or master.startswith("TIE"):
             continue
         known = name not in new_registers
+        if known and scope and not any(fnmatch.fnmatchcase(name, pattern) for pattern in scope):
+            continue
         for pin, net in connections.items():
             if directions[master].get(pin) == "OUTPUT" or net is None:
                 continue
             if known:
                 base_net = base.cells[name][1].get(pin)
-                if base_net and base_values.get(base_net) == eco_values.get(net) and net not in tainted:
+                if (base_net and base_values.get(base_net) == eco_values.get(net) and net not in tainted
+                        and eco_supports.get(net, 0) & ~base_supports.get(base_net, 0) == 0):
                     continue
                 changed.append((name, pin, net))
     for port, kind in eco.ports.items():
         if any(fnmatch.fnmatchcase(port, pattern) for pattern in ignored_ports):
             continue
-        if kind == "output" and (base_values.get(port) != eco_values.get(port) or port in tainted):
+        if kind == "output" and (base_values.get(port) != eco_values.get(port) or port in tainted
+                                 or eco_supports.get(port, 0) & ~base_supports.get(port, 0)):
             changed.append(("port", port, port))
 
     stack = [net for _, _, net in changed]
@@ -349,13 +398,36 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--ignore-port", action="append", default=[],
                         help="output ports that the layout drives otherwise (scan outputs), as globs")
+    parser.add_argument("--scope", action="append", default=[],
+                        help="registers and macros whose inputs may change, as globs; by default all")
+    parser.add_argument("--alias", help="a table of base cells that stand for registers of the patched netlist "
+                        "(cell, master, register), such as the spare flops of a metal-only change")
+    parser.add_argument("--hold", action="append", default=[],
+                        help="input ports held in the last quarter of the patterns, as GLOB=0 or GLOB=1")
     args = parser.parse_args()
     random.seed(args.seed)
     directions = lef_directions()
     functions = liberty_functions()
     base = Netlist(args.base, directions)
     eco = Netlist(args.eco, directions)
-    net_map, changed, new_cells = patch(base, eco, directions, functions, args.ignore_port)
+    if args.alias:
+        for line in Path(args.alias).read_text().splitlines():
+            cell, master, register = line.split("\t")
+            if not SEQUENTIAL.match(master):
+                continue
+            if cell not in base.cells or register not in eco.cells:
+                sys.exit(f"eco-cones: alias {cell} for {register} names no cell")
+            base.cells[register] = base.cells.pop(cell)
+            for net, driver in list(base.drivers.items()):
+                if driver[0] == cell:
+                    base.drivers[net] = (register, driver[1])
+    held = []
+    for entry in args.hold:
+        pattern, _, value = entry.partition("=")
+        if value not in ("0", "1"):
+            sys.exit(f"eco-cones: --hold {entry} is not GLOB=0 or GLOB=1")
+        held.append((pattern, int(value)))
+    net_map, changed, new_cells = patch(base, eco, directions, functions, args.ignore_port, args.scope, held)
     write_tcl(args.tcl, base, eco, directions, net_map, changed, new_cells)
     registers = sorted(n for n in new_cells if boundary(eco.cells[n][0]))
     print(f"eco-cones: {len(eco.cells)} cells in the patched netlist, {len(changed)} endpoints changed, "

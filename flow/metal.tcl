@@ -313,6 +313,19 @@ foreach entry $rewires {
         dict set touched [$old getName] 1
     }
 }
+# A used spare flop keeps its name, so its output net takes the register's
+# name from the patch, by which the crossings and the checks know it.
+dict for {name inst} $mapped {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set register [regsub {\$_\w+_$} $name ""]
+    set net [[$inst findITerm QN] getNet]
+    if {[$block findNet $register] ne "NULL"} {
+        error "metal: a net $register is already in the database"
+    }
+    dict set touched $register 1
+    $net rename $register
+    puts "metal: [$inst getName] output net now $register"
+}
 puts "metal: [dict size $mapped] spares used, [llength $rewires] endpoints rewired, $dropped nets left without loads removed"
 dict for {master count} $used {
     puts "figure: metal_spares_[regsub {_ASAP7_75t_\w+$} $master {}] $count"

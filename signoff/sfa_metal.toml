@@ -2,6 +2,14 @@ include = "signoff/sfa.limits.toml"
 design = "build/metal/src/design.json"
 patience = 3
 
+# a metal-only change of the ECO revision: every cell and fill in its place,
+# the clock tree, ports and outline as they were, and M8, M9, V7 and V8
+# untouched; the spares it uses were placed, tied and clocked in the base
+[frozen]
+start = "build/sfa_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["M8", "M9", "V7", "V8"]
+
 [files]
 synth = "build/sfa_metal/synth/sfa.v"
 def = "build/sfa_metal/6_final.def"
