@@ -234,3 +234,45 @@ hand-off review of release 1.0's layout.
      - low
      - Fixed.  After the last repair at global route, cells with slack go back to LVT or RVT, and swaps on paths that fall under the setup floor or break a slew limit are taken back.  The SLVT share is 4.1%, against 16.9% (runs/014).
      - ``make slvt-share``; the flow report
+
+Fifth set: spare cells, metal-only revision and hand-off findings
+-----------------------------------------------------------------
+
+The spare-cell plan and the metal-only revision went through the design
+review as findings SC1 to SC3.  Findings H4 and H5 come from the hand-off
+review of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - SC1
+     - A level clear loses a clamp inside it.  The request flop is high for one ``pclk`` cycle (10 ns), so the synchronized request is high for 10 or 11 ``clk`` cycles.  With the flag cleared in each of them, a clamp in the fourth cycle sets the flag (set wins) and the fifth cycle clears it again.  ``STATUS.SATURATED`` then reads 0 while a metric written after the clear holds full scale.
+     - high
+     - Fixed.  A third ``clk`` flop detects the synchronized request's rising edge, and the flag is cleared in exactly one ``clk`` cycle, with set winning in that cycle.
+     - a bench case of ``sfa_metal`` with a clamp in each of the 12 cycles after the synchronized request rises, and its bad case (``make metal-bench-bad``, a level clear), which fails; the four-state and equivalence runs of ``sfa_metal``
+   * - SC2
+     - Marking the spares dont_touch at creation stops the tree, the restitch and the ECO.  A dont_touch instance refuses any pin change, so the trunk's reconnection of every free register's clock pin, the chain restitch in clock-tree order, the functional ECO's chain insertion and the metal stage's rewiring each stop at the first spare.  Keeping hold repair off the spares' scan links would also leave shift-mode hold at FF unfixable where a spare's leaf and its neighbour's drift apart.
+     - high
+     - Fixed.  The spares are created unmarked.  Their gates lie on no timing path, threshold recovery swaps only SLVT cells while the spares are RVT, and the report of every stage fails if a spare's master has changed.  The tree, the restitch and hold repair treat their clock and scan pins like any chain flop's, and the ECO's chain insertion passes over a link whose next flop is a spare.
+     - the base build with spares through routing; shift-mode hold at FF in the sign-off; the scan shift simulation of all three revisions; the functional ECO's figures on the new base
+   * - SC3
+     - The grid misses its coverage and count.  At a 35 um pitch the centre of a grid square is 35 um (Manhattan) from its four groups, over the 30 um target.  A channel without groups has sites about 84 um from the band, and the west margin's corners are about 86 um away.  42 groups of 13 cells are 0.6% of 92,651 cells, not 1%.
+     - medium
+     - Fixed.  The grid has a pitch of 28 um over the whole standard-cell area, channels and margins included, and groups are added where narrow parts leave sites out of reach.
+     - the spare reach figure of the floorplan check (every site's distance to its nearest group, and the count by cell type) on the placed and final layouts, and its bad case (``make check-spares-bad``), which leaves out the group nearest the least covered site and fails
+   * - H4
+     - The restitch in clock-tree order leaves each chain's tail polarity to whatever inverters repair built for the old last flop.  Release 1.1 corrected it by a stage after routing that removes a routed inverter (runs/014).
+     - medium
+     - Fixed at the cause, in the clock stage.  Each chain ends at the farthest of its tail's repeaters from which the scan output is reached through an even number of inverters, and the repeaters before it are removed.  The database that routing writes is the final one, and the scan tail stage is gone.
+     - ``make scan-shift`` on all three final layouts
+   * - H5
+     - The largest transition at a clock-tree pin was 195.3 ps at SS, 194.5 ps at TT and 197.7 ps at FF on the release 1.1 base.  Being the same at every corner, it is the RC of a long trunk or feed net with too few repeaters, not a weak cell.  The constraints set no clock-path transition limit, so only the library's 320 ps held the tree.
+     - medium
+     - Fixed.  The constraints limit the clock-path transition to 100 ps on both clocks in both modes, the tree is built to meet the limit at SS, and the clock figures fail on any tree pin over it.
+     - the sign-off's electrical check against the constraints' limit; ``make clock-figures`` and its bad case

@@ -1133,10 +1133,12 @@ Scan
 Every flop except the reset synchronizers' is swapped for a scan flop after
 the floorplan and stitched by placement after global placement into eight
 chains: seven on ``clk`` (about 1,920 flops each) and one on ``pclk`` (330
-flops).  ASAP7's scan flop has only an inverted output, so a chain inverts at
-each such stage, and the chain file records the inversion of every stage.  No
-chain ends on a synchronizer's first stage.  ``scan_en`` reaches every scan
-flop and the clock gates' test enable through a buffer tree.
+flops).  The spare flops are scan flops from the start and join the chains
+of their clock beside these (see Spare cells).  ASAP7's scan flop has
+only an inverted output, so a chain inverts at each such stage, and the
+chain file records the inversion of every stage.  No chain ends on a
+synchronizer's first stage.  ``scan_en`` reaches every scan flop and the
+clock gates' test enable through a buffer tree.
 
 Once the clock tree is built, the chains on ``clk`` are stitched again in
 the order of the tree, so that a link joins two flops of one leaf wherever
@@ -1145,15 +1147,18 @@ branches sees the skew between them, and run 009's worst hold path was such
 a link, with the capture clock 50 ps after the launch at FF.  Chain 7 keeps
 the placement order.
 
-A restitched chain ends on the cells that repeated the old last flop's
-output to the scan output alone, and where repair had split that output
-into an inverter tree, those cells invert an odd number of times.  After
-routing, the scan tail stage takes one inverter out of each such tail and
-routes only the net that takes its load, so that every scan output shows
-its chain's last flop as the chain file states.  In release 1.1's first
-builds chains 2, 4 and 5 ended inverted against the chain file; the scan
-shift check found it (runs/014).  The head of each chain is checked at the
-clock stage to reach its first flop through an even number of inverters.
+The restitch also sets where each chain ends.  The old last flop's output
+may reach the scan output through cells that repeat it to the port alone:
+buffers, inverters and the clock inverters (``CKINVDC``) that repair uses on
+scan links.  Where repair split that output into an inverter tree, these
+cells can invert an odd number of times.  Each chain therefore ends at the
+farthest of them from which the port is reached through an even number of
+inverters, and the repeaters before that point, which then feed only the
+cut link, are removed.  Repair after the clock stage adds only buffers or
+pairs of inverters to a scan link, so every scan output shows its chain's
+last flop as the chain file states, and the database that routing writes
+is the final one.  The head of each chain is checked at the clock stage to
+reach its first flop through an even number of inverters.
 
 Clocking
 --------
@@ -1232,6 +1237,13 @@ After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the mean clock arrival, and timing
 repair runs on the propagated clocks.
 
+The constraints limit the transition at every pin of both clock trees to
+100 ps, in both modes (``set_max_transition -clock_path``), and the tree is
+built to meet the limit at SS.  The clock figures (``make clock-figures``)
+read the transition at every pin of each tree, buffers, gates and clock pins
+alike, and fail on any pin over the limit at any corner and mode, naming
+the pin.
+
 Power
 -----
 
@@ -1295,6 +1307,122 @@ slack is ample, keeping 20 ps of setup at SS and the hold at FF, and a swap
 that leaves a path under that floor or an edge over the slew limit is taken
 back.  The flavours share one footprint, so placement and global routes
 stand.
+
+Spare cells
+-----------
+
+The base revision holds a reserve of spare cells, so that a change after
+tapeout can be made in the metal layers alone (see Metal-only revision).
+The spares stand in groups, and every group holds the same 13 cells, all
+RVT for their low leakage.  ``NN`` is the group's number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - instances
+   * - ``TIELOx1``
+     - 1
+     - ``spare_NN_tie``
+   * - ``INVx2``
+     - 2
+     - ``spare_NN_inv``, ``spare_NN_inv_1``
+   * - ``NAND2x1``
+     - 1
+     - ``spare_NN_nand2``
+   * - ``NOR2x1``
+     - 1
+     - ``spare_NN_nor2``
+   * - ``AOI21x1``
+     - 1
+     - ``spare_NN_aoi21``
+   * - ``OAI21x1``
+     - 1
+     - ``spare_NN_oai21``
+   * - ``AO21x1``
+     - 1
+     - ``spare_NN_ao21``
+   * - ``OA21x2``
+     - 1
+     - ``spare_NN_oa21``
+   * - ``XOR2x1``
+     - 1
+     - ``spare_NN_xor2``
+   * - ``BUFx4f``
+     - 1
+     - ``spare_NN_buf``
+   * - ``SDFHx1``
+     - 2
+     - ``spare_NN_flop_0``, ``spare_NN_flop_1``
+
+The tie cell drives the group's own net ``spare_NN_low``, which holds every
+gate input and the D input of both flops.  Gate outputs are left open.  The
+output of each flop drives only the next flop's scan input, so equivalence,
+four-state simulation and scan shift see the spares as dead logic and as
+chain length.
+
+Grid.  The groups are created after global placement, ahead of the scan
+stitch.  A group's gates and tie cell stand side by side in one row and
+its two flops in the row below, centred on the group's point.  The points
+lie on a square grid of 28 um pitch that starts half a pitch inside the
+core, and a group is placed at every point where its footprint, with 1 um
+to spare, lies inside the core and clear of the macros and their 2 um
+halos.  The channels, the east strip and the west margin are narrower than
+the pitch, so the grid alone leaves some sites out of reach.  The flow
+samples the standard-cell area every 1 um and adds groups one at a time.
+Each is placed within half a pitch of the sample farthest from any group,
+at the point that brings the most samples into reach, until every sample
+is in reach.  The stage stops with an error where no group fits.
+
+Every standard-cell site must lie within 30 um (Manhattan) of the centre of
+a group.  The flow places the groups for 28.5 um, because it samples the
+area only every 1 um and legalization moves the spare cells a little.
+
+Spare flops.  Flop 0 of every group is clocked by ``clk``.  Flop 1 is
+clocked by ``clk`` as well, except in the six groups nearest the centre of
+the APB registers, where it is clocked by ``pclk``.  Each flop is connected
+to the net of its clock port when it is created, so the clock tree takes it
+as a free register.  The trunk moves a spare flop on ``clk`` to its
+nearest tap like any free register, and the tree builder hangs every spare
+flop on an ungated leaf of its clock, balanced with the registers.  The
+scan enable is ``scan_en``.  Placement stitches the spare flops into the
+chains of their clock, and the chains on ``clk`` are stitched again in the
+order of the tree with them.  Because a spare flop sits in its chain with
+only D tied off, a flop that a change takes keeps its scan connection, and
+only its D and QN are rewired.
+
+Repair.  The spares are not marked dont_touch.  A dont_touch cell refuses
+every pin change, so it would stop the tree builder, the chain restitch,
+the functional ECO's chain insertion and the metal-only change at the first
+spare.  Repair is kept off the spares by other means.  Their gates have
+tied inputs and open outputs and lie on no timing path, so sizing and
+buffering do not reach them.  Threshold recovery swaps only SLVT cells,
+and the spares are RVT.  The report of every stage fails if a spare's
+master has changed.  Hold repair treats the scan links of the spare flops
+like those of any chain, since shift-mode hold at FF must be met on them
+as well.
+
+ECO revision.  The ECO revision is built again on this base by the same
+patches.  It neither uses nor moves a spare, and its chain insertion passes
+over a link whose next flop is a spare, so every spare flop keeps the scan
+input it was built with.
+
+Check.  The floorplan check (``scripts/check_floorplan.py``) holds the
+placed design to the grid, in CI after global placement and among the
+sign-off's own checks.  It fails on any of the following:
+
+* a group whose content differs from the table above
+* spare cells outside 0.8% to 1.3% of the placed standard cells, fill,
+  decap and tap cells left out
+* a row site, sampled every 0.5 um, out of reach of the centre of every
+  group's outline
+* fewer than four spare flops on ``pclk`` (chain 7), or one whose group
+  lies more than 60 um (Manhattan) from the centre of the APB registers
+  (the other flops of chain 7)
+
+Its bad case (``make check-spares-bad``) leaves out the group nearest the
+least covered site of the globally placed design, and must fail on reach.
 
 ECO revision
 ------------
@@ -1382,3 +1510,94 @@ of the 128 forwarded-sum flops, which now take the clamped sum, the carry of
 each of the five adds and the flag's set logic.  The 191 gates that fed the
 old selects are removed, and repair buffers and sizes the new cells alone.
 Run 010 gives the figures.
+
+Metal-only revision
+-------------------
+
+The third revision, ``sfa_metal``, changes the ECO revision in the metal
+layers alone and takes the cells it needs from the spare groups.
+``STATUS.SATURATED`` becomes write-one-to-clear, and the revision field of
+``ID`` (bits 7:0) reads 0x02.  The register, its read latency and the
+outcome of each reset are given in the interface description (section
+Registers).
+
+Clear.  A write to ``STATUS`` with bit 3 set raises a request flop in the
+``pclk`` domain for one ``pclk`` cycle.  A two-flop ``sfa_sync`` carries
+the request into the ``clk`` domain, where it stays high for 10 or 11
+``clk`` cycles.  A third ``clk`` flop holds the synchronized request's last
+value, and the flag is cleared only in the cycle in which the request
+rises, which is exactly one ``clk`` cycle.  A clamp in that cycle keeps the
+flag set (set wins), and a clamp in any later cycle sets it again.  A clear
+held over the whole pulse would lose a clamp inside it (finding SC1 of the
+design review).  The flag reaches ``STATUS.SATURATED`` through the
+existing synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - cleared by
+     - built from
+   * - ``u_apb.clear_request``
+     - ``pclk``
+     - the APB reset
+     - a spare flop on ``pclk``
+   * - ``u_clear_sync`` (both stages)
+     - ``clk``
+     - the core reset, synchronized in the core domain
+     - two spare flops on ``clk``
+   * - ``u_metric.clear_seen``
+     - ``clk``
+     - the core reset, synchronized in the core domain
+     - a spare flop on ``clk``
+
+Mapping.  The twice-patched RTL (the ECO patch, then the metal patch) is
+synthesized onto the cell types of the spare groups alone: the ten gate
+types, the tie cells and ``DFFHQNx1``, all RVT.  Its changed cones are
+found as for the functional ECO, by comparing this netlist with the ECO
+revision's final netlist by simulation response.  The metal stage then
+maps each patched cell onto a free spare of the ECO revision's routed
+database.  A spare is free while its data inputs are still on its group's
+tie net and, for a gate, while its output is open.  Registers are mapped
+first, since a group holds only two flops.  Each takes the nearest free
+spare flop on the ungated tree of its own clock, and a register behind a
+clock gate is refused, because no spare flop is gated.  Each gate then
+takes the nearest free spare of its own type, those with the most
+connections to the base first.  Distance is measured from the mean place
+of the cells and ports that the patched cell connects to, and of the
+spares that its neighbours in the patch have already taken.
+
+Connections.  The spares' inputs come off the tie net and take their
+patched nets.  An input tied to 0 stays on the tie net, and one tied to 1
+is refused, since the groups hold tie-low cells only.  A spare flop drives
+its patched net from its own output net, which keeps its scan load.  The
+changed endpoints of the ECO revision take their new nets, and a net left
+without loads is removed, while its driver stays in place with its output
+open.  No cell is sized or buffered.
+
+Layers.  Only M1 to M7 and V1 to V6 may change.  Every cell of the ECO
+revision, fill included, keeps its master, place and orientation, and no
+cell is added.  Three checks hold this:
+
+* the metal stage itself, which compares every cell with the ECO revision's
+  and fails on any change
+* ``make metal-layers``, which compares the two final DEFs layer by layer
+  and cell by cell, and whose bad case (``make metal-layers-bad``) moves an
+  M8 strap with its via and a cell
+* the sign-off's frozen check, which keeps the base layers, ports, pins,
+  pin order, outline and clock tree against the ECO revision's final
+  database and holds M8, M9, V7 and V8
+
+Routing.  Only the nets whose pins changed are routed again, incrementally.
+These are the new nets, the nets of the ECO revision that gained or lost a
+pin, and the tie nets whose inputs were taken.  The chain file is the ECO
+revision's.
+
+Figures.  The metal stage records the spares used by type and the number
+of nets routed again, and ``make metal-layers`` the layers that changed.
+``make metal-paths`` gives the worst setup slack at SS and the worst hold
+slack at FF of the paths through the spares used, in the functional and
+shift modes.  The revision is signed off under the same limits as the
+others, with equivalence to the twice-patched RTL, the bench with the
+clear's cases, and the new synchronizer among the declared crossings.
