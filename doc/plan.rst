@@ -1377,7 +1377,11 @@ is in reach.  The stage stops with an error where no group fits.
 
 Every standard-cell site must lie within 30 um (Manhattan) of the centre of
 a group.  The flow places the groups for 28.5 um, because it samples the
-area only every 1 um and legalization moves the spare cells a little.
+area only every 1 um.  The spare cells go on legal sites in the rows' own
+orientation, clear of the tap cells, and are placed FIRM, so that no later
+legalization moves them off the grid.  In a first build, left movable, one
+group moved 14 um in legalization and 26 sites ended over 30 um from a
+group.
 
 Spare flops.  Flop 0 of every group is clocked by ``clk``.  Flop 1 is
 clocked by ``clk`` as well, except in the six groups nearest the centre of
@@ -1397,7 +1401,9 @@ every pin change, so it would stop the tree builder, the chain restitch,
 the functional ECO's chain insertion and the metal-only change at the first
 spare.  Repair is kept off the spares by other means.  Their gates have
 tied inputs and open outputs and lie on no timing path, so sizing and
-buffering do not reach them.  Threshold recovery swaps only SLVT cells,
+buffering do not reach them.  Placement holds each group's tie net, since
+electrical repair gives every pin on a long tie net a tie cell of its own:
+in a first build it added 1,376 tie cells to the groups.  Threshold recovery swaps only SLVT cells,
 and the spares are RVT.  The report of every stage fails if a spare's
 master has changed.  Hold repair treats the scan links of the spare flops
 like those of any chain, since shift-mode hold at FF must be met on them
@@ -1417,7 +1423,7 @@ sign-off's own checks.  It fails on any of the following:
   decap and tap cells left out
 * a row site, sampled every 0.5 um, out of reach of the centre of every
   group's outline
-* fewer than four spare flops on ``pclk`` (chain 7), or one whose group
+* fewer than six spare flops on ``pclk`` (chain 7), or one whose group
   lies more than 60 um (Manhattan) from the centre of the APB registers
   (the other flops of chain 7)
 
