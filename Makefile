@@ -514,12 +514,17 @@ clock-figures:
 	scripts/clock_figures --def $(CLOCK_DEF) --spef "$(CLOCK_SPEF)" --reference $(CLOCK_REFERENCE) \
 		--table $(CHECKS)/clock_arrivals.tsv --out $(CHECKS)/clock_figures --threads $(NUM_CORES)
 
-# The bad case runs the core clock through 24 buffers in series.
+# The bad case runs the core clock through 24 buffers in series, and the APB
+# clock over 163 um of wire from its port to its first buffer.
 clock-figures-bad:
 	mkdir -p $(CHECKS)
 	! scripts/clock_figures --def tests/cases/clock_figures_bad/layout.def --out $(CHECKS)/clock_figures_bad \
 		--threads $(NUM_CORES) --timeout 600 > $(CHECKS)/clock_figures_bad.log
-	grep -q "^clock-figures: FAIL max latency 5[0-9][0-9]" $(CHECKS)/clock_figures_bad.log
+	grep -q "^clock-figures: FAIL max latency 10[0-9][0-9]\." $(CHECKS)/clock_figures_bad.log
+	for scene in ss_func ff_shift; do \
+		grep -q "^miss: $$scene: pclk tree pin apb_stage_0/A on net apb_pclk at [0-9.]* ps, over the clock-path limit of 100 ps$$" \
+			$(CHECKS)/clock_figures_bad.log || exit 1; \
+	done
 	@echo "clock-figures-bad: the bad case fails as expected"
 
 # Release 1.0's arrival table, from its final layout: run 009's DEF and SPEF
@@ -545,9 +550,9 @@ clock-reference-bad:
 	mkdir -p $(CHECKS)
 	! scripts/clock_figures --def $(CLOCK_REFERENCE_BAD)/layout.def --reference $(CLOCK_REFERENCE_BAD)/reference.tsv \
 		--out $(CHECKS)/clock_reference_bad --threads $(NUM_CORES) --timeout 600 > $(CHECKS)/clock_reference_bad.log
-	grep -q "^miss: tt_func: mean arrival of clk at the registers 47.2 ps, -10.0 ps from release 1.0" \
+	grep -q "^miss: tt_func: mean arrival of clk at the registers 68.8 ps, -10.0 ps from release 1.0" \
 		$(CHECKS)/clock_reference_bad.log
-	grep -q "^miss: ss_func: macro pin u_macro/rclk at 36.0 ps, 20.0 ps later than in release 1.0" \
+	grep -q "^miss: ss_func: macro pin u_macro/rclk at 58.9 ps, 20.0 ps later than in release 1.0" \
 		$(CHECKS)/clock_reference_bad.log
 	grep -q "^miss: ff_func: macro pin u_gone.u_macro/clk of release 1.0 is not reached" $(CHECKS)/clock_reference_bad.log
 	grep -q "^clock-figures: FAIL .* 3 misses, 3 against release 1.0$$" $(CHECKS)/clock_reference_bad.log

@@ -23,6 +23,11 @@ create_clock -name pclk -period $apb_period [get_ports apb_pclk]
 set_clock_uncertainty -setup 28 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
+# Clock edges are held to 100 ps on every tree pin. Liberty's 320 ps alone
+# let a long trunk net reach 195 ps, where the arrival rests on the wire's
+# RC more than on the cells.
+set_max_transition -clock_path 100 [get_clocks {clk pclk}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

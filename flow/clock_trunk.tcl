@@ -61,28 +61,58 @@ foreach iterm [$clk_net getITerms] {
 # taps, ran 50 ps apart at FF, where wire and cells scale differently. The
 # repeater and the split keep the trunk's edges near 60 ps at SS, where one
 # wide net of 200 um had 115 ps.
+#
+# Two more drivers at the split take the register gates, one each side, so
+# that each half carries its two columns alone. With the gates on the halves
+# too, each half ran 290 to 360 um to 11 to 15 pins, and its far pins had
+# 195 ps edges at sign-off against the 100 ps limit. The middle then ends in
+# four buffer inputs and the feed in one, so the repeater stands nearer the
+# split. One driver for all 22 gates came 11 ps later than two and made its
+# latest register the latest of all.
 set root_x [expr {[$core xMin] + [dbu 1.0]}]
 set middle [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
 set root [place_cell $trunk_buffer clock_root $root_x $band_middle]
 set feed_net [clock_net clock_feed]
 join_cell $root $clk_net $feed_net
-set repeater [place_cell $trunk_buffer clock_repeater [expr {($root_x + $middle) / 2}] $band_middle]
+set repeater_x [expr {round($root_x + $cts_repeater_share * ($middle - $root_x))}]
+set repeater [place_cell $trunk_buffer clock_repeater $repeater_x $band_middle]
 set middle_net [clock_net clock_middle]
 join_cell $repeater $feed_net $middle_net
 set trunk_cells [list $root $repeater]
 set trunk_nets [list $clk_net $feed_net $middle_net]
+
+# The west half's driver stands where the middle passes the nearer west
+# column, which the middle runs past anyway. From the split, the west half
+# took 121 um to its far column through the IDFT's rows and had 87 to 89 ps
+# edges at sign-off. The west columns then come some 10 ps before the east
+# ones, which their balance buffers take up, as they do between the nearer
+# columns, 27 and 67 um from the split.
+set west_x [tcl::mathfunc::max {*}[lmap x $columns { expr {$x < $middle ? $x : [continue]} }]]
+if {$west_x < $repeater_x} {
+    set west_x $middle
+}
 set halves {}
-foreach side {west east} offset {-3.0 3.0} {
-    set driver [place_cell $trunk_buffer clock_trunk_$side $middle [expr {$band_middle + [dbu $offset]}]]
+set gate_feeds {}
+foreach side {west east} offset {-3.0 3.0} gate_offset {-6.0 6.0} {
+    set x [expr {$side eq "west" ? $west_x : $middle}]
+    set driver [place_cell $trunk_buffer clock_trunk_$side $x [expr {$band_middle + [dbu $offset]}]]
     set half_net [clock_net clock_trunk_${side}_half]
     join_cell $driver $middle_net $half_net
-    lappend trunk_cells $driver
-    lappend trunk_nets $half_net
+    set gate_driver [place_cell $trunk_buffer clock_gates_$side $middle [expr {$band_middle + [dbu $gate_offset]}]]
+    set gate_net [clock_net clock_gates_${side}_feed]
+    join_cell $gate_driver $middle_net $gate_net
+    lappend trunk_cells $driver $gate_driver
+    lappend trunk_nets $half_net $gate_net
     dict set halves $side $half_net
+    dict set gate_feeds $side $gate_net
 }
 
 proc trunk_half {x} {
     return [dict get $::halves [expr {$x < $::middle ? "west" : "east"}]]
+}
+
+proc gate_feed {x} {
+    return [dict get $::gate_feeds [expr {$x < $::middle ? "west" : "east"}]]
 }
 
 # the column buffers branch to the channels' mouths and the band
@@ -104,9 +134,9 @@ foreach x $columns {
     incr index
 }
 
-# The clock gates hang on the trunk itself, and take a stronger size. Below
-# a column their branches, of 900 to 2,600 registers, ended 80 ps after the
-# free taps.
+# The clock gates hang on their own drivers, as early as the columns, and
+# take a stronger size. Below a column their branches, of 900 to 2,600
+# registers, ended 80 ps after the free taps.
 set gate_master [[ord::get_db] findMaster $cts_gate_cell]
 set gate_cells {}
 foreach iterm $sinks {
@@ -114,7 +144,7 @@ foreach iterm $sinks {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     $inst swapMaster $gate_master
     $iterm disconnect
-    $iterm connect [trunk_half [lindex [$inst getLocation] 0]]
+    $iterm connect [gate_feed [lindex [$inst getLocation] 0]]
     lappend gate_cells $inst
 }
 
@@ -289,6 +319,39 @@ foreach inst $trunk_cells {
 foreach net $trunk_nets {
     unset_dont_touch [get_nets [$net getName]]
 }
+
+# A gate's buffers are spread evenly along its way from the split, first
+# along the band and then across it, so that each drives an equal share of
+# the wire and the gates' nets end near the split. With the buffers beside
+# the gates, those nets ran up to 150 um and had 89 ps edges at sign-off.
+proc spread_chain {gate} {
+    set pads {}
+    set pin [$gate findITerm CLK]
+    while {1} {
+        set driver [driver_of [$pin getNet]]
+        if {$driver eq "" || ![string match clock_pad_* [$driver getName]]} break
+        set pads [linsert $pads 0 $driver]
+        set pin [$driver findITerm A]
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set along [expr {abs($gate_x - $::middle)}]
+    set across [expr {$gate_y - $::band_middle}]
+    set way [expr {$along + abs($across)}]
+    set step 0
+    foreach pad $pads {
+        incr step
+        set share [expr {$way * $step / ([llength $pads] + 1.0)}]
+        if {$share <= $along} {
+            set x [expr {$::middle + ($gate_x < $::middle ? -$share : $share)}]
+            set y $::band_middle
+        } else {
+            set x $gate_x
+            set y [expr {$::band_middle + ($across < 0 ? $along - $share : $share - $along)}]
+        }
+        $pad setLocation [expr {round($x)}] [expr {round($y)}]
+    }
+}
+
 set pads 0
 for {set round 0} {$round < $cts_pad_rounds} {incr round} {
     estimate_parasitics -placement
@@ -334,6 +397,9 @@ for {set round 0} {$round < $cts_pad_rounds} {incr round} {
     }
     puts [format "cts: balance round %d, latest %.1f ps, %d buffers added" $round $target $added]
     if {$added == 0} break
+    foreach inst $gate_cells {
+        spread_chain $inst
+    }
     detailed_placement
 }
 foreach inst $trunk_cells {

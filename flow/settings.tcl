@@ -37,6 +37,9 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_max_slew 60
 set cts_max_skew 30
 set cts_trunk_levels 3
+# share of the way from the root to the split at which the trunk's repeater
+# stands; the middle ends in four buffer inputs and the feed in one
+set cts_repeater_share 0.55
 # hand-placed trunk: column buffers at the channels and in the east strip,
 # taps a little inside each channel mouth
 set cts_trunk_root BUFx24_ASAP7_75t_SL
@@ -57,8 +60,10 @@ set cts_pad_rounds 6
 # Release 1.0's arrival at each macro clock pin on its final layout, and the
 # drift taken off it for this stage. Release 1.0's clk mean moved by 20.5 ps
 # at SS from this stage to its final layout, and the macros keep 4.5 ps more.
+# The macros' feeds leave the columns, whose trunk moves up to 5 ps more
+# than the gated registers' since the gates have drivers of their own.
 set cts_macro_reference tests/cases/clock_reference/release_1_0_flow.tsv
-set cts_macro_drift 25.0
+set cts_macro_drift 30.0
 # passes of the balance on the global routes
 set cts_balance_passes 2
 

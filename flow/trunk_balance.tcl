@@ -69,6 +69,31 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A gate's buffers are spread evenly along its way from the split, as at
+# the clock tree stage, once their count has changed.
+set split_x [lindex [[$block findInst clock_gates_west] getLocation] 0]
+set band_y [[[$block findBTerm clk] getBBox] yCenter]
+
+proc spread_chain {gate pads} {
+    lassign [$gate getLocation] gate_x gate_y
+    set along [expr {abs($gate_x - $::split_x)}]
+    set across [expr {$gate_y - $::band_y}]
+    set way [expr {$along + abs($across)}]
+    set step [llength $pads]
+    foreach pad $pads {
+        set share [expr {$way * $step / ([llength $pads] + 1.0)}]
+        if {$share <= $along} {
+            set x [expr {$::split_x + ($gate_x < $::split_x ? -$share : $share)}]
+            set y $::band_y
+        } else {
+            set x $gate_x
+            set y [expr {$::band_y + ($across < 0 ? $along - $share : $share - $along)}]
+        }
+        $pad setLocation [expr {round($x)}] [expr {round($y)}]
+        incr step -1
+    }
+}
+
 # Each pass measures again, and a second pass takes what the first left
 # over half a buffer.
 set pad_master [[ord::get_db] findMaster $cts_pad_buffer]
@@ -168,6 +193,9 @@ for {set pass 0} {$pass < $cts_balance_passes} {incr pass} {
         }
         foreach pad [branch_pads $input] {
             keep $pad
+        }
+        if {[string match ICG* [[$branch getMaster] getName]]} {
+            spread_chain $branch [branch_pads $input]
         }
         if {$kept} {
             keep $branch

@@ -4,6 +4,7 @@ set lib_dir $kit/lib/NLDM
 set macro_masters {fakeram7_256x256 fakeregfile_128x64 fakeram_256x128 fakeram7_256x32}
 set latency_limit 350.0
 set pin_slew_limit 60.0
+set tree_slew_limit 100.0
 
 # One corner a session: with all three corners in one session the FF
 # latency of release 1.0 came out at 225.7 ps, against 231.7 ps with the FF
@@ -57,11 +58,9 @@ read_def $::env(CLOCK_DEF)
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
     if {"-clock_path" in $args} {
-        foreach word $args {
-            if {![string match -* $word]} {
-                lappend ::clock_path_limits($::reading_mode) $word
-                break
-            }
+        set words [lsearch -all -inline -not -glob $args -*]
+        foreach clock [lindex $words 1] {
+            lappend ::clock_path_limits($::reading_mode,[get_name $clock]) [lindex $words 0]
         }
     }
     uplevel 1 [list sdc_set_max_transition {*}$args]
@@ -69,32 +68,33 @@ proc set_max_transition {args} {
 set modes {func shift}
 foreach mode $modes {
     set reading_mode $mode
-    set clock_path_limits($mode) {}
     read_sdc -mode $mode $root/constraints/sfa_$mode.sdc
 }
 
-# scenes, with the SPEF where one is given; a scene names parasitics that
-# were read under a name of their own
-set scenes {}
-if {$spef ne ""} {
-    read_spef -name final $spef
-}
-set libraries [lmap library [get_libs *] { get_name $library }]
-foreach mode $modes {
-    set scene ${corner}_$mode
-    if {$spef ne ""} {
-        define_scene $scene -mode $mode -liberty $libraries -spef final
-    } else {
-        define_scene $scene -mode $mode -liberty $libraries
-    }
-    lappend scenes [list $scene $mode $corner]
-}
+# Without a SPEF the wires are estimated from placement and written to one,
+# so that every scene reads the same parasitics. The estimate serves the
+# current mode alone and passes over the nets of an ideal clock, so it is
+# made once with the clocks propagated. Made in each scene before the
+# propagation, it left the clock wires out.
 if {$spef eq ""} {
     source $kit/setRC.tcl
-    estimate_parasitics -placement
+    set_mode [lindex $modes 0]
+    set_propagated_clock [all_clocks]
+    set spef [file rootname $::env(CLOCK_TABLE)]_estimate.spef
+    estimate_parasitics -placement -spef_file $spef
     set wires "wires estimated from placement"
 } else {
     set wires "parasitics from $spef"
+}
+
+# scenes; a scene names parasitics that were read under a name of their own
+set scenes {}
+read_spef -name final $spef
+set libraries [lmap library [get_libs *] { get_name $library }]
+foreach mode $modes {
+    set scene ${corner}_$mode
+    define_scene $scene -mode $mode -liberty $libraries -spef final
+    lappend scenes [list $scene $mode $corner]
 }
 foreach mode $modes {
     set_mode $mode
@@ -274,12 +274,22 @@ foreach clock_port {clk apb_pclk} {
             }
         }
 
-        # slew at the tree's pins against the SDC and at the clock pins
-        # against the 60 ps of the typical corner
-        set limits $clock_path_limits($mode)
-        set limit [expr {[llength $limits] ? [tcl::mathfunc::min {*}$limits] : ""}]
+        # slew at every pin of the tree, clock pins included, against the
+        # clock-path limit, and at the clock pins against the 60 ps of the
+        # typical corner
+        set limit $tree_slew_limit
+        if {![info exists clock_path_limits($mode,$clock_name)]} {
+            lappend misses "$scene: the $mode constraints set no clock-path transition limit on $clock_name"
+        } else {
+            set sdc_limit [tcl::mathfunc::min {*}$clock_path_limits($mode,$clock_name)]
+            if {$sdc_limit > $tree_slew_limit} {
+                lappend misses "$scene: the $mode constraints limit the $clock_name clock path to $sdc_limit ps,\
+                    above $tree_slew_limit ps"
+            }
+            set limit [expr {min($limit, $sdc_limit)}]
+        }
         set tree_slew 0.0
-        set tree_over 0
+        set over {}
         set unread {}
         foreach pin $tree_pins {
             set slew [pin_slew $pin $scene]
@@ -288,8 +298,8 @@ foreach clock_port {clk apb_pclk} {
                 continue
             }
             set tree_slew [expr {max($tree_slew, $slew)}]
-            if {$limit ne "" && $slew > $limit} {
-                incr tree_over
+            if {$slew > $limit} {
+                lappend over [list $slew $pin]
             }
         }
         set leaf_slew 0.0
@@ -305,19 +315,24 @@ foreach clock_port {clk apb_pclk} {
                 set leaf_slew $slew
                 set leaf_worst [get_full_name $pin]
             }
-            if {($limit ne "" && $slew > $limit) || ($corner eq "tt" && $slew > $pin_slew_limit)} {
+            if {$slew > $limit} {
+                lappend over [list $slew $pin]
+            }
+            if {$corner eq "tt" && $slew > $pin_slew_limit} {
                 incr leaf_over
             }
         }
         if {[llength $unread]} {
             lappend misses "$scene: no slew at [llength $unread] pins of the $clock_name tree, such as [lindex $unread 0]"
         }
-        if {$tree_over} {
-            lappend misses "$scene: $tree_over pins of the $clock_name tree over the clock-path limit of $limit ps,\
-                up to [format %.1f $tree_slew] ps"
+        foreach entry [lsort -real -decreasing -index 0 $over] {
+            lassign $entry slew pin
+            lappend misses "$scene: $clock_name tree pin [get_full_name $pin] on net\
+                [get_full_name [get_nets -of_objects $pin]] at [format %.1f $slew] ps, over the clock-path limit of\
+                [format %g $limit] ps"
         }
         if {$leaf_over} {
-            lappend misses "$scene: $leaf_over clock pins of $clock_name over their slew limit,\
+            lappend misses "$scene: $leaf_over clock pins of $clock_name over $pin_slew_limit ps,\
                 up to [format %.1f $leaf_slew] ps at $leaf_worst"
         }
         puts [format "%-9s %-5s %6d %6d %6d %5d %11s %11s %11.1f %11.1f" $scene $clock_name [llength $leaf_pins] \

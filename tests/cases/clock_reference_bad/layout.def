@@ -5,14 +5,14 @@ DESIGN sfa ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 540000 60000 ) ;
 COMPONENTS 8 ;
-    - clock_root BUFx16f_ASAP7_75t_SL + PLACED ( 5000 29970 ) N ;
+    - clock_root BUFx16f_ASAP7_75t_SL + PLACED ( 2000 42390 ) N ;
     - clock_leaf BUFx4_ASAP7_75t_SL + PLACED ( 20000 29970 ) N ;
     - core_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 30000 29970 ) N ;
     - core_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 30000 30240 ) FS ;
-    - u_macro fakeregfile_128x64 + FIXED ( 40000 12000 ) N ;
-    - apb_stage_0 BUFx4_ASAP7_75t_R + PLACED ( 20000 50220 ) N ;
-    - apb_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 30000 50220 ) N ;
-    - apb_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 30000 50490 ) FS ;
+    - u_macro fakeregfile_128x64 + FIXED ( 6000 12000 ) N ;
+    - apb_stage_0 BUFx4_ASAP7_75t_R + PLACED ( 183000 57240 ) N ;
+    - apb_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 190000 57240 ) N ;
+    - apb_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 190000 57510 ) FS ;
 END COMPONENTS
 PINS 192 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -24 -24 ) ( 24 24 ) + PLACED ( 0 10000 ) N ;
