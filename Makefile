@@ -176,14 +176,14 @@ endif
 # the new paths of the metal-only revision: setup at SS and hold at FF
 # through the spares used, in both modes
 .PHONY: metal-paths metal-layers metal-layers-bad
-metal-paths: $(METAL_BUILD)/6_final.odb
+metal-paths:
 	FLOW_BUILD=$(METAL_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/metal_paths.tcl > $(METAL_BUILD)/metal_paths.log 2>&1 \
 		|| { tail -5 $(METAL_BUILD)/metal_paths.log; exit 1; }
 	grep '^figure:' $(METAL_BUILD)/metal_paths.log
 
 # layers whose shapes the metal-only revision changed against the ECO
 # revision: M1 to M7 and V1 to V6 only, and every cell as it was
-metal-layers: $(METAL_BUILD)/6_final.odb
+metal-layers:
 	scripts/layer_changes $(ECO_BUILD)/6_final.def $(METAL_BUILD)/6_final.def
 
 # The bad case moves a supply stripe on M8 with its via and a cell.
