@@ -308,12 +308,14 @@ ECO_CHECK_SETTINGS := CHECKS=build/checks_eco NETLIST=$(ECO_BUILD)/6_final.v CHA
 	CLOCK_REFERENCE=tests/cases/clock_reference/release_1_0_eco.tsv
 
 # the metal-only revision keeps the ECO revision's tree, so its arrivals
-# are held to release 1.0's ECO layout too
+# are held to release 1.0's ECO layout too; its cells are the ECO
+# revision's, whose synthesis gives the starting utilization (the synthesis
+# onto the spare types is 40% larger)
 METAL_CHECK_SETTINGS := CHECKS=build/checks_metal NETLIST=$(METAL_BUILD)/6_final.v CHAINS=$(METAL_BUILD)/scan_chains.tsv \
 	DEF_OR_NETLIST=$(METAL_BUILD)/6_final.def CLOCK_DEF=$(METAL_BUILD)/6_final.def \
 	CLOCK_SPEF=build/signoff/sfa_metal/parasitics/SS.spef \
 	FOUR_STATE_PATCH="eco/rtl.patch eco/metal_rtl.patch" FLOORPLAN_DEF=$(METAL_BUILD)/6_final.def \
-	FLOORPLAN_SYNTH=$(METAL_BUILD)/1_synth.v SIGNOFF_OUT=build/signoff/sfa_metal HOLD_BUFFER_MAX=2749 \
+	FLOORPLAN_SYNTH=$(ECO_BUILD)/1_synth.v SIGNOFF_OUT=build/signoff/sfa_metal HOLD_BUFFER_MAX=2749 \
 	CLOCK_REFERENCE=tests/cases/clock_reference/release_1_0_eco.tsv
 
 # continuous integration: through global placement, with the constraint,

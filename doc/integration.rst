@@ -163,28 +163,42 @@ Revisions
    * - revision
      - metric sums
      - ``STATUS.SATURATED`` (bit 3)
+     - ``ID`` bits 7:0
    * - base
      - wrap modulo ``2^32``
      - reads 0
+     - 0x01
    * - ECO
      - clamp at ``2^32 - 1``
      - set by a clamp, cleared by the core reset only, 0 while ``STATUS.CORE_RESET`` is set
+     - 0x01
+   * - metal
+     - clamp at ``2^32 - 1``
+     - as in the ECO revision, and cleared by a write of 1 to bit 3
+     - 0x02
 
 In the ECO revision the flag reads 1 from the second or third ``pclk`` edge
 after the clamping write, within 30 ns, and survives an APB reset.  The
 specification's ECO revision section gives the full behaviour.  Every other
-register and the record format are the same in both revisions.
+register and the record format are the same in all three revisions.
+
+The metal revision is made from the ECO revision's layout in the metal
+layers alone.  Its cells, fill included, and its M8, M9, V7 and V8 are those
+of the ECO revision, so the same base layers serve both, and only M1 to M7
+and V1 to V6 differ.  The interface description gives the clear's timing and
+read latency.
 
 Views
 -----
 
-``make views`` builds the hand-off views of both revisions, each in its own
-folder (``make views-sfa``, ``make views-sfa_eco`` for one).
+``make views`` builds the hand-off views of the three revisions, each in its
+own folder (``make views-sfa``, ``make views-sfa_eco``, ``make
+views-sfa_metal`` for one).
 
 .. list-table::
    :header-rows: 1
 
-   * - file in build/views/sfa/ and build/views/sfa_eco/
+   * - file in build/views/sfa/, build/views/sfa_eco/ and build/views/sfa_metal/
      - contents
    * - ``sfa.gds``
      - layout, cells merged from the kit's GDS
@@ -201,6 +215,6 @@ folder (``make views-sfa``, ``make views-sfa_eco`` for one).
    * - ``sfa.sdc``
      - the constraints as the timing tool wrote them back
 
-``make signoff`` rebuilds both revisions from a clean checkout, writes the
-views, runs the sign-off on both and the project's own checks on both
-layouts.
+``make signoff`` rebuilds the three revisions from a clean checkout, writes
+the views, runs the sign-off on each and the project's own checks on each
+layout.
