@@ -206,7 +206,7 @@ dict for {clock targets} $cts_release_arrival {
     estimate_parasitics -placement
     dict for {corner target} $targets {
         set mean [mean_clock_arrival $clock $corner]
-        puts [format "cts: %s mean arrival at %s %.1f ps, release 1.0 %.1f ps, %d root buffers" \
+        puts [format "cts: %s mean arrival at %s %.1f ps, aim %.1f ps, %d root buffers" \
             $clock $corner $mean $target $added]
         puts [format "figure: mean_arrival_%s_%s_ps %.1f" $clock $corner $mean]
     }

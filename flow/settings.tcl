@@ -67,12 +67,17 @@ set cts_macro_drift 30.0
 # passes of the balance on the global routes
 set cts_balance_passes 2
 
-# Release 1.0's mean clock arrival at the registers (run 009), as this stage
-# measures it on placement estimates. The sign-off's extraction, with via
-# resistance, read 322.2 / 261.8 / 230.3 ps for clk at SS / TT / FF and
-# 90.2 / 68.1 / 56.2 ps for pclk. Buffers of these sizes go between port
-# and root until the new tree's mean is within the window at both corners.
-set cts_release_arrival {clk {slow 281.4 fast 186.0} pclk {slow 89.4 fast 51.8}}
+# The mean clock arrival at the registers that this stage aims at, on
+# placement estimates. The sign-off's extraction, with via resistance, read
+# 322.2 / 261.8 / 230.3 ps for clk at SS / TT / FF and 90.2 / 68.1 / 56.2 ps
+# for pclk on release 1.0 (run 009), which this stage had measured as 281.4
+# and 186.0 ps for clk at SS and FF. The trunk with repeaters between the
+# columns gains less from here to the sign-off: its first build read 280.1
+# and 182.3 ps here and 313.6 and 220.4 ps at the sign-off, 8.6 and 9.8 ps
+# early. The clk aims take that gain off release 1.0's sign-off means.
+# Buffers of these sizes go between port and root until the new tree's mean
+# is within the window at both corners.
+set cts_release_arrival {clk {slow 288.7 fast 192.2} pclk {slow 89.4 fast 51.8}}
 set cts_arrival_window 5.0
 set cts_root_pad_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
