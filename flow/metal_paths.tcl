@@ -22,8 +22,11 @@ if {![llength $names]} {
 set through [get_pins -of_objects [get_cells $names]]
 foreach mode {func shift} {
     read_sdc constraints/sfa_$mode.sdc
-    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -through $through] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -through $through] 0] slack]
+    # one path a group comes back, so the worst is taken over all of them
+    set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -corner slow -through $through] \
+                                          { get_property $path slack }]]
+    set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -corner fast -through $through] \
+                                         { get_property $path slack }]]
     puts [format "figure: metal_%s_setup_ss_ps %.1f" $mode $setup]
     puts [format "figure: metal_%s_hold_ff_ps %.1f" $mode $hold]
     report_checks -corner slow -path_delay max -through $through -group_path_count 3 -format end -digits 1

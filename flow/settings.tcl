@@ -71,10 +71,10 @@ set cts_balance_passes 2
 # placement estimates. The sign-off's extraction, with via resistance, read
 # 322.2 / 261.8 / 230.3 ps for clk at SS / TT / FF and 90.2 / 68.1 / 56.2 ps
 # for pclk on release 1.0 (run 009), which this stage had measured as 281.4
-# and 186.0 ps for clk at SS and FF. The trunk with repeaters between the
-# columns gains less from here to the sign-off: its first build read 280.1
-# and 182.3 ps here and 313.6 and 220.4 ps at the sign-off, 8.6 and 9.8 ps
-# early. The clk aims take that gain off release 1.0's sign-off means.
+# and 186.0 ps for clk at SS and FF. The trunk whose clock gates take
+# drivers of their own gains less from here to the sign-off: its first build
+# read 280.1 and 182.3 ps here and 313.6 and 220.4 ps at the sign-off, 8.6
+# and 9.8 ps early. The clk aims take that gain off release 1.0's sign-off means.
 # Buffers of these sizes go between port and root until the new tree's mean
 # is within the window at both corners.
 set cts_release_arrival {clk {slow 288.7 fast 192.2} pclk {slow 89.4 fast 51.8}}
