@@ -384,7 +384,7 @@ foreach name $held_names {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 1
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 1
 foreach inst $released {
     $inst setDoNotTouch 0
 }

@@ -97,6 +97,10 @@ if {[info exists ::env(ROUTE_SETUP_MARGIN)]} {
 # repair aims higher.
 set eco_setup_margin 15
 set hold_margin 5
+# The same holds for hold: the ECO's new scan link into the flag's flop
+# read +5 ps or more on the router's estimates and -4.5 ps at sign-off at FF
+# (runs/016).
+set eco_hold_margin 15
 
 # threshold recovery at global route: the setup slack kept at SS, rounds
 # of threshold and flavour, and passes that take swaps back
