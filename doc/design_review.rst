@@ -259,20 +259,20 @@ review of release 1.1.
    * - SC2
      - Marking the spares dont_touch at creation stops the tree, the restitch and the ECO.  A dont_touch instance refuses any pin change, so the trunk's reconnection of every free register's clock pin, the chain restitch in clock-tree order, the functional ECO's chain insertion and the metal stage's rewiring each stop at the first spare.  Keeping hold repair off the spares' scan links would also leave shift-mode hold at FF unfixable where a spare's leaf and its neighbour's drift apart.
      - high
-     - Fixed.  The spares are created unmarked.  Their gates lie on no timing path, threshold recovery swaps only SLVT cells while the spares are RVT, and the report of every stage fails if a spare's master has changed.  The tree, the restitch and hold repair treat their clock and scan pins like any chain flop's, and the ECO's chain insertion passes over a link whose next flop is a spare.
+     - Fixed.  The spares are created unmarked and placed FIRM on legal sites.  Their gates lie on no timing path, placement holds their tie nets, threshold recovery swaps only SLVT cells while the spares are RVT, and the report of every stage fails if a spare's master has changed.  The tree, the restitch and hold repair treat their clock and scan pins like any chain flop's, and the ECO's chain insertion passes over a link whose next flop is a spare.
      - the base build with spares through routing; shift-mode hold at FF in the sign-off; the scan shift simulation of all three revisions; the functional ECO's figures on the new base
    * - SC3
      - The grid misses its coverage and count.  At a 35 um pitch the centre of a grid square is 35 um (Manhattan) from its four groups, over the 30 um target.  A channel without groups has sites about 84 um from the band, and the west margin's corners are about 86 um away.  42 groups of 13 cells are 0.6% of 92,651 cells, not 1%.
      - medium
-     - Fixed.  The grid has a pitch of 28 um over the whole standard-cell area, channels and margins included, and groups are added where narrow parts leave sites out of reach.
+     - Fixed.  The grid has a pitch of 28 um over the whole standard-cell area, channels and margins included, and groups are added where narrow parts leave sites out of reach.  The base has 85 groups (58 on the grid, 27 for reach) and 1,105 spare cells, 1.18% of the placed cells, and its farthest site is 29.1 um from a group's centre (runs/016).  The plan's 65 groups counted grid points alone.
      - the spare reach figure of the floorplan check (every site's distance to its nearest group, and the count by cell type) on the placed and final layouts, and its bad case (``make check-spares-bad``), which leaves out the group nearest the least covered site and fails
    * - H4
      - The restitch in clock-tree order leaves each chain's tail polarity to whatever inverters repair built for the old last flop.  Release 1.1 corrected it by a stage after routing that removes a routed inverter (runs/014).
      - medium
      - Fixed at the cause, in the clock stage.  Each chain ends at the farthest of its tail's repeaters from which the scan output is reached through an even number of inverters, and the repeaters before it are removed.  The database that routing writes is the final one, and the scan tail stage is gone.
-     - ``make scan-shift`` on all three final layouts
+     - ``make scan-shift`` on all three final layouts: 8 of 8 chains on each (runs/016)
    * - H5
      - The largest transition at a clock-tree pin was 195.3 ps at SS, 194.5 ps at TT and 197.7 ps at FF on the release 1.1 base.  Being the same at every corner, it is the RC of a long trunk or feed net with too few repeaters, not a weak cell.  The constraints set no clock-path transition limit, so only the library's 320 ps held the tree.
      - medium
-     - Fixed.  The constraints limit the clock-path transition to 100 ps on both clocks in both modes, the tree is built to meet the limit at SS, and the clock figures fail on any tree pin over it.
+     - Fixed.  The constraints limit the clock-path transition to 100 ps on both clocks in both modes, the tree is built to meet the limit at SS, and the clock figures fail on any tree pin over it.  The trunk halves now carry only their columns, the register gates hang on drivers of their own at the split with their balance buffers spread along the way, and the feed's repeater stands at 0.55 of the way.  The largest tree-pin transition of the release 1.2 base is 86.9 / 86.6 / 89.8 ps at SS / TT / FF on the sign-off's parasitics (runs/016).
      - the sign-off's electrical check against the constraints' limit; ``make clock-figures`` and its bad case

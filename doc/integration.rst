@@ -1,14 +1,17 @@
 Bismite-SFA integration notes
 =============================
 
-The block ``sfa`` is delivered in two revisions with the same outline, pins,
-supply straps, clock tree and scan ports.  The base revision is the design
-frozen at netlist freeze, with the clock gates of release 1.1.  The ECO
-revision adds the clamp of the metric sums and the ``STATUS.SATURATED``
-flag by a functional ECO on the base revision's routed database.  Figures
-below name the run that made them: release 1.0's come from runs 009 and
-010, release 1.1's from runs/014.  Power and drop are estimates, because
-the macros have typical-only views and stated power.
+The block ``sfa`` is delivered in three revisions with the same outline,
+pins, supply straps, clock tree and scan ports.  The base revision is the
+design frozen at netlist freeze, with the clock gates of release 1.1 and
+the spare cells of release 1.2.  The ECO revision adds the clamp of the
+metric sums and the ``STATUS.SATURATED`` flag by a functional ECO on the
+base revision's routed database.  The metal-only revision makes that flag
+write-one-to-clear by rewiring spare cells of the ECO revision in the metal
+layers alone.  Figures below name the run that made them: release 1.0's
+come from runs 009 and 010, release 1.1's from runs/014, release 1.2's from
+runs/016.  Power and drop are estimates, because the macros have
+typical-only views and stated power.
 
 Clocks
 ------
@@ -17,41 +20,54 @@ Both clocks enter at their ports and are balanced inside the block.  The
 element, report and APB budgets below are taken from the mean arrival of
 each clock at its registers, so the front end and the report processor must
 launch and capture against a clock delayed by that mean arrival at the same
-corner.  Release 1.1 is a drop-in replacement for release 1.0: its mean
-arrivals are within 2.8 ps of release 1.0's at every corner.
+corner.  Release 1.2 is a drop-in replacement for release 1.0: the mean
+arrivals of each of its revisions are within 5 ps of release 1.0's at every
+corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - mean arrival SS / TT / FF, release 1.0 (run 009)
-     - mean arrival SS / TT / FF, release 1.1 base (runs/014)
+   * - clock, mean arrival SS / TT / FF
+     - release 1.0 (run 009)
+     - release 1.1 base (runs/014)
+     - release 1.2 base (runs/016)
+     - release 1.2 ECO (runs/016)
+     - release 1.2 metal (runs/016)
    * - ``clk`` (port ``clk``, 943 ps)
      - 322.2 / 261.8 / 230.3 ps
      - 324.3 / 264.2 / 233.1 ps
+     - 326.6 / 262.2 / 228.4 ps
+     - 326.7 / 262.3 / 228.5 ps
+     - 326.8 / 262.4 / 228.5 ps
    * - ``pclk`` (port ``apb_pclk``, 10 ns)
      - 90.2 / 68.1 / 56.2 ps
      - 90.6 / 68.8 / 57.4 ps
+     - 87.3 / 66.3 / 55.1 ps
+     - 87.5 / 66.4 / 55.2 ps
+     - 92.0 / 69.4 / 57.8 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - clock, release 1.1 base (runs/014)
+   * - clock, release 1.2 base (runs/016)
      - insertion delay SS / TT / FF
      - clock-pin slew SS / TT / FF
+     - largest tree-pin transition SS / TT / FF
    * - ``clk``
-     - 340.2 / 273.6 / 241.9 ps
-     - 49.7 / 37.7 / 34.2 ps
+     - 344.4 / 274.9 / 243.9 ps
+     - 46.6 / 34.0 / 30.5 ps
+     - 86.9 / 86.6 / 89.8 ps
    * - ``pclk``
-     - 92.9 / 71.3 / 60.1 ps
-     - 34.2 / 24.9 / 20.6 ps
+     - 91.3 / 70.5 / 59.6 ps
+     - 31.9 / 23.0 / 19.3 ps
+     - 55.0 / 42.7 / 38.7 ps
 
-The mean arrivals are the sign-off's.  The insertion delays are the
-largest arrival at a register, from the project's clock figures on the
-sign-off's parasitics, midway between early and late; with the derates the
-latest ``clk`` register reads 364.6 ps at SS (368.1 ps in release 1.0).
-Every macro clock pin arrives earlier than in release 1.0, by at least
-7.9 ps at SS and 2.0 ps at FF.  The block was closed with a clock
+The arrivals and transitions are the project's clock figures on the
+sign-off's parasitics.  The insertion delays are the largest arrival at a
+register, midway between early and late.  Every macro clock pin of the base
+revision arrives earlier than in release 1.0, by at least 15.4 ps at SS and
+7.4 ps at FF.  The constraints limit every clock-tree pin to a 100 ps
+transition.  The block was closed with a clock
 uncertainty of 28 ps for setup and 8 ps for hold on both clocks, and with
 derates of 5% on cells and wires (10% on the macros).  The two clocks are
 asynchronous; every crossing is synchronized inside the block.
@@ -136,23 +152,144 @@ chain is checked to shift through on the final netlist of each revision.
    :header-rows: 1
 
    * - chain
-     - flops, base
-     - flops, ECO
-   * - 0, 1, 3, 4, 5, 6
-     - 1,911 each
-     - 1,911 each
-   * - 2
-     - 1,911
-     - 1,912
+     - flops, base (runs/016)
+     - flops, ECO and metal-only (runs/016)
+   * - 0, 1, 5
+     - 1,934 each
+     - 1,934 each
+   * - 2, 4, 6
+     - 1,935 each
+     - 1,935 each
+   * - 3
+     - 1,934
+     - 1,935
    * - 7
-     - 330
-     - 332
+     - 336
+     - 338
+
+The chains hold the 170 spare flops of the base with the registers, the
+spare flops on ``pclk`` in chain 7.  The metal-only revision keeps the ECO
+revision's chains, and a spare flop that it uses keeps its place in them.
 
 Release 1.1 stitches the chains on ``clk`` again in the clock tree's order,
 so the order of flops in chains 0 to 6 differs from release 1.0's.  The
-chain file of each build lists it.  The ECO's flag flop is on chain 2 and
+chain file of each build lists it.  The ECO's flag flop is on chain 3 and
 both flops of its synchronizer are on
 chain 7.  No chain ends on a synchronizer's first stage.
+
+Spare cells
+-----------
+
+The base revision holds 85 groups of spare cells, 1,105 cells in all (1.18%
+of the 93,404 placed cells), which the ECO revision leaves unused and in
+place.  A change after tapeout can use them in the metal layers alone, as
+the metal-only revision does.  Each group holds one ``TIELOx1``, two
+``INVx2``, one each of ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``AO21x1``, ``OA21x2``, ``XOR2x1`` and ``BUFx4f``, and two ``SDFHx1``, all
+RVT.  Group ``NN``'s cells are named ``spare_NN_*`` and its tie net
+``spare_NN_low``; every gate input and both flops' D are on that net, gate
+outputs are open.  The flops sit in the scan chains of their clock on
+ungated leaves of its tree.  Every standard-cell site lies within 29.1 um
+(Manhattan) of a group's centre, and the six groups nearest the APB
+registers (5.7 to 53.4 um from their centre) have one flop on ``pclk``.
+
+.. generated by scripts/spare_map from the final DEF of runs/016 (base revision, the same in the ECO and metal revisions)
+
+.. csv-table::
+   :header: "group", "centre x (um)", "centre y (um)", "flop_0", "flop_1"
+
+   spare_00, 16.2, 15.9, clk, clk
+   spare_01, 72.2, 15.9, clk, clk
+   spare_02, 268.2, 15.9, clk, clk
+   spare_03, 324.2, 15.9, clk, clk
+   spare_04, 16.2, 44.0, clk, clk
+   spare_05, 72.2, 44.0, clk, clk
+   spare_06, 268.2, 44.0, clk, clk
+   spare_07, 324.2, 44.0, clk, clk
+   spare_08, 16.2, 72.1, clk, clk
+   spare_09, 72.2, 72.1, clk, clk
+   spare_10, 268.2, 72.1, clk, clk
+   spare_11, 324.2, 72.1, clk, clk
+   spare_12, 16.2, 99.9, clk, clk
+   spare_13, 44.2, 99.9, clk, clk
+   spare_14, 72.2, 99.9, clk, clk
+   spare_15, 100.2, 99.9, clk, clk
+   spare_16, 128.3, 99.9, clk, clk
+   spare_17, 156.2, 99.9, clk, clk
+   spare_18, 184.2, 99.9, clk, clk
+   spare_19, 212.2, 99.9, clk, clk
+   spare_20, 240.2, 99.9, clk, clk
+   spare_21, 324.2, 99.9, clk, clk
+   spare_22, 16.2, 128.0, clk, clk
+   spare_23, 44.2, 128.0, clk, clk
+   spare_24, 72.2, 128.0, clk, clk
+   spare_25, 100.2, 128.0, clk, clk
+   spare_26, 240.2, 128.0, clk, clk
+   spare_27, 324.2, 128.0, clk, clk
+   spare_28, 16.2, 156.1, clk, clk
+   spare_29, 44.2, 156.1, clk, clk
+   spare_30, 72.2, 156.1, clk, clk
+   spare_31, 100.2, 156.1, clk, clk
+   spare_32, 240.2, 156.1, clk, clk
+   spare_33, 324.2, 156.1, clk, clk
+   spare_34, 16.2, 184.1, clk, clk
+   spare_35, 44.2, 184.1, clk, clk
+   spare_36, 72.2, 184.1, clk, clk
+   spare_37, 100.2, 184.1, clk, clk
+   spare_38, 128.3, 184.1, clk, clk
+   spare_39, 156.2, 184.1, clk, clk
+   spare_40, 184.2, 184.1, clk, clk
+   spare_41, 212.2, 184.1, clk, clk
+   spare_42, 240.2, 184.1, clk, clk
+   spare_43, 268.2, 184.1, clk, pclk
+   spare_44, 296.2, 184.1, clk, pclk
+   spare_45, 324.2, 184.1, clk, pclk
+   spare_46, 16.2, 211.9, clk, clk
+   spare_47, 72.2, 211.9, clk, clk
+   spare_48, 268.2, 211.9, clk, pclk
+   spare_49, 324.2, 211.9, clk, pclk
+   spare_50, 16.2, 240.0, clk, clk
+   spare_51, 72.2, 240.0, clk, clk
+   spare_52, 268.2, 240.0, clk, clk
+   spare_53, 324.2, 240.0, clk, clk
+   spare_54, 16.2, 268.1, clk, clk
+   spare_55, 72.2, 268.1, clk, clk
+   spare_56, 268.2, 268.1, clk, clk
+   spare_57, 324.2, 268.1, clk, clk
+   spare_58, 169.7, 16.5, clk, clk
+   spare_59, 169.7, 256.5, clk, clk
+   spare_60, 286.7, 111.5, clk, clk
+   spare_61, 145.7, 143.6, clk, clk
+   spare_62, 196.7, 141.5, clk, clk
+   spare_63, 171.7, 57.5, clk, clk
+   spare_64, 286.7, 144.4, clk, clk
+   spare_65, 169.7, 223.6, clk, clk
+   spare_66, 347.7, 123.7, clk, clk
+   spare_67, 347.7, 159.6, clk, clk
+   spare_68, 347.7, 245.4, clk, clk
+   spare_69, 165.7, 116.6, clk, clk
+   spare_70, 339.7, 90.5, clk, clk
+   spare_71, 183.7, 158.5, clk, clk
+   spare_72, 287.7, 90.5, clk, clk
+   spare_73, 162.7, 29.4, clk, clk
+   spare_74, 259.7, 115.6, clk, clk
+   spare_75, 341.7, 183.6, clk, pclk
+   spare_76, 124.7, 139.6, clk, clk
+   spare_77, 83.7, 6.5, clk, clk
+   spare_78, 83.7, 47.5, clk, clk
+   spare_79, 162.7, 63.5, clk, clk
+   spare_80, 219.7, 157.4, clk, clk
+   spare_81, 263.7, 156.6, clk, clk
+   spare_82, 125.9, 156.6, clk, clk
+   spare_83, 83.7, 231.7, clk, clk
+   spare_84, 347.7, 260.5, clk, clk
+
+The metal-only revision uses 89 of the spares: 4 ``SDFHx1`` (one on
+``pclk``), 23 ``NOR2x1``, 21 ``NAND2x1``, 15 ``INVx2``, 14 ``OA21x2``, 5
+``AO21x1``, 5 ``AOI21x1`` and 2 ``OAI21x1`` (runs/016).  A used flop keeps
+its instance name; its output net carries the register's name
+(``u_apb.clear_request``, ``u_clear_sync.stage``, ``u_clear_sync.q``,
+``u_metric.clear_seen``).
 
 Revisions
 ---------

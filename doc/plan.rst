@@ -1165,9 +1165,12 @@ Clocking
 
 ``clk`` enters at the west edge at the band's middle height, and its trunk
 is placed by script.  A root buffer beside the port drives a feed along the
-band's middle, through one repeater, to the point halfway between the outer
-columns.  There one driver takes the trunk west and one takes it east, to a
-column buffer at each of the three pin channels and one in the east strip.
+band's middle, through one repeater at 0.55 of the way, to the point halfway
+between the outer columns.  There one driver takes the trunk west and one
+takes it east, to a column buffer at each of the three pin channels and one
+in the east strip, and two further drivers take the register gates, one
+for each side.  Each gate's balance buffers are spread along its way from
+that point.
 Each column buffer branches up to a tap just inside the channel's north
 mouth, down to one just inside its south mouth, and to one in the band
 beside it, which makes twelve taps.  The root, repeater and trunk drivers
@@ -1178,9 +1181,12 @@ times the mean count of all registers, those behind gates included, because
 a tap of over about 900 registers needs one more level of tree.  Counted
 over the free registers alone, which are about 1,400 with the register
 gates, the room was 144 and far registers went to far taps.  The 22 register
-gates hang on the trunk half that passes them, because below a column the
+gates hang on the gate drivers at the split, because below a column the
 detector's and the IDFT lanes' branches of 900 to 2,600 registers ended 80
-ps after the free taps.  The tree builder then
+ps after the free taps.  On the trunk halves themselves, each half drove
+290 to 360 um of wire to 11 to 15 pins, and its far pins had edges of 160
+to 195 ps at the sign-off's extraction, the wire's RC, the same at every
+corner.  The tree builder then
 grows a tree below each tap and gate alone, with SLVT buffers and a skew
 bound of 30 ps.  Those trees end at different times, since they differ in
 size and spread, so buffers go in front of each tap or gate whose latest
@@ -1220,8 +1226,14 @@ wide rule.
 The front end and the report processor are matched to release 1.0's mean
 clock arrival at the registers.  A tree that is faster gets buffers between
 the port and the root, each of the size that brings the mean arrival of
-each clock nearest release 1.0's at SS and FF, before the macro feeds are
-built.
+each clock nearest its aim at SS and FF, before the macro feeds are built.
+The aims are the stage's estimates on placement, so they are release 1.0's
+sign-off means less the gain of this trunk from the clock-tree stage to the
+sign-off's extraction: 288.7 and 192.2 ps for ``clk`` at SS and FF, and
+release 1.0's own stage figures, 89.4 and 51.8 ps, for ``pclk``.  The
+repeated trunk gains 33.5 and 38.1 ps there, where release 1.0's gained
+40.8 and 44.3 ps, and its first build, aimed at release 1.0's stage
+figures, came 8.6 to 9.8 ps early (runs/016).
 
 The budget for insertion delay is 350 ps at the slow corner, matched to the
 front end and the report processor, with 300 ps as the aim.  On the
@@ -1373,7 +1385,10 @@ the pitch, so the grid alone leaves some sites out of reach.  The flow
 samples the standard-cell area every 1 um and adds groups one at a time.
 Each is placed within half a pitch of the sample farthest from any group,
 at the point that brings the most samples into reach, until every sample
-is in reach.  The stage stops with an error where no group fits.
+is in reach.  The stage stops with an error where no group fits.  On the
+release 1.2 base the grid places 58 groups and 27 more are added for
+reach: 85 groups, 1,105 cells or 1.18% of the placed cells, with every
+site within 29.1 um of a group's centre (runs/016).
 
 Every standard-cell site must lie within 30 um (Manhattan) of the centre of
 a group.  The flow places the groups for 28.5 um, because it samples the
@@ -1562,7 +1577,13 @@ Mapping.  The twice-patched RTL (the ECO patch, then the metal patch) is
 synthesized onto the cell types of the spare groups alone: the ten gate
 types, the tie cells and ``DFFHQNx1``, all RVT.  Its changed cones are
 found as for the functional ECO, by comparing this netlist with the ECO
-revision's final netlist by simulation response.  The metal stage then
+revision's final netlist by simulation response.  Only the registers of
+the APB unit, the metric unit and the flag's synchronizer may take a new
+input, because a synthesis onto ten cell types builds the other units anew
+and some of their registers then differ on states that no run reaches.  A
+quarter of the patterns hold the address at 0 and the select high, since a
+read of ``ID`` is too rare under random values to show the new revision
+field.  The metal stage then
 maps each patched cell onto a free spare of the ECO revision's routed
 database.  A spare is free while its data inputs are still on its group's
 tie net and, for a gate, while its output is open.  Registers are mapped
@@ -1577,7 +1598,8 @@ spares that its neighbours in the patch have already taken.
 Connections.  The spares' inputs come off the tie net and take their
 patched nets.  An input tied to 0 stays on the tie net, and one tied to 1
 is refused, since the groups hold tie-low cells only.  A spare flop drives
-its patched net from its own output net, which keeps its scan load.  The
+its patched net from its own output net, which keeps its scan load and
+takes the register's name, by which the crossings and checks know it.  The
 changed endpoints of the ECO revision take their new nets, and a net left
 without loads is removed, while its driver stays in place with its output
 open.  No cell is sized or buffered.
@@ -1607,3 +1629,10 @@ slack at FF of the paths through the spares used, in the functional and
 shift modes.  The revision is signed off under the same limits as the
 others, with equivalence to the twice-patched RTL, the bench with the
 clear's cases, and the new synchronizer among the declared crossings.
+
+The mapping chooses spares by distance alone.  In release 1.2 the flag's
+new input path runs from the late carry of the metric add through four
+spare gates of x1 drive in groups up to 55 um apart, and misses setup by
+167.5 ps at SS, where the ECO revision's own path has +47.3 ps (runs/016).
+A mapping that weighs each spare by the slack of the paths through it, or
+a flag path built from a single gate behind the carry, is still to come.

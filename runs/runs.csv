@@ -35,3 +35,11 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 014_release_1_1_signoff,ECO final (cone copy corrected),1,19.5,0.0,23.0,8.2,0,0,13472.4,93538,4.7,432b766
 014_release_1_1_signoff,final (scan tail stage),1,15.0,0.0,23.0,8.2,0,0,13385.8,92651,4.1,290c5b4
 014_release_1_1_signoff,ECO final (scan tail stage),1,19.7,0.0,23.0,8.2,0,0,13466.7,93514,4.7,290c5b4
+015_spare_cells,final (spares held in place; route aim +20 ps),1,31.8,0.0,24.6,9.4,0,0,13588.2,94647,3.4,9aacb5e
+015_spare_cells,final (route aim 0 ps; trial),1,15.5,0.0,24.8,9.6,0,0,,,4.9,9aacb5e with ROUTE_SETUP_MARGIN=0
+015_spare_cells,final (route aim +10 ps; trial),1,25.6,0.0,24.6,9.4,0,0,,,4.5,9aacb5e with ROUTE_SETUP_MARGIN=10
+015_spare_cells,final (trunk of finding H5; trial),1,27.5,0.0,25.7,9.4,0,0,13499.3,93626,4.0,740f303 from the placement of 36f5e96
+016_release_1_2_signoff,final (first clean checkout),1,26.5,0.0,24.2,8.8,0,0,13534.9,94000,3.9,f727735
+016_release_1_2_signoff,final,1,27.5,0.0,27.2,10.8,0,0,13482.8,93404,4.1,424a45d
+016_release_1_2_signoff,ECO final,1,27.4,0.0,27.2,9.9,0,0,13573.4,94343,4.8,424a45d
+016_release_1_2_signoff,metal final,1,-213.6,-313.1,27.2,9.8,0,0,13573.4,94343,4.8,424a45d

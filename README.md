@@ -12,13 +12,16 @@ two subframe buffers of six 256x256 banks, ten 128x64 register files (IDFT
 working memory and hypothesis metrics), the channel-estimate memory and the
 twiddle table.
 
-![routed layout of release 1.1's base revision (runs/014)](doc/layout.png)
+![routed layout of release 1.2's base revision (runs/016)](doc/layout.png)
 
-Two revisions ship. The base revision's function was frozen at netlist
+Three revisions ship. The base revision's function was frozen at netlist
 freeze (commit 3686320); release 1.1 adds clock gates that leave it
-unchanged at every port and in every register. The ECO revision clamps the
-metric sums at full scale and adds the sticky `STATUS.SATURATED` flag, made
-by a scripted functional ECO on the base revision's routed database.
+unchanged at every port and in every register, and release 1.2 a reserve of
+spare cells. The ECO revision clamps the metric sums at full scale and adds
+the sticky `STATUS.SATURATED` flag, made by a scripted functional ECO on the
+base revision's routed database. The metal-only revision makes that flag
+write-one-to-clear and reads 0x02 in `ID` bits 7:0; it is made from the ECO
+revision's routed database by rewiring spare cells in M1 to M7 alone.
 
 ## Releases
 
@@ -26,10 +29,42 @@ by a scripted functional ECO on the base revision's routed database.
 |---|---|---|---|
 | 1.0 | 4fee274 | netlist freeze, closure findings C1 and C2, the functional ECO, views and integration notes | SIGNOFF PASS on both revisions; 208.6 mW; setup +35.8 ps, hold +1.4 ps; 341.0 ps insertion delay; 2,755 hold buffers; 16.9% SLVT (runs 009 to 011) |
 | 1.1 | 2a0429a | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order with a scan tail stage after routing, threshold recovery; the ECO run again on the new base | SIGNOFF PASS on both revisions from a clean checkout and with `--release`; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
+| 1.2 (open) | not yet released; build of 424a45d | spare-cell groups in the base, the metal-only revision of the STATUS clear and ID 0x02, chain ends chosen at the clock stage (H4), clock-path transition held to 100 ps (H5), the ECO run again on the new base | clean checkout of 424a45d: SIGNOFF PASS on the base revision (setup +35.7 ps, hold +10.1 ps, 111.2 mW, 897 hold buffers, 4.1% SLVT); the ECO revision failed one hold end (-4.5 ps, mended after); the metal-only revision fails slack and slew on its spare paths; `--release` not run (runs/015, runs/016) |
 
 Release 1.0 stays buildable from its commit. Its RTL is also kept as
 patches/release_1_0.patch, against which `make trace-release` and `make
-compare-registers` check release 1.1's RTL.
+compare-registers` check release 1.1's RTL. Release 1.1 stays buildable from
+its commit too.
+
+## Release 1.2
+
+Release 1.2 designs a spare-cell reserve into the base revision and uses it
+for a third revision made in the metal layers alone. 85 groups of 13 RVT
+cells (a tie-low cell, two inverters, NAND2, NOR2, AOI21, OAI21, AO21,
+OA21, XOR2, a strong buffer and two scan flops) stand on a 28 um grid over
+the standard-cell area, with further groups where channels and strips are
+narrower than the pitch, so that no site is more than 30 um from a group.
+The spare flops hang on ungated leaves of their clock and sit in the scan
+chains with D tied low. The ECO revision is built again on this base by
+the same patches and uses no spare.
+
+The metal-only revision (`sfa_metal`) makes `STATUS.SATURATED`
+write-one-to-clear (a one-cycle request in the APB domain, a two-flop
+synchronizer and an edge detector in the core domain, finding SC1) and
+reads 0x02 in the revision field of `ID`. Its twice-patched RTL is
+synthesized onto the spare groups' cell types, the changed cones are mapped
+onto the nearest free spares of the ECO revision's routed database, and
+only the nets whose pins changed are routed again: every cell, fill
+included, keeps its place and master, and only M1 to M7 and V1 to V6
+change.
+
+Two findings of the hand-off review of release 1.1 are fixed. The scan
+chains' ends are chosen at the clock stage so that the routed database is
+final (H4), and the clock-path transition is held to 100 ps on both clocks
+in both modes by the constraints, a trunk whose halves carry only their
+columns while the clock gates take drivers of their own, and the own clock
+figures (H5). The clock-tree stage aims the mean arrival at release 1.0's
+sign-off means less this trunk's own gain to the sign-off (runs/016).
 
 ## Release 1.1
 
@@ -61,68 +96,115 @@ runs/signoff.csv (runs/014).
 
 ## Targets and results
 
-Figures come from the base revision's whole sign-off in runs/014 (from a
-clean checkout) and the project's own scripts on the same layout, unless
-the source column says otherwise. Release 1.0's figures are runs 009 and 010.
+Figures come from the base revision's whole sign-off in runs/016 (from a
+clean checkout of 424a45d) and the project's own scripts on the same
+layout, unless the source column says otherwise. Release 1.0's figures are
+runs 009 and 010, release 1.1's runs/014.
 
-| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | source |
-|---|---|---|---|
-| core clock 1.06 GHz at SS, 28 ps setup uncertainty | setup +35.8 ps | setup +20.8 ps | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty | +1.4 ps | +7.4 ps | sign-off slack |
-| power at the workload's activity, at most 150 mW | 208.6 mW | 110.6 mW (estimate: typical-only macro views) | sign-off power |
-| standard cells at most 19 mW | 25.4 mW | 15.9 mW | own power by class |
-| core insertion delay at most 350 ps at SS | 342.5 ps | 340.2 ps | own clock figures, sign-off parasitics |
-| mean clk arrival SS / TT / FF within 5 ps of release 1.0 | 322.2 / 261.8 / 230.3 ps | 324.3 / 264.2 / 233.1 ps | sign-off clocks |
-| mean pclk arrival SS / TT / FF within 5 ps of release 1.0 | 90.2 / 68.1 / 56.2 ps | 90.6 / 68.8 / 57.4 ps | sign-off clocks |
-| macro clock pins no later than release 1.0 at SS and FF | | all earlier, by at least 7.9 and 2.0 ps | own clock figures |
-| hold buffers fewer than release 1.0 | 2,755 | 1,115 | own hold-buffer count |
-| SLVT share no more than release 1.0 (and at most 32%) | 16.9% | 4.1% | own SLVT share |
-| clock-pin slew within 60 ps at TT | 36.6 ps | 37.7 ps | own clock figures |
-| static IR drop at most 3% per rail | 1.77% | 1.06% | sign-off ir |
-| DRC, LVS | pass | pass | sign-off drc, lvs |
-| fully allocated subframe within 1,060,000 cycles | 848,405 | 848,405 | bench workload |
-| planned size about 94,000 placed cells | 95,657 | 92,651 | flow report of the final layout |
-| mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
+| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | release 1.2 base (runs/016) | source |
+|---|---|---|---|---|
+| core clock 1.06 GHz at SS, 28 ps setup uncertainty; release 1.2 at least +15 ps | setup +35.8 ps | setup +20.8 ps | setup +35.7 ps | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty; release 1.2 at least +5 ps | +1.4 ps | +7.4 ps | +10.1 ps | sign-off slack |
+| power at the workload's activity, at most 150 mW | 208.6 mW | 110.6 mW | 111.2 mW (estimate: typical-only macro views) | sign-off power |
+| standard cells at most 16.5 mW (release 1.2) | 25.4 mW | 15.9 mW | 16.53 mW, missed by 0.03 mW (pending) | own power by class |
+| core insertion delay at most 350 ps at SS | 342.5 ps | 340.2 ps | 344.4 ps | own clock figures, sign-off parasitics |
+| mean clk arrival SS / TT / FF within 5 ps of release 1.0 | 322.2 / 261.8 / 230.3 ps | 324.3 / 264.2 / 233.1 ps | 326.6 / 262.2 / 228.4 ps | own clock figures, sign-off parasitics |
+| mean pclk arrival SS / TT / FF within 5 ps of release 1.0 | 90.2 / 68.1 / 56.2 ps | 90.6 / 68.8 / 57.4 ps | 87.3 / 66.3 / 55.1 ps | own clock figures, sign-off parasitics |
+| macro clock pins no later than release 1.0 at SS and FF | | all earlier, by at least 7.9 and 2.0 ps | all earlier, by at least 15.4 and 7.4 ps | own clock figures |
+| clock-tree pin transition at most 100 ps, every corner and mode | | 195.3 / 194.5 / 197.7 ps | 86.9 / 86.6 / 89.8 ps | own clock figures |
+| clock-pin slew within 60 ps at TT | 36.6 ps | 37.7 ps | 34.0 ps | own clock figures |
+| hold buffers at most 1,300 (release 1.2) | 2,755 | 1,115 | 897 | own hold-buffer count |
+| SLVT share at most 6% (release 1.2) | 16.9% | 4.1% | 4.1% | own SLVT share |
+| spare cells about 1%, every site within 30 um of a group | | none | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | own floorplan check |
+| static IR drop at most 3% per rail | 1.77% | 1.06% | 1.54% | sign-off ir |
+| DRC, LVS | pass | pass | pass | sign-off drc, lvs |
+| fully allocated subframe within 1,060,000 cycles | 848,405 | 848,405 | 848,405 | bench workload |
+| planned size about 94,000 placed cells | 95,657 | 92,651 | 93,404 | flow report of the final layout |
+| mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
 
-The ECO revision of release 1.1 (runs/014, from the clean checkout of
-290c5b4): SIGNOFF PASS, 29 checks, frozen 6 of 6; 0 cells of the base moved
-or resized, 1,073 added and 210 removed; setup +28.2 ps and hold +5.7 ps at
-sign-off; 110.6 mW (standard cells 16.0 mW); mean `clk` arrival 324.8 /
-264.6 / 233.4 ps; latest register 341.0 ps at SS; 1,102 hold buffers; 4.7%
-SLVT; metric loop +40.0 ps at SS (`make metric-loop`, the flow's
-extraction).
+The ECO revision of the same clean checkout (runs/016) failed its sign-off
+on one hold endpoint: the scan link that the ECO inserts ahead of the
+flag's flop read -4.5 ps at FF, having met the ECO stage's 5 ps margin on
+the router's estimates. Every other check passed: frozen 6 of 6 with 0
+cells of the base moved or resized, 1,248 added and 309 removed; setup
++35.7 ps; 111.2 mW; mean `clk` arrival 326.7 / 262.3 / 228.5 ps and `pclk`
+87.5 / 66.4 / 55.2 ps; latest register 344.9 ps at SS; every macro pin
+earlier than release 1.0; 895 hold buffers; 4.8% SLVT; metric loop
++52.9 ps at SS (`make metric-loop`, the flow's extraction). The ECO stage
+now aims its hold repair at 15 ps; built in the main checkout, that gives hold +8.6 ps and setup +35.7 ps at sign-off (slack group only), 1,326 cells added and 973 hold buffers, and has not yet run from a clean checkout.
+
+The metal-only revision of that checkout used 89 spares (4 flops, 23
+NOR2, 21 NAND2, 15 inverters, 14 OA21, 5 AO21, 5 AOI21, 2 OAI21), rerouted
+171 nets and changed no cell; only M2 to M7 and V1 to V6 changed (`make
+metal-layers`). Its new paths miss setup: the flag's D input by 167.5 ps
+at SS in the function mode, and the flag's and `ID` bits' inputs their
+maximum delay by up to 218.1 ps in the shift mode (`make metal-paths`, the
+flow's extraction). Its sign-off (runs/016) failed slack (the
+flag's D by 167.0 ps at SS in the function mode and 246.9 ps in the shift
+mode, and the ECO revision's hold end) and electrical (44 pins over the
+320 ps slew limit at SS on nets that x1 spare gates drive far, worst
+516.1 ps); lock, design, bench, size, placement, structure, grid,
+crossings, frozen (10 of 10), parasitics, corners, macros, coverage, lvs,
+exceptions, constrained, clocks and sdc had passed when the session
+stopped, and the rest had not run. Both rows stand in signoff/pending.
 
 ## Power
 
 Power by class, in mW, from the sign-off's power table (`make
 power-classes`; runs/013 has the steps between).
 
-| class | release 1.0 (run 009) | release 1.1 (runs/014) |
-|---|---|---|
-| macros, stated (fixed) | 83.00 | 83.00 |
-| macro views (estimate) | 100.19 | 11.65 |
-| registers | 13.71 | 7.02 |
-| clock network | 7.18 | 4.76 |
-| other logic | 4.39 | 4.12 |
-| hold buffers | 0.15 | 0.02 |
-| total | 208.63 | 110.57 |
+| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/016) |
+|---|---|---|---|
+| macros, stated (fixed) | 83.00 | 83.00 | 83.00 |
+| macro views (estimate) | 100.19 | 11.65 | 11.65 |
+| registers | 13.71 | 7.02 | 7.01 |
+| clock network | 7.18 | 4.76 | 5.22 |
+| other logic | 4.39 | 4.12 | 4.08 |
+| hold buffers | 0.15 | 0.02 | 0.01 |
+| spare cells | | | 0.21 |
+| total | 208.63 | 110.57 | 111.18 |
+
+The spares cost 0.21 mW, 1,105 cells and 1.18% of the placed cells (about
+150 um2 of the 13,480 um2 of standard cells), and two of the 897 hold
+buffers stand on spare flops' scan links.
 
 ## Known weaknesses and open items
 
-Nothing stands in signoff/pending or tb/pending. These are known and not
-hidden:
+signoff/pending holds three rows: the metal-only revision's slack and
+electrical checks, and the base's standard-cell power of 16.53 mW against
+the 16.5 mW aim (an own figure). These are known and not hidden:
 
-- The scan chains' restitch in clock-tree order left three chains ending
-  inverted against the chain file, which only the own scan shift check
-  found, since the sign-off's equivalence compares with scan off. A scan
-  tail stage after routing now corrects any such tail (runs/014).
+- Release 1.2 is not complete. The metal-only revision misses setup on
+  the paths that it builds from spares: the flag's D input reads -167.0 ps
+  at SS in the function mode at sign-off (the ECO revision's own path there
+  has +47.3 ps), and -246.9 ps against its maximum delay in the shift mode;
+  nets that x1 spares drive far break the slew limit (516.1 ps at worst).
+  The late carry of the metric add reaches the flag through four spare
+  gates of x1 drive in groups up to 55 um apart, since the mapping takes
+  the nearest free spare of each type with no regard to timing or drive.
+  The ECO revision's one hold miss is mended in the main checkout but not
+  yet signed off from a clean checkout, and `signoff run --release` has
+  not run on any of the three configurations (runs/016).
+- The grid needs 85 groups and 1,105 spare cells (1.18% of the placed
+  cells), against the plan's estimate of about 65 groups and 850 cells,
+  which counted grid points alone; the channels, the east strip and the
+  margins along the macros need 27 more groups to bring every site within
+  30 um.
+- The cone finder that the ECO and the metal-only stage rest on matches
+  nets by simulation on random patterns. A change that shows only on rare
+  states can be missed: the first ECO on the spare base kept an old function
+  at 226 endpoints until matches were tied to the registers behind each net
+  (runs/015), and the metal-only stage needs a quarter of its patterns held
+  at an `ID` read to see its new revision field. `scripts/cones_left` and
+  the equivalence checks stand behind it.
+- The clock-tree stage matches the mean arrival on placement estimates,
+  aimed at release 1.0's sign-off means less this trunk's measured gain to
+  the sign-off; a change of the trunk needs the gain measured again
+  (runs/016).
 - The macros' share of the power saving rests on the views' flat clock-pin
   energy and on stated macro power: an estimate.
-- The macro pins now arrive 7.9 to 51.3 ps earlier than in release 1.0 at
-  SS (2.0 to 38.0 ps at FF). The target was no later; nearer would keep more
-  of the metric loop's slack in the ECO revision.
-- The clock tree's largest transition at a tree pin is 195 ps at SS, within
-  the constraints' limit; the clock-pin slew is 37.7 ps at TT.
+- The macro pins arrive earlier than in release 1.0, by at least 15.4 ps
+  at SS; the target was no later.
 - The APB-reset-alone run of the locked bench does not catch a settings
   gate that leaves out the APB reset, because the APB side sends the reset
   values again after release. `make compare-registers` (every register
@@ -143,9 +225,9 @@ hidden:
 
 | document | contents |
 |---|---|
-| doc/plan.rst | the specification: function, arithmetic, microarchitecture, cycle model, floorplan, grid, scan and the ECO revision |
+| doc/plan.rst | the specification: function, arithmetic, microarchitecture, cycle model, floorplan, grid, scan, spare cells, the ECO revision and the metal-only revision |
 | doc/interface.rst | ports, registers, record format and the outcome where requests meet |
-| doc/integration.rst | notes for chip integration: clocks, ports, resets, supplies, scan, revisions and views |
+| doc/integration.rst | notes for chip integration: clocks, ports, resets, supplies, scan, the spare-cell map, revisions and views |
 | doc/design_review.rst | review findings, their fixes and the runs that cover them |
 | runs/ | the runs table (runs/runs.csv), sign-off figures (runs/signoff.csv) and a record of each run that decided something |
 | tools/README.rst | which tool runs each step, and their versions |
@@ -155,23 +237,28 @@ hidden:
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the model's own checks, the sign-off command's lock, design, bench,
 coverage and mutants groups for the base revision and its lock, design and
-bench groups for the ECO revision, the flow through global placement with
-its constraint, macro and supply checks, the equivalence proof of that
-netlist against the RTL, the early sign-off on the placed layout of each
-revision, the floorplan and scan check with its bad cases, and release 1.1
-against release 1.0: the trace and register comparisons over the workload
-and the clock gate activity check with its bad case. It runs in four lanes
-side by side.
+bench groups for the ECO and metal-only revisions, the metal-only bench's
+and layer check's bad cases, the flow through global placement with its
+constraint, macro and supply checks, the equivalence proof of that netlist
+against the RTL, the early sign-off on the placed layout of each
+revision, the floorplan, scan and spare-grid check with its bad cases, and
+release 1.1 against release 1.0: the trace and register comparisons over
+the workload and the clock gate activity check with its bad case. It runs
+in four lanes side by side.
 
 | target | what it builds |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the base revision, one database and DEF per stage under build/sfa/, with the scan tail stage (5_3) between routing and final |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the base revision, one database and DEF per stage under build/sfa/; the spare groups go in after global placement |
 | `make eco` | the ECO revision from the base revision's final database, under build/sfa_eco/ |
 | `make eco-bench` | every run of the patched bench |
 | `make eco-eq` | the equivalence proof of the ECO's final netlist against the patched RTL |
 | `make eco-checks` | the project's own scripts on the ECO layout |
-| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and the constraints of both modes, for each revision in build/views/sfa/ and build/views/sfa_eco/ |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on signoff/sfa.toml and signoff/sfa_eco.toml, and the project's own scripts on both layouts (four-state reset, scan shift, SLVT share, clock-tree figures and arrivals against release 1.0, power by class, hold buffers, floorplan check) |
+| `make metal` | the metal-only revision from the ECO revision's final database, under build/sfa_metal/ |
+| `make metal-sources`, `make metal-bench`, `make metal-bench-bad` | the twice-patched RTL and bench, every run of that bench, and its bad case (a level clear) |
+| `make metal-layers`, `make metal-paths`, `make metal-eq` | the layers and cells that the metal-only revision changed against the ECO revision, its new paths' setup and hold, and the equivalence proof against the twice-patched RTL |
+| `make cones-left-bad` | the bad case of the cone finder's check of each patched revision against its synthesis, which runs when their final netlists are written |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and the constraints of both modes, for each revision in build/views/sfa/, build/views/sfa_eco/ and build/views/sfa_metal/ |
+| `make signoff` | the three revisions from a clean checkout, the sign-off command on signoff/sfa.toml, signoff/sfa_eco.toml and signoff/sfa_metal.toml, and the project's own scripts on the three layouts (four-state reset, scan shift, SLVT share, clock-tree figures and arrivals against release 1.0, power by class, hold buffers, floorplan and spare-grid check, and the metal-only revision's layers and paths) |
 | `make trace` | the prior and the restructured metric loop over the workload, compared cycle for cycle (runs/metric_loop_restructuring.rst) |
 | `make trace-release` | the RTL of this tree against release 1.0's, rebuilt from patches/release_1_0.patch, over the workload cycle for cycle |
 | `make release-patch` | patches/release_1_0.patch and the hashes of release 1.0's RTL files (tests/trace/release_1_0.sha256), from commit 4fee274 |
@@ -181,6 +268,7 @@ side by side.
 | `make activity` | each register group's change share and enable duty over a case (tests/power) |
 | `make power-classes`, `make hold-buffers` | power by class from the sign-off's table, and the hold-buffer count, against release 1.0 |
 | `make picture` | doc/layout.png from the base revision's final DEF |
+| `make metric-loop` | the metric loop's slack on the final layout of the base and ECO revisions |
 
 Required tools, all installed on the build machine: the sign-off command
 `signoff`; the synthesis, place-and-route, simulation and equivalence tools
