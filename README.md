@@ -145,8 +145,9 @@ mode, and the ECO revision's hold end) and electrical (44 pins over the
 320 ps slew limit at SS on nets that x1 spare gates drive far, worst
 516.1 ps); lock, design, bench, size, placement, structure, grid,
 crossings, frozen (10 of 10), parasitics, corners, macros, coverage, lvs,
-exceptions, constrained, clocks and sdc had passed when the session
-stopped, and the rest had not run. Both rows stand in signoff/pending.
+exceptions, constrained, clocks, sdc, gatesim, power and routing had
+passed when the run was stopped, and equiv, rtl, ir, drc and mutants had
+not run. Both rows stand in signoff/pending.
 
 ## Power
 
