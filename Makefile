@@ -90,7 +90,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/design.json constraints/sfa.sdc constraints/s
 		tools/tools.mk flow/unit_counts.py
 	$(MAKE) $@ BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
 
-$(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb flow/eco_cones.py
+$(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb flow/eco_cones.py flow/cone_bdd.py
 	python3 flow/eco_cones.py --base $(BUILD)/6_final.v --eco $(ECO_BUILD)/1_synth.v --ignore-port 'scan_out*' \
 		--tcl $@ > $(ECO_BUILD)/eco_cones.log || (tail -5 $(ECO_BUILD)/eco_cones.log; exit 1)
 	grep -v endpoint $(ECO_BUILD)/eco_cones.log
@@ -145,13 +145,16 @@ $(METAL_BUILD)/1_synth.v: $(METAL_SRC)/design.json constraints/sfa.sdc constrain
 # builds the other units anew too, and some of their registers then show a
 # different function on states outside any reachable one. A read of ID is too
 # rare under random values to show the new revision field, so a quarter of
-# the patterns make it.
+# the patterns make it. Four more draws count through every address and
+# strobe of the bus. The stage adds --resubstitute: an endpoint keeps its
+# base cone where one rewired pin near it gives the new function.
 METAL_CONES_FLAGS := --scope 'u_apb.*' --scope 'u_metric.*' --scope 'u_saturated_sync.*' \
-	--hold 'apb_paddr*=0' --hold 'apb_psel=1' --hold 'apb_penable=0' --hold 'apb_pwrite=0'
+	--hold 'apb_paddr*=0' --hold 'apb_psel=1' --hold 'apb_penable=0' --hold 'apb_pwrite=0' \
+	--enumerate 'apb_paddr*' --enumerate apb_psel --enumerate apb_penable --enumerate apb_pwrite
 
-$(METAL_BUILD)/metal_edits.tcl: $(METAL_BUILD)/1_synth.v $(ECO_BUILD)/6_final.odb flow/eco_cones.py
+$(METAL_BUILD)/metal_edits.tcl: $(METAL_BUILD)/1_synth.v $(ECO_BUILD)/6_final.odb flow/eco_cones.py flow/cone_bdd.py
 	python3 flow/eco_cones.py --base $(ECO_BUILD)/6_final.v --eco $(METAL_BUILD)/1_synth.v --ignore-port 'scan_out*' \
-		$(METAL_CONES_FLAGS) --tcl $@ > $(METAL_BUILD)/eco_cones.log || (tail -5 $(METAL_BUILD)/eco_cones.log; exit 1)
+		$(METAL_CONES_FLAGS) --resubstitute --tcl $@ > $(METAL_BUILD)/eco_cones.log || (tail -5 $(METAL_BUILD)/eco_cones.log; exit 1)
 	grep -v endpoint $(METAL_BUILD)/eco_cones.log
 
 $(METAL_BUILD)/5_route.odb: $(METAL_BUILD)/metal_edits.tcl $(ECO_BUILD)/6_final.odb flow/kit.tcl flow/settings.tcl \

@@ -7,6 +7,14 @@ base net with the same response. Every endpoint whose response differs (a
 register's or macro's input pin) gets the patched netlist's fan-in cone down
 to matched nets, and new registers come in whole. The result is a Tcl file
 of database edits for the ECO stage.
+
+With --resubstitute (the metal-only revision), a changed endpoint may
+instead keep its base cone and have one input pin of a base cell near it
+taken onto a net of the patched netlist, alone or combined with the pin's
+old net in one spare gate, where that needs fewer new cells: the late
+paths of a deep cone then stay as routed. Random values only suggest such a
+pin; the cone finder's run on the final netlist and the equivalence checks
+decide.
 """
 import argparse
 import fnmatch
@@ -14,8 +22,10 @@ import gzip
 import random
 import re
 import sys
-from collections import defaultdict
+from collections import ChainMap, defaultdict
 from pathlib import Path
+
+import cone_bdd
 
 KIT = Path("/opt/orfs/flow/platforms/asap7")
 MACROS = ["fakeram7_256x256", "fakeregfile_128x64", "fakeram_256x128", "fakeram7_256x32"]
@@ -218,14 +228,32 @@ def pattern():
     return even | (sparse << half) | (dense << (half + quarter))
 
 
-def patch(base, eco, directions, functions, ignored_ports, scope=None, held=()):
-    drawn = {}
+def counting(ports, block):
+    """Values of the listed ports in one block of patterns of a count
+    through every combination of them: pattern i of block k holds
+    combination k * PATTERNS + i."""
+    values = {}
+    for bit, port in enumerate(ports):
+        value = 0
+        for index in range(PATTERNS):
+            if ((block * PATTERNS + index) >> bit) & 1:
+                value |= 1 << index
+        values[port] = value
+    return values
+
+
+def draw(base, eco, directions, functions, held=(), fixed=None):
+    """Both netlists' responses to one draw of random values; ports in
+    fixed take the values given there."""
+    drawn = dict(fixed or {})
 
     # Held ports take their value in the last quarter of the patterns, so
     # that a state that random values seldom reach, such as a read of one
     # register, is met there.
     quarter = PATTERNS // 4
     held_bits = ((1 << quarter) - 1) << (PATTERNS - quarter)
+
+    drawn = {("port", port): value for port, value in drawn.items()}
 
     def seeds(key):
         if key not in drawn:
@@ -245,13 +273,18 @@ def patch(base, eco, directions, functions, ignored_ports, scope=None, held=()):
         return leaves[key]
 
     # Registers and macros take their values by name, and the patched
-    # netlist's new ones get values of their own. A net matches only a net
-    # with the same response that has every register, macro and port behind
-    # it too: a new function that differs from an old one only on rare
-    # patterns, such as a match of two wide values, had matched the old net
-    # and kept the old function in an ECO.
+    # netlist's new ones get values of their own.
     base_values, base_supports = simulate(base, directions, functions, seeds, leaf)
     eco_values, eco_supports = simulate(eco, directions, functions, seeds, leaf)
+    return base_values, base_supports, eco_values, eco_supports
+
+
+def patch(base, eco, directions, functions, ignored_ports, scope=None, held=()):
+    # A net matches only a net with the same response that has every
+    # register, macro and port behind it too: a new function that differs
+    # from an old one only on rare patterns, such as a match of two wide
+    # values, had matched the old net and kept the old function in an ECO.
+    base_values, base_supports, eco_values, eco_supports = draw(base, eco, directions, functions, held)
 
     # a base net for every response; a register's or a gate's output is
     # preferred to a buffer's
@@ -344,8 +377,369 @@ def patch(base, eco, directions, functions, ignored_ports, scope=None, held=()):
             continue
         new_cells.add(driver[0])
         stack += [n for p, n in connections.items() if directions[master].get(p) != "OUTPUT" and n]
-    return net_map, changed, new_cells
+    return net_map, changed, new_cells, (base_values, eco_values, base_supports, eco_supports)
 
+
+# Cells from an endpoint back that a rewired input may sit in: the late
+# arrivals of a deep cone are left as they are when a pin near the endpoint
+# can take the change.
+RESUB_LEVELS = 6
+# draws of random values that each rewired pin must hold on
+RESUB_DRAWS = 6
+# node budget of a rewired pin's proof by decision diagrams
+BDD_NODES = 500000
+# at most this many ports are counted through (four draws at 15)
+ENUMERATE_MAX = 16
+
+
+def evaluate(master, connections, directions, functions, values, forced=None):
+    """The output values of one cell, with some of its nets forced."""
+    mask = (1 << PATTERNS) - 1
+    scope = {}
+    for pin, net in connections.items():
+        if directions[master].get(pin) == "OUTPUT":
+            continue
+        if forced and pin in forced:
+            scope[pin] = forced[pin]
+        else:
+            scope[pin] = values.get(net, 0) if net else 0
+    scope["mask"] = mask
+    return {pin: eval(code, {}, scope) for pin, (code, _) in functions[master].items()}
+
+
+def new_cone(eco, directions, net_map, net, known):
+    """The patched netlist's cells that a net needs beyond the matched nets
+    and the cells already to be added."""
+    cells = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen or current in net_map or current is None:
+            continue
+        seen.add(current)
+        driver = eco.drivers.get(current)
+        if driver is None or driver[0] == "port":
+            return None
+        master, connections = eco.cells[driver[0]]
+        if boundary(master) or driver[0] in known:
+            continue
+        cells.add(driver[0])
+        stack += [n for p, n in connections.items() if directions[master].get(p) != "OUTPUT" and n]
+    return cells
+
+
+# How a rewired pin's new net may come from a net of the patched netlist:
+# the net itself, or one spare gate (two with an inverter) that combines it
+# with the pin's old net; with the number of gates each takes.
+COMBINATIONS = (("net", 0), ("not", 1), ("or", 1), ("and", 1), ("or_not", 2), ("and_not", 2))
+
+
+def combine(kind, old, value):
+    mask = (1 << PATTERNS) - 1
+    inverse = ~value & mask
+    return {"net": value, "not": inverse, "or": old | value, "and": old & value,
+            "or_not": old | inverse, "and_not": old & inverse}[kind]
+
+
+def build_combination(eco, net_map, kind, old, candidate, number):
+    """The gates of a combination, added to the patched netlist as spare
+    types: an OR as AO21 and an AND as OA21 with both first inputs on the
+    old net. Returns the net that the pin takes."""
+    if kind == "net":
+        return candidate
+    prefix = f"resub_{number}"
+    value = candidate
+    if kind in ("not", "or_not", "and_not"):
+        eco.cells[f"{prefix}_inv"] = ("INVx2_ASAP7_75t_R", {"A": candidate, "Y": f"{prefix}_inverse"})
+        eco.drivers[f"{prefix}_inverse"] = (f"{prefix}_inv", "Y")
+        value = f"{prefix}_inverse"
+        if kind == "not":
+            return value
+    base_net = f"{prefix}_old"
+    net_map[base_net] = old
+    master = "AO21x1_ASAP7_75t_R" if kind.startswith("or") else "OA21x2_ASAP7_75t_R"
+    eco.cells[f"{prefix}_gate"] = (master, {"A1": base_net, "A2": base_net, "B": value, "Y": f"{prefix}_net"})
+    eco.drivers[f"{prefix}_net"] = (f"{prefix}_gate", "Y")
+    return f"{prefix}_net"
+
+
+def resubstitute(base, eco, directions, functions, draws, supports, net_map, changed, new_cells):
+    """For each changed endpoint, a single input pin of a base cell near it
+    that, taken onto a net of the patched netlist, gives the endpoint its new
+    response on every pattern of every draw, when that net needs fewer new
+    cells than the endpoint's whole new cone. Only a cell whose output
+    reaches this endpoint alone may be rewired. The first draw finds the
+    candidates and the others must confirm them: a candidate that one draw
+    alone had confirmed left two endpoints wrong. As in the net match, the
+    endpoint must keep every register, macro and port that its new response
+    has behind it: six draws had confirmed a read multiplexer's output taken
+    onto an address decode, which no draw had read a register through."""
+    base_supports, eco_supports = supports
+    loads = defaultdict(list)
+    for name, (master, connections) in base.cells.items():
+        for pin, net in connections.items():
+            if net and directions[master].get(pin) != "OUTPUT":
+                loads[net].append((name, pin))
+    outputs = {n for n, k in base.ports.items() if k == "output"}
+    registers = {n for n in new_cells if boundary(eco.cells[n][0])}
+    # the new registers' own cones are added whatever is found here
+    shared = set()
+    for name in registers:
+        master, connections = eco.cells[name]
+        for pin, net in connections.items():
+            if directions[master].get(pin) != "OUTPUT" and net:
+                shared |= new_cone(eco, directions, net_map, net, set()) or set()
+    mask = (1 << PATTERNS) - 1
+    rewired = []
+    for name, pin, net in changed:
+        if name == "port" or name not in base.cells:
+            rewired.append((name, pin, net, None))
+            continue
+        whole = new_cone(eco, directions, net_map, net, shared)
+        end_net = base.cells[name][1].get(pin)
+        if whole is None or not end_net or any(net not in eco_values for _, eco_values in draws):
+            rewired.append((name, pin, net, None))
+            continue
+        # base cells within RESUB_LEVELS of the endpoint
+        region = {}
+        frontier = [end_net]
+        for level in range(RESUB_LEVELS):
+            following = []
+            for current in frontier:
+                driver = base.drivers.get(current)
+                if driver is None or driver[0] == "port" or driver[0] in region:
+                    continue
+                master, connections = base.cells[driver[0]]
+                if boundary(master) or master not in functions:
+                    continue
+                region[driver[0]] = level
+                following += [n for p, n in connections.items() if directions[master].get(p) != "OUTPUT" and n]
+            frontier = following
+        # a cell whose every load is the endpoint or a confined cell
+        confined = set()
+        for cell in sorted(region, key=region.get):
+            master, connections = base.cells[cell]
+            outs = [n for p, n in connections.items() if directions[master].get(p) == "OUTPUT" and n]
+            if len(outs) != 1 or outs[0] in outputs:
+                continue
+            if all((load == name and load_pin == pin) or load in confined for load, load_pin in loads[outs[0]]):
+                confined.add(cell)
+        # candidate nets: those of the patched cone and the matched nets it reads
+        candidates = {}
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in candidates or current is None:
+                continue
+            cone = new_cone(eco, directions, net_map, current, shared)
+            if cone is None:
+                continue
+            candidates[current] = len(cone)
+            if current in net_map:
+                continue
+            driver = eco.drivers.get(current)
+            master, connections = eco.cells[driver[0]]
+            if boundary(master):
+                continue
+            stack += [n for p, n in connections.items() if directions[master].get(p) != "OUTPUT" and n]
+
+        def order_of(cell):
+            """The confined cells that a cell's output reaches, in the order
+            of their inputs."""
+            master, connections = base.cells[cell]
+            out_net = next(n for p, n in connections.items() if directions[master].get(p) == "OUTPUT" and n)
+            reached = set()
+            stack = [out_net]
+            while stack:
+                current = stack.pop()
+                for load, _ in loads[current]:
+                    if load in confined and load not in reached:
+                        reached.add(load)
+                        m, c = base.cells[load]
+                        stack += [n for p, n in c.items() if directions[m].get(p) == "OUTPUT" and n]
+            waiting = {}
+            for other in reached:
+                m, c = base.cells[other]
+                waiting[other] = sum(1 for p, n in c.items() if directions[m].get(p) != "OUTPUT" and n
+                                     and base.drivers.get(n, ("port",))[0] in reached)
+            order = []
+            ready = sorted(c for c, count in waiting.items() if count == 0)
+            while ready:
+                other = ready.pop()
+                order.append(other)
+                m, c = base.cells[other]
+                for p, n in c.items():
+                    if directions[m].get(p) == "OUTPUT" and n:
+                        for load, _ in loads[n]:
+                            if load in waiting:
+                                waiting[load] -= 1
+                                if waiting[load] == 0:
+                                    ready.append(load)
+            return out_net, order if len(order) == len(reached) else None
+
+        def needs(cell, order, out_net, base_values, eco_values):
+            """For each input pin of the cell: the patterns on which the pin
+            decides the endpoint, and the value that it must take there, or
+            None where the endpoint differs whatever the pin takes."""
+            master, connections = base.cells[cell]
+            out_pin = next(p for p, n in connections.items() if n == out_net)
+            ends = []
+            for forced in (0, mask):
+                view = ChainMap({out_net: forced}, base_values)
+                for other in order:
+                    m, c = base.cells[other]
+                    for p, value in evaluate(m, c, directions, functions, view).items():
+                        if c.get(p):
+                            view[c[p]] = value
+                ends.append(view[end_net])
+            low, high = ends
+            target = eco_values[net]
+            result = {}
+            for in_pin, in_net in connections.items():
+                if directions[master].get(in_pin) == "OUTPUT" or not in_net:
+                    continue
+                x0 = evaluate(master, connections, directions, functions, base_values, {in_pin: 0})[out_pin]
+                x1 = evaluate(master, connections, directions, functions, base_values, {in_pin: mask})[out_pin]
+                e0 = (x0 & high) | (~x0 & low & mask)
+                e1 = (x1 & high) | (~x1 & low & mask)
+                care = e0 ^ e1
+                if (e0 ^ target) & ~care & mask:
+                    result[in_pin] = None
+                else:
+                    result[in_pin] = (care, ~(e1 ^ target) & care & mask)
+            return result
+
+        def kept_support(cell, in_pin, out_net, order):
+            """The registers, macros and ports behind the endpoint once the
+            cell's pin is off its net, apart from those of the new net."""
+            master, connections = base.cells[cell]
+            view = ChainMap({}, base_supports)
+            support = 0
+            for p, n in connections.items():
+                if p != in_pin and n and directions[master].get(p) != "OUTPUT":
+                    support |= base_supports.get(n, 0)
+            view[out_net] = support
+            for other in order:
+                m, c = base.cells[other]
+                support = 0
+                for p, n in c.items():
+                    if n and directions[m].get(p) != "OUTPUT":
+                        support |= view.get(n, 0)
+                for p, n in c.items():
+                    if n and directions[m].get(p) == "OUTPUT":
+                        view[n] = support
+            return view[end_net]
+
+        found = []
+        orders = {}
+        base_values, eco_values = draws[0]
+        for cell in sorted(confined, key=lambda c: (region[c], c)):
+            out_net, order = order_of(cell)
+            if order is None:
+                continue
+            orders[cell] = (out_net, order)
+            connections = base.cells[cell][1]
+            for in_pin, need in needs(cell, order, out_net, base_values, eco_values).items():
+                if need is None:
+                    continue
+                care, ones = need
+                kept = kept_support(cell, in_pin, out_net, order)
+                old = connections[in_pin]
+                old_value = base_values.get(old, 0)
+                old_support = base_supports.get(old, 0)
+                for candidate, cost in candidates.items():
+                    value = eco_values.get(candidate)
+                    if candidate == old or value is None:
+                        continue
+                    for kind, extra in COMBINATIONS:
+                        if cost + extra >= len(whole):
+                            continue
+                        if (combine(kind, old_value, value) ^ ones) & care:
+                            continue
+                        support = kept | eco_supports.get(candidate, 0) | (old_support if kind not in ("net", "not") else 0)
+                        if eco_supports.get(net, 0) & ~support:
+                            continue
+                        found.append(((cost + extra, region[cell], cell, in_pin, kind, candidate),
+                                      cell, in_pin, kind, candidate))
+        def proven(cell, in_pin, kind, candidate):
+            """The endpoint, its cell's pin taken as the candidate says,
+            against its new function, by diagrams over registers, macros and
+            ports: True, False, or None where a diagram outgrows its budget.
+            Twelve draws of random values, four of them through every address
+            and strobe, had confirmed a read multiplexer's pin taken onto a
+            decode that broke STATUS bit 0 once the core had left reset."""
+            manager = cone_bdd.Manager(BDD_NODES)
+
+            def eco_stop(current):
+                driver = eco.drivers.get(current)
+                if driver[0] == "port" or boundary(eco.cells[driver[0]][0]):
+                    return driver
+                return None
+
+            def base_stop(current):
+                driver = base.drivers.get(current)
+                if driver[0] == "port" or boundary(base.cells[driver[0]][0]):
+                    return driver
+                return None
+
+            try:
+                eco_memo = {}
+                new = cone_bdd.cone(manager, eco, functions, net, eco_stop, memo=eco_memo)
+                value = cone_bdd.cone(manager, eco, functions, candidate, eco_stop, memo=eco_memo)
+                base_memo = {}
+                old = cone_bdd.cone(manager, base, functions, base.cells[cell][1][in_pin], base_stop, memo=base_memo)
+                taken = {"net": value, "not": ~value, "or": old | value, "and": old & value,
+                         "or_not": old | ~value, "and_not": old & ~value}[kind]
+                master, connections = base.cells[cell]
+                out_pin = next(p for p, n in connections.items() if directions[master].get(p) == "OUTPUT" and n)
+                code, names = functions[master][out_pin]
+                scope = {"mask": cone_bdd.Function(manager, 1)}
+                for p in names:
+                    scope[p] = taken if p == in_pin else cone_bdd.cone(manager, base, functions, connections.get(p),
+                                                                      base_stop, memo=base_memo)
+                result = cone_bdd.cone(manager, base, functions, end_net, base_stop,
+                                       {connections[out_pin]: eval(code, {}, scope)}, memo={})
+            except cone_bdd.Budget:
+                return None
+            return result.node == new.node
+
+        best = None
+        checked = {}
+        for key, cell, in_pin, kind, candidate in sorted(found):
+            confirmed = True
+            for index, (base_values, eco_values) in enumerate(draws[1:], start=1):
+                if (cell, index) not in checked:
+                    out_net, order = orders[cell]
+                    checked[(cell, index)] = needs(cell, order, out_net, base_values, eco_values)
+                need = checked[(cell, index)][in_pin]
+                value = eco_values.get(candidate)
+                old_value = base_values.get(base.cells[cell][1][in_pin], 0)
+                if need is None or value is None or (combine(kind, old_value, value) ^ need[1]) & need[0]:
+                    confirmed = False
+                    break
+            if not confirmed:
+                continue
+            # A refuted candidate goes; one that the diagrams cannot decide
+            # stands on the draws, and the equivalence checks decide it.
+            verdict = proven(cell, in_pin, kind, candidate)
+            if verdict is False:
+                print(f"eco-cones: {cell} {in_pin} for {name} {pin} refuted by its diagram")
+                continue
+            best = (key, cell, in_pin, kind, candidate, "proven" if verdict else
+                    f"undecided within {BDD_NODES} diagram nodes")
+            break
+        if best is not None:
+            key, cell, in_pin, kind, candidate, proof = best
+            taken = build_combination(eco, net_map, kind, base.cells[cell][1][in_pin], candidate, len(rewired))
+            rewired.append((cell, in_pin, taken, (name, pin, key[0], len(whole), proof)))
+        else:
+            rewired.append((name, pin, net, None))
+    # the cells to add: the new registers' cones and each rewired net's cone
+    cells = set(registers) | shared
+    for cell, in_pin, candidate, _ in rewired:
+        cells |= new_cone(eco, directions, net_map, candidate, set()) or set()
+    return rewired, cells
 
 def driver_ref(base, net):
     driver = base.drivers.get(net)
@@ -402,6 +796,11 @@ def main():
                         help="registers and macros whose inputs may change, as globs; by default all")
     parser.add_argument("--alias", help="a table of base cells that stand for registers of the patched netlist "
                         "(cell, master, register), such as the spare flops of a metal-only change")
+    parser.add_argument("--resubstitute", action="store_true",
+                        help="take a changed endpoint's new response at one input pin of a base cell near it "
+                        "where that needs fewer new cells than the endpoint's whole cone")
+    parser.add_argument("--enumerate", action="append", default=[],
+                        help="input ports, as globs, that further draws take through every combination")
     parser.add_argument("--hold", action="append", default=[],
                         help="input ports held in the last quarter of the patterns, as GLOB=0 or GLOB=1")
     args = parser.parse_args()
@@ -427,14 +826,60 @@ def main():
         if value not in ("0", "1"):
             sys.exit(f"eco-cones: --hold {entry} is not GLOB=0 or GLOB=1")
         held.append((pattern, int(value)))
-    net_map, changed, new_cells = patch(base, eco, directions, functions, args.ignore_port, args.scope, held)
-    write_tcl(args.tcl, base, eco, directions, net_map, changed, new_cells)
+    net_map, changed, new_cells, values = patch(base, eco, directions, functions, args.ignore_port, args.scope, held)
+    # Further draws: random ones, and with --enumerate a count through every
+    # combination of the listed ports, the registers random. An endpoint
+    # that differs in any of them has changed too, and a rewired pin must
+    # hold in all of them.
+    draws = [(values[0], values[1])]
+    if args.resubstitute:
+        for extra in range(1, RESUB_DRAWS):
+            random.seed(args.seed + 1000 * extra)
+            base_values, _, eco_values, _ = draw(base, eco, directions, functions, held)
+            draws.append((base_values, eco_values))
+    enumerated = sorted(p for p, kind in eco.ports.items() if kind == "input"
+                        and any(fnmatch.fnmatchcase(p, glob) for glob in args.enumerate))
+    if len(enumerated) > ENUMERATE_MAX:
+        sys.exit(f"eco-cones: {len(enumerated)} ports to enumerate, at most {ENUMERATE_MAX}")
+    if args.enumerate and not enumerated:
+        sys.exit("eco-cones: --enumerate names no input port")
+    blocks = max(1, (1 << len(enumerated)) // PATTERNS) if enumerated else 0
+    for block in range(blocks):
+        random.seed(args.seed + 7919 * (block + 1))
+        base_values, _, eco_values, _ = draw(base, eco, directions, functions, (),
+                                             counting(enumerated, block))
+        draws.append((base_values, eco_values))
+        for name, (master, connections) in eco.cells.items():
+            if not boundary(master) or master.startswith("TIE") or name not in base.cells:
+                continue
+            if args.scope and not any(fnmatch.fnmatchcase(name, glob) for glob in args.scope):
+                continue
+            for pin, net in connections.items():
+                if directions[master].get(pin) == "OUTPUT" or net is None or (name, pin, net) in changed:
+                    continue
+                base_net = base.cells[name][1].get(pin)
+                if base_net in base_values and net in eco_values and base_values[base_net] != eco_values[net]:
+                    print(f"eco-cones: endpoint {name} {pin} differs under enumeration")
+                    changed.append((name, pin, net))
+                    new_cells |= new_cone(eco, directions, net_map, net, set()) or set()
+    if blocks:
+        print(f"eco-cones: {len(enumerated)} ports enumerated in {blocks} draws")
+    rewired = [(name, pin, net, None) for name, pin, net in changed]
+    if args.resubstitute:
+        rewired, new_cells = resubstitute(base, eco, directions, functions, draws, values[2:], net_map, changed,
+                                          new_cells)
+    write_tcl(args.tcl, base, eco, directions, net_map, [entry[:3] for entry in rewired], new_cells)
     registers = sorted(n for n in new_cells if boundary(eco.cells[n][0]))
     print(f"eco-cones: {len(eco.cells)} cells in the patched netlist, {len(changed)} endpoints changed, "
           f"{len(new_cells)} cells to add")
     print(f"eco-cones: new registers: {' '.join(registers) or 'none'}")
-    for name, pin, _ in changed:
-        print(f"eco-cones: endpoint {name} {pin}")
+    for name, pin, net, moved in rewired:
+        if moved is None:
+            print(f"eco-cones: endpoint {name} {pin}")
+        else:
+            endpoint, end_pin, cost, whole, proof = moved
+            print(f"eco-cones: endpoint {endpoint} {end_pin} taken at {name} {pin} from {net}: "
+                  f"{cost} new cells against {whole} for its whole cone, {proof}")
     return 0
 
 
