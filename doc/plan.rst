@@ -1583,7 +1583,29 @@ input, because a synthesis onto ten cell types builds the other units anew
 and some of their registers then differ on states that no run reaches.  A
 quarter of the patterns hold the address at 0 and the select high, since a
 read of ``ID`` is too rare under random values to show the new revision
-field.  The metal stage then
+field, and four more draws count through every address, select, enable and
+direction of the bus with the registers random.
+
+Resubstitution.  An endpoint whose new function differs from the old in a
+small part need not take its whole new cone: the metal stage's cone
+finder (``--resubstitute``) looks, within six cells of the endpoint, for
+one input pin of a base cell whose output reaches that endpoint alone, and
+for a net of the patched netlist (or that net combined with the pin's old
+net in one spare OA21 or AO21, an inverter in front if needed) that gives
+the endpoint its new function when the pin takes it.  The candidate with
+the fewest new cells wins if it needs fewer than the whole cone.  It must
+hold on every pattern of the first draw, of five further random draws and
+of the four counting draws, keep every register and port behind the
+endpoint that the new function has, and be proven by reduced ordered
+binary decision diagrams over the registers, macros and ports of both
+cones; a refuted candidate goes, and one whose diagrams exceed 500,000
+nodes stands on the draws, with the cone finder's run on the final netlist
+and the equivalence checks to decide.  So the flag keeps its AO32 and the
+ECO revision's late path from the metric add's carry, and only its hold
+term takes the clear (three new gates); ``prdata`` bits 0 and 1 each take
+one pin, one of them through a spare OA21.
+
+The metal stage then
 maps each patched cell onto a free spare of the ECO revision's routed
 database.  A spare is free while its data inputs are still on its group's
 tie net and, for a gate, while its output is open.  Registers are mapped
@@ -1630,9 +1652,11 @@ shift modes.  The revision is signed off under the same limits as the
 others, with equivalence to the twice-patched RTL, the bench with the
 clear's cases, and the new synchronizer among the declared crossings.
 
-The mapping chooses spares by distance alone.  In release 1.2 the flag's
-new input path runs from the late carry of the metric add through four
-spare gates of x1 drive in groups up to 55 um apart, and misses setup by
-167.5 ps at SS, where the ECO revision's own path has +47.3 ps (runs/016).
-A mapping that weighs each spare by the slack of the paths through it, or
-a flag path built from a single gate behind the carry, is still to come.
+The mapping chooses spares by distance alone.  Without resubstitution the
+flag's new input path ran from the late carry of the metric add through
+four spare gates of x1 drive in groups up to 55 um apart, and missed setup
+by 167.5 ps at SS (runs/016); with it, the paths through spares have
++405.3 ps at SS in the function mode and +109.1 ps in the shift mode
+(runs/017).  The diagrams of the flag's cone, which reads the metric
+banks' 256 output bits through the add, exceed their budget, so its
+rewired pin is proven by the equivalence checks alone.
