@@ -176,6 +176,22 @@ $(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.odb flow/def_to_gds.py
 	tail -1 $(METAL_BUILD)/6_final_gds.log
 endif
 
+# The sign-off's equivalence of the metal-only revision compares its final
+# netlist with a synthesis of the twice-patched RTL on the full cell set, as
+# the ECO revision's does: the synthesis onto the spare types alone builds
+# the arithmetic anew, and 27 registers of the energy sums were left
+# undecided against it.
+METAL_EQ_BUILD := build/sfa_metal_eq
+
+.PHONY: metal-eq-synth
+metal-eq-synth: $(METAL_EQ_BUILD)/1_synth.v
+
+ifneq ($(BUILD),$(METAL_EQ_BUILD))
+$(METAL_EQ_BUILD)/1_synth.v: $(METAL_SRC)/design.json constraints/sfa.sdc constraints/sfa_func.sdc tools/synth.tcl \
+		tools/tools.mk flow/unit_counts.py
+	$(MAKE) $@ BUILD=$(METAL_EQ_BUILD) RTL_FILES="$(METAL_RTL)"
+endif
+
 # the new paths of the metal-only revision: setup at SS and hold at FF
 # through the spares used, in both modes
 .PHONY: metal-paths metal-layers metal-layers-bad
@@ -236,8 +252,8 @@ signoff:
 	for target in $(OWN_SIGNOFF_CHECKS) $(OWN_METAL_CHECKS); do \
 		$(MAKE) -n $$target > /dev/null 2>&1 || { echo "signoff: no make target $$target"; exit 1; }; \
 	done
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO) $(METAL_BUILD) $(METAL) $(VIEWS)
-	$(MAKE) views
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO) $(METAL_BUILD) $(METAL_EQ_BUILD) $(METAL) $(VIEWS)
+	$(MAKE) views metal-eq-synth
 	status=0; \
 	for revision in $(REVISIONS); do \
 		timeout 7200 signoff run signoff/$$revision.toml $(SIGNOFF_FLAGS) --out build/signoff/$$revision || status=1; \

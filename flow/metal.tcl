@@ -314,10 +314,13 @@ foreach entry $rewires {
     }
 }
 # A used spare flop keeps its name, so its output net takes the register's
-# name from the patch, by which the crossings and the checks know it.
+# name from the patch with _n, by which the crossings know it. The output is
+# QN, the register's state inverted: named as the register itself, the net
+# was read as that register with its polarity reversed, and the sign-off's
+# RTL comparison found the four new registers and the flag different.
 dict for {name inst} $mapped {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set register [regsub {\$_\w+_$} $name ""]
+    set register "[regsub {\$_\w+_$} $name ""]_n"
     set net [[$inst findITerm QN] getNet]
     if {[$block findNet $register] ne "NULL"} {
         error "metal: a net $register is already in the database"

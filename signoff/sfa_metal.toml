@@ -11,7 +11,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M8", "M9", "V7", "V8"]
 
 [files]
-synth = "build/sfa_metal/synth/sfa.v"
+synth = "build/sfa_metal_eq/synth/sfa.v"
 def = "build/sfa_metal/6_final.def"
 gds = "build/sfa_metal/6_final.gds"
 
@@ -89,6 +89,6 @@ reason = "the clamp flag, set by a clamp and cleared by the core reset or a STAT
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.clear_request"]
-to = ["u_clear_sync.stage"]
+from = ["u_apb.clear_request_n"]
+to = ["u_clear_sync.stage_n"]
 reason = "the one-cycle clear request of a STATUS write, into the core domain through a two-flop synchronizer whose rising edge clears the flag once"
