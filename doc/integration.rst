@@ -10,7 +10,7 @@ base revision's routed database.  The metal-only revision makes that flag
 write-one-to-clear by rewiring spare cells of the ECO revision in the metal
 layers alone.  Figures below name the run that made them: release 1.0's
 come from runs 009 and 010, release 1.1's from runs/014, release 1.2's from
-runs/016.  Power and drop are estimates, because the macros have
+runs/017 (whose base layout equals that of runs/016).  Power and drop are estimates, because the macros have
 typical-only views and stated power.
 
 Clocks
@@ -30,26 +30,26 @@ corner.
    * - clock, mean arrival SS / TT / FF
      - release 1.0 (run 009)
      - release 1.1 base (runs/014)
-     - release 1.2 base (runs/016)
-     - release 1.2 ECO (runs/016)
-     - release 1.2 metal (runs/016)
+     - release 1.2 base (runs/017)
+     - release 1.2 ECO (runs/017)
+     - release 1.2 metal (runs/017)
    * - ``clk`` (port ``clk``, 943 ps)
      - 322.2 / 261.8 / 230.3 ps
      - 324.3 / 264.2 / 233.1 ps
      - 326.6 / 262.2 / 228.4 ps
      - 326.7 / 262.3 / 228.5 ps
-     - 326.8 / 262.4 / 228.5 ps
+     - 326.7 / 262.4 / 228.5 ps
    * - ``pclk`` (port ``apb_pclk``, 10 ns)
      - 90.2 / 68.1 / 56.2 ps
      - 90.6 / 68.8 / 57.4 ps
      - 87.3 / 66.3 / 55.1 ps
      - 87.5 / 66.4 / 55.2 ps
-     - 92.0 / 69.4 / 57.8 ps
+     - 88.7 / 67.2 / 55.9 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - clock, release 1.2 base (runs/016)
+   * - clock, release 1.2 base (runs/017)
      - insertion delay SS / TT / FF
      - clock-pin slew SS / TT / FF
      - largest tree-pin transition SS / TT / FF
@@ -284,12 +284,14 @@ registers (5.7 to 53.4 um from their centre) have one flop on ``pclk``.
    spare_83, 83.7, 231.7, clk, clk
    spare_84, 347.7, 260.5, clk, clk
 
-The metal-only revision uses 89 of the spares: 4 ``SDFHx1`` (one on
-``pclk``), 23 ``NOR2x1``, 21 ``NAND2x1``, 15 ``INVx2``, 14 ``OA21x2``, 5
-``AO21x1``, 5 ``AOI21x1`` and 2 ``OAI21x1`` (runs/016).  A used flop keeps
-its instance name; its output net carries the register's name
-(``u_apb.clear_request``, ``u_clear_sync.stage``, ``u_clear_sync.q``,
-``u_metric.clear_seen``).
+The metal-only revision uses 22 of the spares: 4 ``SDFHx1`` (one on
+``pclk``), 7 ``NOR2x1``, 4 ``NAND2x1``, 4 ``INVx2``, 2 ``OA21x2`` and 1
+``OAI21x1``, in groups spare_43, spare_44, spare_45, spare_49, spare_53,
+spare_64 and spare_75 around the APB unit and the flag (runs/017).  A used
+flop keeps its instance name; its ``QN`` net carries the register's name
+with ``_n`` (``u_apb.clear_request_n``, ``u_clear_sync.stage_n``,
+``u_clear_sync.q_n``, ``u_metric.clear_seen_n``).  The other 1,083 spares
+stay free for a later change.
 
 Revisions
 ---------

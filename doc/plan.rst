@@ -1621,7 +1621,10 @@ Connections.  The spares' inputs come off the tie net and take their
 patched nets.  An input tied to 0 stays on the tie net, and one tied to 1
 is refused, since the groups hold tie-low cells only.  A spare flop drives
 its patched net from its own output net, which keeps its scan load and
-takes the register's name, by which the crossings and checks know it.  The
+takes the register's name with ``_n``, by which the crossings check knows
+it: the output is ``QN``, the state inverted, and a net named as the
+register itself was read as the register with its polarity reversed
+(runs/017).  The
 changed endpoints of the ECO revision take their new nets, and a net left
 without loads is removed, while its driver stays in place with its output
 open.  No cell is sized or buffered.
@@ -1649,8 +1652,11 @@ of nets routed again, and ``make metal-layers`` the layers that changed.
 ``make metal-paths`` gives the worst setup slack at SS and the worst hold
 slack at FF of the paths through the spares used, in the functional and
 shift modes.  The revision is signed off under the same limits as the
-others, with equivalence to the twice-patched RTL, the bench with the
-clear's cases, and the new synchronizer among the declared crossings.
+others, with equivalence to the twice-patched RTL (the sign-off's equiv
+group against a synthesis of it on the full cell set, ``make
+metal-eq-synth``, since the synthesis onto the spare types rebuilds the
+arithmetic beyond what the proof decides), the bench with the clear's
+cases, and the new synchronizer among the declared crossings.
 
 The mapping chooses spares by distance alone.  Without resubstitution the
 flag's new input path ran from the late carry of the metric add through

@@ -43,3 +43,6 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 016_release_1_2_signoff,final,1,27.5,0.0,27.2,10.8,0,0,13482.8,93404,4.1,424a45d
 016_release_1_2_signoff,ECO final,1,27.4,0.0,27.2,9.9,0,0,13573.4,94343,4.8,424a45d
 016_release_1_2_signoff,metal final,1,-213.6,-313.1,27.2,9.8,0,0,13573.4,94343,4.8,424a45d
+017_metal_closure_and_release,final,1,27.5,0.0,27.2,10.8,0,0,13482.8,93404,4.1,77c2ca6
+017_metal_closure_and_release,ECO final,1,27.4,0.0,33.2,13.1,0,0,13579.1,94421,4.8,77c2ca6
+017_metal_closure_and_release,metal final,1,27.4,0.0,33.2,13.2,0,0,13579.1,94421,4.8,77c2ca6

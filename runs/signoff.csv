@@ -1,30 +1,44 @@
 name,figure,value
 sfa,bench_subframe_cycles,848405
-sfa,cell_area_um2,13385.8
+sfa,cell_area_um2,13482.8
 sfa,core_area_um2,94289.4
 sfa,die_area_um2,96983.8
 sfa,excepted_endpoints,5690
 sfa,exceptions,10
-sfa,hold_slack_ns,0.00743
+sfa,hold_slack_ns,0.010089
 sfa,max_delays_ns,0.943
 sfa,period_ns,0.943
-sfa,power_mw,110.566
-sfa,setup_slack_ns,0.020833
+sfa,power_mw,111.176
+sfa,setup_slack_ns,0.035706
 sfa,synth_cells,82475
-sfa,timed_endpoints,64321
-sfa,wire_length_um,1.05702e+06
+sfa,timed_endpoints,64661
+sfa,wire_length_um,1.05862e+06
 sfa_eco,bench_subframe_cycles,848405
-sfa_eco,cell_area_um2,13466.7
+sfa_eco,cell_area_um2,13579.1
 sfa_eco,core_area_um2,94289.4
 sfa_eco,die_area_um2,96983.8
 sfa_eco,eco_cells_changed,0
 sfa_eco,excepted_endpoints,5702
 sfa_eco,exceptions,10
-sfa_eco,hold_slack_ns,0.005679
+sfa_eco,hold_slack_ns,0.008558
 sfa_eco,max_delays_ns,0.943
 sfa_eco,period_ns,0.943
-sfa_eco,power_mw,110.616
-sfa_eco,setup_slack_ns,0.028179
+sfa_eco,power_mw,111.226
+sfa_eco,setup_slack_ns,0.035707
 sfa_eco,synth_cells,81852
-sfa_eco,timed_endpoints,64333
-sfa_eco,wire_length_um,1.06353e+06
+sfa_eco,timed_endpoints,64673
+sfa_eco,wire_length_um,1.06824e+06
+sfa_metal,bench_subframe_cycles,848405
+sfa_metal,cell_area_um2,13579.1
+sfa_metal,core_area_um2,94289.4
+sfa_metal,die_area_um2,96983.8
+sfa_metal,excepted_endpoints,5714
+sfa_metal,exceptions,10
+sfa_metal,hold_slack_ns,0.008644
+sfa_metal,max_delays_ns,0.943
+sfa_metal,period_ns,0.943
+sfa_metal,power_mw,111.227
+sfa_metal,setup_slack_ns,0.035707
+sfa_metal,synth_cells,82374
+sfa_metal,timed_endpoints,64681
+sfa_metal,wire_length_um,1.0692e+06

@@ -29,12 +29,12 @@ revision's routed database by rewiring spare cells in M1 to M7 alone.
 |---|---|---|---|
 | 1.0 | 4fee274 | netlist freeze, closure findings C1 and C2, the functional ECO, views and integration notes | SIGNOFF PASS on both revisions; 208.6 mW; setup +35.8 ps, hold +1.4 ps; 341.0 ps insertion delay; 2,755 hold buffers; 16.9% SLVT (runs 009 to 011) |
 | 1.1 | 2a0429a | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order with a scan tail stage after routing, threshold recovery; the ECO run again on the new base | SIGNOFF PASS on both revisions from a clean checkout and with `--release`; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
-| 1.2 (open) | not yet released; build of 424a45d | spare-cell groups in the base, the metal-only revision of the STATUS clear and ID 0x02, chain ends chosen at the clock stage (H4), clock-path transition held to 100 ps (H5), the ECO run again on the new base | clean checkout of 424a45d: SIGNOFF PASS on the base revision (setup +35.7 ps, hold +10.1 ps, 111.2 mW, 897 hold buffers, 4.1% SLVT); the ECO revision failed one hold end (-4.5 ps, mended after); the metal-only revision fails slack and slew on its spare paths; `--release` not run (runs/015, runs/016) |
+| 1.2 | the commit that records runs/017 | spare-cell groups in the base, the metal-only revision of the STATUS clear and ID 0x02 built by rewiring 22 spares in M2 to M7 with the late cones kept by resubstitution, chain ends chosen at the clock stage (H4), clock-path transition held to 100 ps (H5), the ECO run again on the new base with a 15 ps hold aim | SIGNOFF PASS on all three revisions from a clean checkout of 77c2ca6; 111.2 mW (standard cells 16.53 mW, 0.03 mW over the own aim: pending); setup +35.7 ps, hold +10.1 ps (base), +8.6 ps (ECO and metal); 344.4 ps insertion delay; mean clock arrivals within 4.5 ps of release 1.0; 897 hold buffers; 4.1% SLVT (runs 015 to 017) |
 
 Release 1.0 stays buildable from its commit. Its RTL is also kept as
 patches/release_1_0.patch, against which `make trace-release` and `make
-compare-registers` check release 1.1's RTL. Release 1.1 stays buildable from
-its commit too.
+compare-registers` check release 1.1's RTL. Releases 1.1 and 1.2 stay
+buildable from their commits too.
 
 ## Release 1.2
 
@@ -56,7 +56,12 @@ synthesized onto the spare groups' cell types, the changed cones are mapped
 onto the nearest free spares of the ECO revision's routed database, and
 only the nets whose pins changed are routed again: every cell, fill
 included, keeps its place and master, and only M1 to M7 and V1 to V6
-change.
+change. Where one pin of a base cell near a changed endpoint can take the
+new function, the endpoint keeps its base cone (resubstitution, proven by
+decision diagrams where they stay small and by the equivalence checks in
+any case): the flag keeps the ECO revision's path from the metric add's
+carry and takes the clear at one AO32 pin, so the revision uses 22 spares,
+routes 52 nets again and keeps the ECO revision's timing (runs/017).
 
 Two findings of the hand-off review of release 1.1 are fixed. The scan
 chains' ends are chosen at the clock stage so that the routed database is
@@ -65,6 +70,14 @@ in both modes by the constraints, a trunk whose halves carry only their
 columns while the clock gates take drivers of their own, and the own clock
 figures (H5). The clock-tree stage aims the mean arrival at release 1.0's
 sign-off means less this trunk's own gain to the sign-off (runs/016).
+
+Closed in release 1.2: the spare grid (SC3), spares unmarked and skipped by
+name (SC2), the edge-detected clear (SC1), chain ends at the clock stage
+(H4) and the 100 ps clock-path transition (H5); SIGNOFF PASS on all three
+revisions from a clean checkout of 77c2ca6 with `--record`, every own
+script passing on the ECO and metal-only layouts, two builds of one commit
+giving the same final DEFs and netlists (runs/017). Open: the base's
+standard cells at 16.53 mW against the 16.5 mW aim (signoff/pending).
 
 ## Release 1.1
 
@@ -96,12 +109,13 @@ runs/signoff.csv (runs/014).
 
 ## Targets and results
 
-Figures come from the base revision's whole sign-off in runs/016 (from a
-clean checkout of 424a45d) and the project's own scripts on the same
-layout, unless the source column says otherwise. Release 1.0's figures are
+Figures come from the base revision's whole sign-off in runs/017 (from a
+clean checkout of 77c2ca6, whose base layout equals that of runs/016 by
+digest) and the project's own scripts on the same layout, unless the
+source column says otherwise. Release 1.0's figures are
 runs 009 and 010, release 1.1's runs/014.
 
-| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | release 1.2 base (runs/016) | source |
+| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | release 1.2 base (runs/017) | source |
 |---|---|---|---|---|
 | core clock 1.06 GHz at SS, 28 ps setup uncertainty; release 1.2 at least +15 ps | setup +35.8 ps | setup +20.8 ps | setup +35.7 ps | sign-off slack |
 | hold at SS and FF, 8 ps uncertainty; release 1.2 at least +5 ps | +1.4 ps | +7.4 ps | +10.1 ps | sign-off slack |
@@ -122,39 +136,37 @@ runs 009 and 010, release 1.1's runs/014.
 | planned size about 94,000 placed cells | 95,657 | 92,651 | 93,404 | flow report of the final layout |
 | mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
 
-The ECO revision of the same clean checkout (runs/016) failed its sign-off
-on one hold endpoint: the scan link that the ECO inserts ahead of the
-flag's flop read -4.5 ps at FF, having met the ECO stage's 5 ps margin on
-the router's estimates. Every other check passed: frozen 6 of 6 with 0
-cells of the base moved or resized, 1,248 added and 309 removed; setup
-+35.7 ps; 111.2 mW; mean `clk` arrival 326.7 / 262.3 / 228.5 ps and `pclk`
-87.5 / 66.4 / 55.2 ps; latest register 344.9 ps at SS; every macro pin
-earlier than release 1.0; 895 hold buffers; 4.8% SLVT; metric loop
-+52.9 ps at SS (`make metric-loop`, the flow's extraction). The ECO stage
-now aims its hold repair at 15 ps; built in the main checkout, that gives hold +8.6 ps and setup +35.7 ps at sign-off (slack group only), 1,326 cells added and 973 hold buffers, and has not yet run from a clean checkout.
+The ECO and metal-only revisions of the same clean checkout (runs/017)
+passed their sign-offs too (SIGNOFF PASS, 29 checks each), with setup
++35.7 ps, hold +8.6 ps and 111.2 mW, and every own script passed on their
+layouts.
 
-The metal-only revision of that checkout used 89 spares (4 flops, 23
-NOR2, 21 NAND2, 15 inverters, 14 OA21, 5 AO21, 5 AOI21, 2 OAI21), rerouted
-171 nets and changed no cell; only M2 to M7 and V1 to V6 changed (`make
-metal-layers`). Its new paths miss setup: the flag's D input by 167.5 ps
-at SS in the function mode, and the flag's and `ID` bits' inputs their
-maximum delay by up to 218.1 ps in the shift mode (`make metal-paths`, the
-flow's extraction). Its sign-off (runs/016) failed slack (the
-flag's D by 167.0 ps at SS in the function mode and 246.9 ps in the shift
-mode, and the ECO revision's hold end) and electrical (44 pins over the
-320 ps slew limit at SS on nets that x1 spare gates drive far, worst
-516.1 ps); lock, design, bench, size, placement, structure, grid,
-crossings, frozen (10 of 10), parasitics, corners, macros, coverage, lvs,
-exceptions, constrained, clocks, sdc, gatesim, power and routing had
-passed when the run was stopped, and equiv, rtl, ir, drc and mutants had
-not run. Both rows stand in signoff/pending.
+| figure (runs/017) | ECO revision | metal-only revision |
+|---|---|---|
+| cells of the start moved, resized, removed, added | 0, 0, 309, 1,326 (against the base) | 0, 0, 0, 0 (against the ECO revision) |
+| nets routed again (sign-off frozen figure) | 2,855 | 52 |
+| mean clk arrival SS / TT / FF | 326.7 / 262.3 / 228.5 ps | 326.7 / 262.4 / 228.5 ps |
+| mean pclk arrival SS / TT / FF | 87.5 / 66.4 / 55.2 ps | 88.7 / 67.2 / 55.9 ps |
+| change against release 1.0's ECO revision | at most 4.5 ps | at most 4.5 ps |
+| latest register at SS, largest tree-pin transition | 344.9 ps, 89.8 ps | 344.9 ps, 89.8 ps |
+| hold buffers, SLVT share | 973, 4.8% | 973, 4.8% |
+| standard cells (own power by class) | 16.58 mW | 16.58 mW |
+
+The metal-only revision used 22 spares (4 `SDFHx1`, 7 `NOR2x1`, 4
+`NAND2x1`, 4 `INVx2`, 2 `OA21x2`, 1 `OAI21x1`) in seven groups, the metal
+stage routed 46 nets again, and only M2 to M7 and V1 to V6 changed, with
+all 294,531 cells as they were (`make metal-layers`). Its new paths have
++405.3 ps at SS in the function mode and +109.1 ps in the shift mode, and
++23.3 ps of hold at FF in both (`make metal-paths`, the flow's
+extraction). The sign-off's equiv group proves its final netlist against
+a synthesis of the twice-patched RTL, and its rtl group against that RTL.
 
 ## Power
 
 Power by class, in mW, from the sign-off's power table (`make
 power-classes`; runs/013 has the steps between).
 
-| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/016) |
+| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/017) |
 |---|---|---|---|
 | macros, stated (fixed) | 83.00 | 83.00 | 83.00 |
 | macro views (estimate) | 100.19 | 11.65 | 11.65 |
@@ -171,21 +183,24 @@ buffers stand on spare flops' scan links.
 
 ## Known weaknesses and open items
 
-signoff/pending holds three rows: the metal-only revision's slack and
-electrical checks, and the base's standard-cell power of 16.53 mW against
-the 16.5 mW aim (an own figure). These are known and not hidden:
+signoff/pending holds one row: the base's standard-cell power of 16.53 mW
+against the 16.5 mW aim (an own figure; power recovery after the last
+repair at global route changed no cell, runs/017). These are known and not
+hidden:
 
-- Release 1.2 is not complete. The metal-only revision misses setup on
-  the paths that it builds from spares: the flag's D input reads -167.0 ps
-  at SS in the function mode at sign-off (the ECO revision's own path there
-  has +47.3 ps), and -246.9 ps against its maximum delay in the shift mode;
-  nets that x1 spares drive far break the slew limit (516.1 ps at worst).
-  The late carry of the metric add reaches the flag through four spare
-  gates of x1 drive in groups up to 55 um apart, since the mapping takes
-  the nearest free spare of each type with no regard to timing or drive.
-  The ECO revision's one hold miss is mended in the main checkout but not
-  yet signed off from a clean checkout, and `signoff run --release` has
-  not run on any of the three configurations (runs/016).
+- The base's standard cells draw 16.53 mW against the 16.5 mW aim of
+  release 1.2, so `make signoff` ends in that own script's failure while
+  the three sign-offs pass. The spare flops' clock pins take 0.21 mW and
+  the clock gates' own trunk drivers most of the clock network's 0.46 mW
+  over release 1.1; one attempt at recovery, not three, has been made.
+- The metal-only stage's resubstitution takes candidates from random and
+  counting draws and proves them by decision diagrams; the flag's diagrams
+  (256 macro output bits through the metric add) pass their budget, so its
+  rewired pin rests on the draws and on the sign-off's equiv and rtl
+  groups, which pass. Twelve draws and `scripts/cones_left` had passed a
+  wrong candidate for `prdata[0]` that the gate-level runs caught
+  (runs/017): the cone finder's check of a final netlist is simulation,
+  not proof.
 - The grid needs 85 groups and 1,105 spare cells (1.18% of the placed
   cells), against the plan's estimate of about 65 groups and 850 cells,
   which counted grid points alone; the channels, the east strip and the
@@ -257,6 +272,7 @@ in four lanes side by side.
 | `make metal` | the metal-only revision from the ECO revision's final database, under build/sfa_metal/ |
 | `make metal-sources`, `make metal-bench`, `make metal-bench-bad` | the twice-patched RTL and bench, every run of that bench, and its bad case (a level clear) |
 | `make metal-layers`, `make metal-paths`, `make metal-eq` | the layers and cells that the metal-only revision changed against the ECO revision, its new paths' setup and hold, and the equivalence proof against the twice-patched RTL |
+| `make metal-eq-synth` | the full-cell synthesis of the twice-patched RTL that the metal-only revision's sign-off compares with |
 | `make cones-left-bad` | the bad case of the cone finder's check of each patched revision against its synthesis, which runs when their final netlists are written |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and the constraints of both modes, for each revision in build/views/sfa/, build/views/sfa_eco/ and build/views/sfa_metal/ |
 | `make signoff` | the three revisions from a clean checkout, the sign-off command on signoff/sfa.toml, signoff/sfa_eco.toml and signoff/sfa_metal.toml, and the project's own scripts on the three layouts (four-state reset, scan shift, SLVT share, clock-tree figures and arrivals against release 1.0, power by class, hold buffers, floorplan and spare-grid check, and the metal-only revision's layers and paths) |
