@@ -200,3 +200,17 @@ read them:
 ``make signoff`` therefore ended in the base's power-classes failure, which
 stands in signoff/pending; everything else passed.  runs/signoff.csv holds
 the three configurations' recorded figures.
+
+Release runs
+------------
+
+The same clean checkout, moved to b91358c (which adds only records and
+documents, so its build stands), ran ``signoff run --release`` on the three
+configurations one after the other; the record check compares each run's
+figures with runs/signoff.csv::
+
+    SIGNOFF PASS sfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sfa_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2 is commit b91358c.
