@@ -259,7 +259,7 @@ review of release 1.1.
    * - SC2
      - Marking the spares dont_touch at creation stops the tree, the restitch and the ECO.  A dont_touch instance refuses any pin change, so the trunk's reconnection of every free register's clock pin, the chain restitch in clock-tree order, the functional ECO's chain insertion and the metal stage's rewiring each stop at the first spare.  Keeping hold repair off the spares' scan links would also leave shift-mode hold at FF unfixable where a spare's leaf and its neighbour's drift apart.
      - high
-     - Fixed.  The spares are created unmarked and placed FIRM on legal sites.  Their gates lie on no timing path, placement holds their tie nets, threshold recovery swaps only SLVT cells while the spares are RVT, and the report of every stage fails if a spare's master has changed.  The tree, the restitch and hold repair treat their clock and scan pins like any chain flop's, and the ECO's chain insertion passes over a link whose next flop is a spare.
+     - Fixed.  The spares are created unmarked and placed FIRM on legal sites.  Their gates lie on no timing path, placement holds their tie nets, threshold recovery swaps only SLVT and LVT cells that are not FIRM while the spares are RVT and FIRM, and the report of every stage fails if a spare's master has changed.  The tree, the restitch and hold repair treat their clock and scan pins like any chain flop's, and the ECO's chain insertion passes over a link whose next flop is a spare.
      - the base build with spares through routing; shift-mode hold at FF in the sign-off; the scan shift simulation of all three revisions; the functional ECO's figures on the new base
    * - SC3
      - The grid misses its coverage and count.  At a 35 um pitch the centre of a grid square is 35 um (Manhattan) from its four groups, over the 30 um target.  A channel without groups has sites about 84 um from the band, and the west margin's corners are about 86 um away.  42 groups of 13 cells are 0.6% of 92,651 cells, not 1%.

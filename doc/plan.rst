@@ -1317,8 +1317,11 @@ SLVT on paths that already met, which raised the share from 9.7% to 16.9%
 in run 009.  Cells with slack then go back to LVT, or to RVT where the
 slack is ample, keeping 20 ps of setup at SS and the hold at FF, and a swap
 that leaves a path under that floor or an edge over the slew limit is taken
-back.  The flavours share one footprint, so placement and global routes
-stand.
+back.  Since release 1.2 LVT cells, those left by synthesis and repair and
+those just taken back from SLVT, go on to RVT where their slack is at least
+80 ps and then 40 ps: an RVT cell draws about a tenth less internal power
+than its LVT twin at TT.  The flavours share one footprint, so placement
+and global routes stand.
 
 Spare cells
 -----------
@@ -1418,8 +1421,8 @@ spare.  Repair is kept off the spares by other means.  Their gates have
 tied inputs and open outputs and lie on no timing path, so sizing and
 buffering do not reach them.  Placement holds each group's tie net, since
 electrical repair gives every pin on a long tie net a tie cell of its own:
-in a first build it added 1,376 tie cells to the groups.  Threshold recovery swaps only SLVT cells,
-and the spares are RVT.  The report of every stage fails if a spare's
+in a first build it added 1,376 tie cells to the groups.  Threshold recovery swaps only SLVT and
+LVT cells that are not FIRM, and the spares are RVT and FIRM.  The report of every stage fails if a spare's
 master has changed.  Hold repair treats the scan links of the spare flops
 like those of any chain, since shift-mode hold at FF must be met on them
 as well.

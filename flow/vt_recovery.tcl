@@ -2,9 +2,12 @@
 # sizes all cells together for slack and area and takes many to SLVT on
 # paths that already met: in run 009 it swapped 4,035 cells and the SLVT
 # share rose from 9.7% to 16.9%. Cells with slack go back to LVT, or to RVT
-# where the slack is ample. The flavours share one footprint, so the
-# placement and the global routes stand. Slower cells only add to hold
-# slack, and the clock tree keeps its cells.
+# where the slack is ample. Synthesis and repair also leave LVT cells on
+# paths with slack to spare, and an RVT cell draws about a tenth less
+# internal power than its LVT twin at TT, so those with ample slack go to
+# RVT as well. The flavours share one footprint, so the placement and the
+# global routes stand. Slower cells only add to hold slack, and the clock
+# tree keeps its cells.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -51,10 +54,11 @@ foreach cell [get_fanin -to $loop_ends -only_cells] {
     dict set kept [get_full_name $cell] 1
 }
 
+# each candidate with its base name and its flavour
 set candidates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} continue
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour_now]} continue
     if {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} continue
     if {[string match ICG* $master] || [[$inst getMaster] getType] ne "CORE"} continue
     set name [$inst getName]
@@ -66,33 +70,43 @@ foreach inst [$block getInsts] {
         }
     }
     if {$clock_cell} continue
-    lappend candidates [list $inst $base]
+    lappend candidates [list $inst $base $flavour_now]
 }
 
 set slvt_before [slvt_count]
 set wns_before [worst_slack -max -corner slow]
 set floor [expr {min($vt_recovery_margin, $wns_before)}]
-puts [format "vt recovery: %d SLVT cells, %d candidates, %d kept in the metric loop, setup %.1f ps, floor %.1f ps" \
+puts [format "vt recovery: %d SLVT cells, %d SLVT and LVT candidates, %d kept in the metric loop, setup %.1f ps, floor %.1f ps" \
     $slvt_before [llength $candidates] [dict size $kept] $wns_before $floor]
 
-# Rounds from the most slack down. A round swaps every candidate whose
-# slack reaches its threshold, then takes its swaps back one a path and pass
-# along the paths that fell under the floor, and in the last pass all that
-# are left on them.
+# Rounds from the most slack down, each from one flavour to a slower one.
+# A round swaps every candidate of its flavour whose slack reaches its
+# threshold, then takes its swaps back one a path and pass along the paths
+# that fell under the floor, and in the last pass all that are left on them.
+# A cell taken to LVT stays a candidate for the rounds to RVT after it.
 set swaps 0
 set taken_back 0
-foreach {threshold flavour} $vt_recovery_rounds {
+foreach {from threshold flavour} $vt_recovery_rounds {
     set round {}
     set left {}
     foreach entry $candidates {
-        lassign $entry inst base
+        lassign $entry inst base now
+        if {$now ne $from} {
+            lappend left $entry
+            continue
+        }
         set slack [setup_slack [$inst getName]]
         if {$slack eq "" || $slack < $threshold} {
             lappend left $entry
             continue
         }
-        dict set round [$inst getName] [$inst getMaster]
-        $inst swapMaster [$db findMaster ${base}_ASAP7_75t_$flavour]
+        set master [$db findMaster ${base}_ASAP7_75t_$flavour]
+        if {$master eq "NULL"} {
+            lappend left $entry
+            continue
+        }
+        dict set round [$inst getName] [list [$inst getMaster] $base $now]
+        $inst swapMaster $master
     }
     set candidates $left
     set round_back 0
@@ -104,8 +118,9 @@ foreach {threshold flavour} $vt_recovery_rounds {
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
                 if {$inst eq "NULL" || ![dict exists $round [$inst getName]]} continue
                 set name [$inst getName]
-                $inst swapMaster [dict get $round $name]
-                lappend candidates [list $inst [regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] ""]]
+                lassign [dict get $round $name] master base now
+                $inst swapMaster $master
+                lappend candidates [list $inst $base $now]
                 dict unset round $name
                 incr back
                 if {$pass < $vt_recovery_passes} break
@@ -117,19 +132,23 @@ foreach {threshold flavour} $vt_recovery_rounds {
     # A slower cell also has slower edges: those that came over the limit go
     # back for good.
     set slow_edges 0
-    dict for {name master} $round {
+    dict for {name entry} $round {
         if {[output_slew $name] > $vt_recovery_max_slew} {
             set inst [$block findInst $name]
-            $inst swapMaster $master
+            $inst swapMaster [lindex $entry 0]
             dict unset round $name
             incr slow_edges
         }
     }
+    # the cells that keep their swap are candidates of their new flavour
+    dict for {name entry} $round {
+        lappend candidates [list [$block findInst $name] [lindex $entry 1] $flavour]
+    }
     incr round_back $slow_edges
     incr swaps [dict size $round]
     incr taken_back $round_back
-    puts [format "vt recovery: threshold %.0f ps to %sVT, %d cells kept, %d taken back (%d for their edges), setup %.1f ps" \
-        $threshold $flavour [dict size $round] $round_back $slow_edges [worst_slack -max -corner slow]]
+    puts [format "vt recovery: %sVT at %.0f ps to %sVT, %d cells kept, %d taken back (%d for their edges), setup %.1f ps" \
+        $from $threshold $flavour [dict size $round] $round_back $slow_edges [worst_slack -max -corner slow]]
 }
 set slvt_after [slvt_count]
 puts [format "vt recovery: %d cells swapped, SLVT cells %d to %d" $swaps $slvt_before $slvt_after]
