@@ -30,6 +30,8 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 # hold buffers come after the electrical repair, and one of them drove its
 # net at 346 ps against the 320 ps limit, so slew is repaired once more
 repair_design -slew_margin 10
+set vt_stage grt
+set vt_rounds $vt_recovery_rounds
 source flow/vt_recovery.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
@@ -72,6 +74,13 @@ detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 foreach blockage $via_blockages {
     odb::dbObstruction_destroy $blockage
 }
+
+# LVT cells with ample slack go to RVT on the routed database, timed on the
+# global routes as the recovery before routing was
+estimate_parasitics -global_routing
+set vt_stage routed
+set vt_rounds $vt_recovery_routed_rounds
+source flow/vt_recovery.tcl
 
 # Fill and decap go into every gap after routing, as their only metal is the
 # rails. The taps stay where they are.

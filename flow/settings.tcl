@@ -102,10 +102,12 @@ set hold_margin 5
 # (runs/016).
 set eco_hold_margin 15
 
-# threshold recovery at global route: the setup slack kept at SS, rounds
-# of flavour, threshold and new flavour, and passes that take swaps back
+# threshold recovery: the setup slack kept at SS; rounds of flavour,
+# threshold and new flavour at global route and after detailed routing; and
+# passes that take swaps back
 set vt_recovery_margin 20
-set vt_recovery_rounds {SL 150 R SL 90 L SL 60 L SL 40 L L 80 R L 40 R}
+set vt_recovery_rounds {SL 150 R SL 90 L SL 60 L SL 40 L}
+set vt_recovery_routed_rounds {L 80 R L 40 R}
 set vt_recovery_passes 8
 # the slowest edge a swapped cell may leave: Liberty's 320 ps less a tenth,
 # as the repair before it keeps

@@ -1,13 +1,16 @@
-# Threshold recovery after the last repair at global route. That repair
-# sizes all cells together for slack and area and takes many to SLVT on
-# paths that already met: in run 009 it swapped 4,035 cells and the SLVT
-# share rose from 9.7% to 16.9%. Cells with slack go back to LVT, or to RVT
-# where the slack is ample. Synthesis and repair also leave LVT cells on
-# paths with slack to spare, and an RVT cell draws about a tenth less
-# internal power than its LVT twin at TT, so those with ample slack go to
-# RVT as well. The flavours share one footprint, so the placement and the
-# global routes stand. Slower cells only add to hold slack, and the clock
-# tree keeps its cells.
+# Threshold recovery, sourced twice by the route stage with its rounds in
+# vt_rounds and its name in vt_stage. The last repair at global route sizes
+# all cells together for slack and area and takes many to SLVT on paths that
+# already met: in run 009 it swapped 4,035 cells and the SLVT share rose
+# from 9.7% to 16.9%. After that repair, cells with slack go back to LVT, or
+# to RVT where the slack is ample. Synthesis and repair also leave LVT cells
+# on paths with slack to spare, and an RVT cell draws about a tenth less
+# internal power than its LVT twin at TT, so after detailed routing those
+# with ample slack go to RVT as well. Taken at global route, those swaps
+# changed the routes around them, and the sign-off's mean clk arrival at SS
+# rose by 0.8 ps to 5.3 ps over release 1.0's (runs/018); on the routed
+# database the flavours' shared footprint leaves every wire where it is.
+# Slower cells only add to hold slack, and the clock tree keeps its cells.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -76,7 +79,7 @@ foreach inst [$block getInsts] {
 set slvt_before [slvt_count]
 set wns_before [worst_slack -max -corner slow]
 set floor [expr {min($vt_recovery_margin, $wns_before)}]
-puts [format "vt recovery: %d SLVT cells, %d SLVT and LVT candidates, %d kept in the metric loop, setup %.1f ps, floor %.1f ps" \
+puts [format "vt recovery ($vt_stage): %d SLVT cells, %d SLVT and LVT candidates, %d kept in the metric loop, setup %.1f ps, floor %.1f ps" \
     $slvt_before [llength $candidates] [dict size $kept] $wns_before $floor]
 
 # Rounds from the most slack down, each from one flavour to a slower one.
@@ -86,7 +89,7 @@ puts [format "vt recovery: %d SLVT cells, %d SLVT and LVT candidates, %d kept in
 # A cell taken to LVT stays a candidate for the rounds to RVT after it.
 set swaps 0
 set taken_back 0
-foreach {from threshold flavour} $vt_recovery_rounds {
+foreach {from threshold flavour} $vt_rounds {
     set round {}
     set left {}
     foreach entry $candidates {
@@ -147,12 +150,12 @@ foreach {from threshold flavour} $vt_recovery_rounds {
     incr round_back $slow_edges
     incr swaps [dict size $round]
     incr taken_back $round_back
-    puts [format "vt recovery: %sVT at %.0f ps to %sVT, %d cells kept, %d taken back (%d for their edges), setup %.1f ps" \
+    puts [format "vt recovery ($vt_stage): %sVT at %.0f ps to %sVT, %d cells kept, %d taken back (%d for their edges), setup %.1f ps" \
         $from $threshold $flavour [dict size $round] $round_back $slow_edges [worst_slack -max -corner slow]]
 }
 set slvt_after [slvt_count]
-puts [format "vt recovery: %d cells swapped, SLVT cells %d to %d" $swaps $slvt_before $slvt_after]
-puts "figure: vt_recovery_swaps $swaps"
-puts "figure: vt_recovery_taken_back $taken_back"
-puts [format "figure: vt_recovery_setup_ps %.1f" [worst_slack -max -corner slow]]
-puts [format "figure: vt_recovery_hold_ff_ps %.1f" [worst_slack -min -corner fast]]
+puts [format "vt recovery ($vt_stage): %d cells swapped, SLVT cells %d to %d" $swaps $slvt_before $slvt_after]
+puts "figure: vt_recovery_${vt_stage}_swaps $swaps"
+puts "figure: vt_recovery_${vt_stage}_taken_back $taken_back"
+puts [format "figure: vt_recovery_${vt_stage}_setup_ps %.1f" [worst_slack -max -corner slow]]
+puts [format "figure: vt_recovery_${vt_stage}_hold_ff_ps %.1f" [worst_slack -min -corner fast]]
