@@ -56,6 +56,17 @@ set kept {}
 foreach cell [get_fanin -to $loop_ends -only_cells] {
     dict set kept [get_full_name $cell] 1
 }
+# After routing, the cells that feed the APB registers keep their flavour as
+# well. Metal-only changes land there, beside the pclk spare groups, and a
+# rewired pin makes new paths through them: with these cells free to go to
+# RVT, the metal-only revision's path from rst_n into prdata[0], through the
+# pin that its resubstitution took, missed setup by 6.2 ps in the shift mode
+# (runs/018).
+if {$vt_stage eq "routed"} {
+    foreach cell [get_fanin -to [all_registers -clock pclk -data_pins] -only_cells] {
+        dict set kept [get_full_name $cell] 1
+    }
+}
 
 # each candidate with its base name and its flavour
 set candidates {}
@@ -79,7 +90,7 @@ foreach inst [$block getInsts] {
 set slvt_before [slvt_count]
 set wns_before [worst_slack -max -corner slow]
 set floor [expr {min($vt_recovery_margin, $wns_before)}]
-puts [format "vt recovery ($vt_stage): %d SLVT cells, %d SLVT and LVT candidates, %d kept in the metric loop, setup %.1f ps, floor %.1f ps" \
+puts [format "vt recovery ($vt_stage): %d SLVT cells, %d SLVT and LVT candidates, %d kept (metric loop, and APB inputs after routing), setup %.1f ps, floor %.1f ps" \
     $slvt_before [llength $candidates] [dict size $kept] $wns_before $floor]
 
 # Rounds from the most slack down, each from one flavour to a slower one.
