@@ -10,8 +10,9 @@ base revision's routed database.  The metal-only revision makes that flag
 write-one-to-clear by rewiring spare cells of the ECO revision in the metal
 layers alone.  Figures below name the run that made them: release 1.0's
 come from runs 009 and 010, release 1.1's from runs/014, release 1.2's from
-runs/017 (whose base layout equals that of runs/016).  Power and drop are estimates, because the macros have
-typical-only views and stated power.
+runs/017 (whose base layout equals that of runs/016), and those of the
+release 1.2 candidate from runs/018.  Power and drop are estimates, because
+the macros have typical-only views and stated power.
 
 Clocks
 ------
@@ -61,6 +62,16 @@ corner.
      - 91.3 / 70.5 / 59.6 ps
      - 31.9 / 23.0 / 19.3 ps
      - 55.0 / 42.7 / 38.7 ps
+
+The release 1.2 candidate (runs/018) differs from release 1.2 only in the
+threshold flavour of cells on data paths, taken after routing, so its base
+revision's clock figures above are the same to the tenth of a picosecond.
+Its ECO revision reads 326.8 / 262.4 / 228.5 ps for ``clk`` and 87.5 / 66.4
+/ 55.2 ps for ``pclk``, and its metal revision 326.9 / 262.4 / 228.6 ps and
+87.8 / 66.6 / 55.4 ps, within 4.6 ps of release 1.0; their latest register
+is at 345.2 ps at SS, and their macro pins arrive earlier than release
+1.0's by at least 15.7 ps at SS and 7.5 ps at FF.  The candidate's metal
+revision uses the same 22 spares as release 1.2's.
 
 The arrivals and transitions are the project's clock figures on the
 sign-off's parasitics.  The insertion delays are the largest arrival at a

@@ -1317,11 +1317,19 @@ SLVT on paths that already met, which raised the share from 9.7% to 16.9%
 in run 009.  Cells with slack then go back to LVT, or to RVT where the
 slack is ample, keeping 20 ps of setup at SS and the hold at FF, and a swap
 that leaves a path under that floor or an edge over the slew limit is taken
-back.  Since release 1.2 LVT cells, those left by synthesis and repair and
-those just taken back from SLVT, go on to RVT where their slack is at least
-80 ps and then 40 ps: an RVT cell draws about a tenth less internal power
-than its LVT twin at TT.  The flavours share one footprint, so placement
-and global routes stand.
+back.  The flavours share one footprint, so placement and global routes
+stand.  Since release 1.2, once detailed routing is done, LVT cells (those
+left by synthesis and repair and those just taken back from SLVT) go on to
+RVT where their slack is at least 80 ps and then 40 ps, timed on the global
+routes: an RVT cell draws about a tenth less internal power than its LVT
+twin at TT.  On the routed database no wire moves, so the clock arrivals
+stay those that the tree was matched on; taken at global route, the same
+swaps changed the routes and moved the mean ``clk`` arrival at SS by 0.8 ps,
+over the 5 ps window (runs/018).  The metric loop's cells keep their
+flavour throughout, for the ECO revision's clamp, and after routing so do
+the cells that feed the APB registers, where metal-only changes land
+beside the ``pclk`` spare groups.  The base's standard cells then draw
+16.49 mW against 16.53 mW without the routed rounds (runs/018).
 
 Spare cells
 -----------

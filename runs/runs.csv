@@ -46,3 +46,6 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 017_metal_closure_and_release,final,1,27.5,0.0,27.2,10.8,0,0,13482.8,93404,4.1,77c2ca6
 017_metal_closure_and_release,ECO final,1,27.4,0.0,33.2,13.1,0,0,13579.1,94421,4.8,77c2ca6
 017_metal_closure_and_release,metal final,1,27.4,0.0,33.2,13.2,0,0,13579.1,94421,4.8,77c2ca6
+018_standard_cell_power,final,1,15.3,0.0,26.9,10.6,0,0,13482.8,93404,4.1,178bc25
+018_standard_cell_power,ECO final,1,21.4,0.0,33.2,13.2,0,0,13625.2,94929,5.2,178bc25
+018_standard_cell_power,metal final,1,21.4,0.0,33.2,13.1,0,0,13625.2,94929,5.2,178bc25

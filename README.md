@@ -12,7 +12,7 @@ two subframe buffers of six 256x256 banks, ten 128x64 register files (IDFT
 working memory and hypothesis metrics), the channel-estimate memory and the
 twiddle table.
 
-![routed layout of release 1.2's base revision (runs/016)](doc/layout.png)
+![routed layout of release 1.2's base revision (runs/016; runs/018's base draws the same picture)](doc/layout.png)
 
 Three revisions ship. The base revision's function was frozen at netlist
 freeze (commit 3686320); release 1.1 adds clock gates that leave it
@@ -30,6 +30,7 @@ revision's routed database by rewiring spare cells in M1 to M7 alone.
 | 1.0 | 4fee274 | netlist freeze, closure findings C1 and C2, the functional ECO, views and integration notes | SIGNOFF PASS on both revisions; 208.6 mW; setup +35.8 ps, hold +1.4 ps; 341.0 ps insertion delay; 2,755 hold buffers; 16.9% SLVT (runs 009 to 011) |
 | 1.1 | 2a0429a | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order with a scan tail stage after routing, threshold recovery; the ECO run again on the new base | SIGNOFF PASS on both revisions from a clean checkout and with `--release`; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
 | 1.2 | b91358c | spare-cell groups in the base, the metal-only revision of the STATUS clear and ID 0x02 built by rewiring 22 spares in M2 to M7 with the late cones kept by resubstitution, chain ends chosen at the clock stage (H4), clock-path transition held to 100 ps (H5), the ECO run again on the new base with a 15 ps hold aim | SIGNOFF PASS on all three revisions from a clean checkout of 77c2ca6 and with `--release` on the checkout of b91358c; 111.2 mW (standard cells 16.53 mW, 0.03 mW over the own aim: pending); setup +35.7 ps, hold +10.1 ps (base), +8.6 ps (ECO and metal); 344.4 ps insertion delay; mean clock arrivals within 4.5 ps of release 1.0; 897 hold buffers; 4.1% SLVT (runs 015 to 017) |
+| 1.2 candidate | 178bc25 | release 1.2 with threshold recovery that takes LVT cells with slack to RVT after detailed routing, keeping the cells that feed the APB registers | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions and every own script passing; 111.1 mW (standard cells 16.49 mW against the 16.5 mW aim); setup +26.1 ps, hold +9.9 ps (base), +8.6 ps (ECO), +8.5 ps (metal-only); mean clock arrivals within 4.6 ps of release 1.0 (runs/018). `signoff run --release` has not been run on it |
 
 Release 1.0 stays buildable from its commit. Its RTL is also kept as
 patches/release_1_0.patch, against which `make trace-release` and `make
@@ -77,8 +78,18 @@ name (SC2), the edge-detected clear (SC1), chain ends at the clock stage
 revisions from a clean checkout of 77c2ca6 with `--record`, every own
 script passing on the ECO and metal-only layouts, two builds of one commit
 giving the same final DEFs and netlists, and `signoff run --release`
-passing on all three configurations of the checkout of b91358c (runs/017). Open: the base's
-standard cells at 16.53 mW against the 16.5 mW aim (signoff/pending).
+passing on all three configurations of the checkout of b91358c (runs/017). That
+release's base drew 16.53 mW in its standard cells against the 16.5 mW aim.
+
+The release 1.2 candidate (sources of 178bc25, runs/018) meets that aim:
+threshold recovery takes LVT cells with 80 ps and then 40 ps of slack to
+RVT once detailed routing is done, so that no wire and no clock arrival
+moves, and keeps the cells that feed the APB registers, where metal-only
+changes land. A clean checkout of 178bc25 gave SIGNOFF PASS on all three
+revisions with `--record`, every own script passing on all three layouts
+(standard cells 16.49 mW), and the same final DEFs and netlists as the
+main checkout's build. Open: `signoff run --release` on the commit that
+holds these records has not been run, so release 1.2 remains b91358c.
 
 ## Release 1.1
 
@@ -112,30 +123,31 @@ runs/signoff.csv (runs/014).
 
 Figures come from the base revision's whole sign-off in runs/017 (from a
 clean checkout of 77c2ca6, whose base layout equals that of runs/016 by
-digest) and the project's own scripts on the same layout, unless the
+digest) and in runs/018 (from a clean checkout of 178bc25, the release 1.2
+candidate), and the project's own scripts on the same layouts, unless the
 source column says otherwise. Release 1.0's figures are
 runs 009 and 010, release 1.1's runs/014.
 
-| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | release 1.2 base (runs/017) | source |
-|---|---|---|---|---|
-| core clock 1.06 GHz at SS, 28 ps setup uncertainty; release 1.2 at least +15 ps | setup +35.8 ps | setup +20.8 ps | setup +35.7 ps | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty; release 1.2 at least +5 ps | +1.4 ps | +7.4 ps | +10.1 ps | sign-off slack |
-| power at the workload's activity, at most 150 mW | 208.6 mW | 110.6 mW | 111.2 mW (estimate: typical-only macro views) | sign-off power |
-| standard cells at most 16.5 mW (release 1.2) | 25.4 mW | 15.9 mW | 16.53 mW, missed by 0.03 mW (pending) | own power by class |
-| core insertion delay at most 350 ps at SS | 342.5 ps | 340.2 ps | 344.4 ps | own clock figures, sign-off parasitics |
-| mean clk arrival SS / TT / FF within 5 ps of release 1.0 | 322.2 / 261.8 / 230.3 ps | 324.3 / 264.2 / 233.1 ps | 326.6 / 262.2 / 228.4 ps | own clock figures, sign-off parasitics |
-| mean pclk arrival SS / TT / FF within 5 ps of release 1.0 | 90.2 / 68.1 / 56.2 ps | 90.6 / 68.8 / 57.4 ps | 87.3 / 66.3 / 55.1 ps | own clock figures, sign-off parasitics |
-| macro clock pins no later than release 1.0 at SS and FF | | all earlier, by at least 7.9 and 2.0 ps | all earlier, by at least 15.4 and 7.4 ps | own clock figures |
-| clock-tree pin transition at most 100 ps, every corner and mode | | 195.3 / 194.5 / 197.7 ps | 86.9 / 86.6 / 89.8 ps | own clock figures |
-| clock-pin slew within 60 ps at TT | 36.6 ps | 37.7 ps | 34.0 ps | own clock figures |
-| hold buffers at most 1,300 (release 1.2) | 2,755 | 1,115 | 897 | own hold-buffer count |
-| SLVT share at most 6% (release 1.2) | 16.9% | 4.1% | 4.1% | own SLVT share |
-| spare cells about 1%, every site within 30 um of a group | | none | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | own floorplan check |
-| static IR drop at most 3% per rail | 1.77% | 1.06% | 1.54% | sign-off ir |
-| DRC, LVS | pass | pass | pass | sign-off drc, lvs |
-| fully allocated subframe within 1,060,000 cycles | 848,405 | 848,405 | 848,405 | bench workload |
-| planned size about 94,000 placed cells | 95,657 | 92,651 | 93,404 | flow report of the final layout |
-| mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
+| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | release 1.2 base (runs/017) | 1.2 candidate base (runs/018) | source |
+|---|---|---|---|---|---|
+| core clock 1.06 GHz at SS, 28 ps setup uncertainty; release 1.2 at least +15 ps | setup +35.8 ps | setup +20.8 ps | setup +35.7 ps | setup +26.1 ps | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty; release 1.2 at least +5 ps | +1.4 ps | +7.4 ps | +10.1 ps | +9.9 ps | sign-off slack |
+| power at the workload's activity, at most 150 mW | 208.6 mW | 110.6 mW | 111.2 mW (estimate: typical-only macro views) | 111.1 mW (estimate) | sign-off power |
+| standard cells at most 16.5 mW (release 1.2) | 25.4 mW | 15.9 mW | 16.53 mW, missed by 0.03 mW | 16.49 mW | own power by class |
+| core insertion delay at most 350 ps at SS | 342.5 ps | 340.2 ps | 344.4 ps | 344.4 ps | own clock figures, sign-off parasitics |
+| mean clk arrival SS / TT / FF within 5 ps of release 1.0 | 322.2 / 261.8 / 230.3 ps | 324.3 / 264.2 / 233.1 ps | 326.6 / 262.2 / 228.4 ps | 326.6 / 262.2 / 228.4 ps | own clock figures, sign-off parasitics |
+| mean pclk arrival SS / TT / FF within 5 ps of release 1.0 | 90.2 / 68.1 / 56.2 ps | 90.6 / 68.8 / 57.4 ps | 87.3 / 66.3 / 55.1 ps | 87.3 / 66.3 / 55.1 ps | own clock figures, sign-off parasitics |
+| macro clock pins no later than release 1.0 at SS and FF | | all earlier, by at least 7.9 and 2.0 ps | all earlier, by at least 15.4 and 7.4 ps | all earlier, by at least 15.4 and 7.4 ps | own clock figures |
+| clock-tree pin transition at most 100 ps, every corner and mode | | 195.3 / 194.5 / 197.7 ps | 86.9 / 86.6 / 89.8 ps | 86.9 / 86.6 / 89.8 ps | own clock figures |
+| clock-pin slew within 60 ps at TT | 36.6 ps | 37.7 ps | 34.0 ps | 34.0 ps | own clock figures |
+| hold buffers at most 1,300 (release 1.2) | 2,755 | 1,115 | 897 | 897 | own hold-buffer count |
+| SLVT share at most 6% (release 1.2) | 16.9% | 4.1% | 4.1% | 4.1% | own SLVT share |
+| spare cells about 1%, every site within 30 um of a group | | none | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | own floorplan check |
+| static IR drop at most 3% per rail | 1.77% | 1.06% | 1.54% | 1.54% | sign-off ir |
+| DRC, LVS | pass | pass | pass | pass | sign-off drc, lvs |
+| fully allocated subframe within 1,060,000 cycles | 848,405 | 848,405 | 848,405 | 848,405 | bench workload |
+| planned size about 94,000 placed cells | 95,657 | 92,651 | 93,404 | 93,404 | flow report of the final layout |
+| mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
 
 The ECO and metal-only revisions of the same clean checkout (runs/017)
 passed their sign-offs too (SIGNOFF PASS, 29 checks each), with setup
@@ -153,6 +165,23 @@ layouts.
 | hold buffers, SLVT share | 973, 4.8% | 973, 4.8% |
 | standard cells (own power by class) | 16.58 mW | 16.58 mW |
 
+The candidate's ECO and metal-only revisions (runs/018, clean checkout of
+178bc25) passed their sign-offs (SIGNOFF PASS, 29 checks each) with setup
++28.0 ps, hold +8.6 and +8.5 ps and 111.2 mW, and every own script passed.
+
+| figure (runs/018) | ECO revision | metal-only revision |
+|---|---|---|
+| cells of the start moved, resized, removed, added | 0, 0, 309, 1,834 (against the base) | 0, 0, 0, 0 (against the ECO revision) |
+| nets routed again (sign-off frozen figure) | 3,791 | 52 |
+| mean clk arrival SS / TT / FF | 326.8 / 262.4 / 228.5 ps | 326.9 / 262.4 / 228.6 ps |
+| mean pclk arrival SS / TT / FF | 87.5 / 66.4 / 55.2 ps | 87.8 / 66.6 / 55.4 ps |
+| change against release 1.0's ECO revision | at most 4.6 ps | at most 4.6 ps |
+| latest register at SS, largest tree-pin transition | 345.2 ps, 89.8 ps | 345.2 ps, 89.8 ps |
+| hold buffers, SLVT share | 974, 5.2% | 974, 5.2% |
+| standard cells (own power by class) | 16.57 mW | 16.57 mW |
+| spares used, nets routed by the stage, layers changed | | 22 (as in runs/017), 45, M2 to M7 and V1 to V6 |
+| paths through the spares, setup at SS (function, shift), hold at FF | | +404.5, +108.5 ps; +23.2 ps |
+
 The metal-only revision used 22 spares (4 `SDFHx1`, 7 `NOR2x1`, 4
 `NAND2x1`, 4 `INVx2`, 2 `OA21x2`, 1 `OAI21x1`) in seven groups, the metal
 stage routed 46 nets again, and only M2 to M7 and V1 to V6 changed, with
@@ -167,16 +196,16 @@ a synthesis of the twice-patched RTL, and its rtl group against that RTL.
 Power by class, in mW, from the sign-off's power table (`make
 power-classes`; runs/013 has the steps between).
 
-| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/017) |
-|---|---|---|---|
-| macros, stated (fixed) | 83.00 | 83.00 | 83.00 |
-| macro views (estimate) | 100.19 | 11.65 | 11.65 |
-| registers | 13.71 | 7.02 | 7.01 |
-| clock network | 7.18 | 4.76 | 5.22 |
-| other logic | 4.39 | 4.12 | 4.08 |
-| hold buffers | 0.15 | 0.02 | 0.01 |
-| spare cells | | | 0.21 |
-| total | 208.63 | 110.57 | 111.18 |
+| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/017) | 1.2 candidate (runs/018) |
+|---|---|---|---|---|
+| macros, stated (fixed) | 83.00 | 83.00 | 83.00 | 83.00 |
+| macro views (estimate) | 100.19 | 11.65 | 11.65 | 11.65 |
+| registers | 13.71 | 7.02 | 7.01 | 7.01 |
+| clock network | 7.18 | 4.76 | 5.22 | 5.22 |
+| other logic | 4.39 | 4.12 | 4.08 | 4.05 |
+| hold buffers | 0.15 | 0.02 | 0.01 | 0.01 |
+| spare cells | | | 0.21 | 0.21 |
+| total | 208.63 | 110.57 | 111.18 | 111.14 |
 
 The spares cost 0.21 mW, 1,105 cells and 1.18% of the placed cells (about
 150 um2 of the 13,480 um2 of standard cells), and two of the 897 hold
@@ -184,16 +213,26 @@ buffers stand on spare flops' scan links.
 
 ## Known weaknesses and open items
 
-signoff/pending holds one row: the base's standard-cell power of 16.53 mW
-against the 16.5 mW aim (an own figure; power recovery after the last
-repair at global route changed no cell, runs/017). These are known and not
-hidden:
+signoff/pending is empty. These are known and not hidden:
 
-- The base's standard cells draw 16.53 mW against the 16.5 mW aim of
-  release 1.2, so `make signoff` ends in that own script's failure while
-  the three sign-offs pass. The spare flops' clock pins take 0.21 mW and
-  the clock gates' own trunk drivers most of the clock network's 0.46 mW
-  over release 1.1; one attempt at recovery, not three, has been made.
+- Release 1.2 (b91358c) itself misses the 16.5 mW standard-cell aim
+  (16.53 mW); the candidate that meets it (16.49 mW, runs/018) has not had
+  its `signoff run --release` yet. Its margin is 0.008 mW.
+- The mean clk arrival at SS is 4.4 ps after release 1.0's on the base and
+  4.6 ps on the ECO and metal-only revisions, against a 5 ps window. A
+  change of routes alone moved it by 0.8 ps (runs/018), and no size of the
+  buffer ahead of the root brings it earlier: the tree stage's latency
+  match cannot centre it.
+- The ECO stage's repair aims at 15 ps on global-route estimates, which
+  read one base path over 250 ps worse than the sign-off did in one build
+  (runs/018). With the base's LVT cells taken to RVT it adds 1,834 cells,
+  508 more than on release 1.2's base, most of them buffers on base paths.
+- `make metal-paths` times the paths through the spares only, not those
+  through a base pin that the resubstitution rewired. One such path, from
+  `rst_n` into `prdata[0]`, missed setup by 6.2 ps in the shift mode on a
+  build whose APB inputs had gone to RVT; only the sign-off's slack check
+  saw it (runs/018). Threshold recovery now keeps the cells that feed the
+  APB registers, which protects changes there and not elsewhere.
 - The metal-only stage's resubstitution takes candidates from random and
   counting draws and proves them by decision diagrams; the flag's diagrams
   (256 macro output bits through the metric add) pass their budget, so its
