@@ -234,5 +234,13 @@ same sources (DEF sha256 ``c586be9d...``, ``f90ee99f...`` and
 
 The base's clock figures equal runs/017's to the tenth of a picosecond, as
 its routes are those of release 1.2.  runs/signoff.csv holds the three
-configurations' recorded figures.  ``signoff run --release`` on the commit
-that records them has not been run yet.
+configurations' recorded figures.
+
+The same clean checkout, moved to 125f758 (which adds only these records and
+documents, so its build stands), ran ``signoff run --release`` one
+configuration after the other::
+
+    SIGNOFF PASS sfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The run on sfa_metal did not fit in the session and remain to be made.

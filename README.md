@@ -30,7 +30,7 @@ revision's routed database by rewiring spare cells in M1 to M7 alone.
 | 1.0 | 4fee274 | netlist freeze, closure findings C1 and C2, the functional ECO, views and integration notes | SIGNOFF PASS on both revisions; 208.6 mW; setup +35.8 ps, hold +1.4 ps; 341.0 ps insertion delay; 2,755 hold buffers; 16.9% SLVT (runs 009 to 011) |
 | 1.1 | 2a0429a | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order with a scan tail stage after routing, threshold recovery; the ECO run again on the new base | SIGNOFF PASS on both revisions from a clean checkout and with `--release`; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
 | 1.2 | b91358c | spare-cell groups in the base, the metal-only revision of the STATUS clear and ID 0x02 built by rewiring 22 spares in M2 to M7 with the late cones kept by resubstitution, chain ends chosen at the clock stage (H4), clock-path transition held to 100 ps (H5), the ECO run again on the new base with a 15 ps hold aim | SIGNOFF PASS on all three revisions from a clean checkout of 77c2ca6 and with `--release` on the checkout of b91358c; 111.2 mW (standard cells 16.53 mW, 0.03 mW over the own aim: pending); setup +35.7 ps, hold +10.1 ps (base), +8.6 ps (ECO and metal); 344.4 ps insertion delay; mean clock arrivals within 4.5 ps of release 1.0; 897 hold buffers; 4.1% SLVT (runs 015 to 017) |
-| 1.2 candidate | 178bc25 | release 1.2 with threshold recovery that takes LVT cells with slack to RVT after detailed routing, keeping the cells that feed the APB registers | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions and every own script passing; 111.1 mW (standard cells 16.49 mW against the 16.5 mW aim); setup +26.1 ps, hold +9.9 ps (base), +8.6 ps (ECO), +8.5 ps (metal-only); mean clock arrivals within 4.6 ps of release 1.0 (runs/018). `signoff run --release` has not been run on it |
+| 1.2 candidate | 178bc25 | release 1.2 with threshold recovery that takes LVT cells with slack to RVT after detailed routing, keeping the cells that feed the APB registers | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions and every own script passing; 111.1 mW (standard cells 16.49 mW against the 16.5 mW aim); setup +26.1 ps, hold +9.9 ps (base), +8.6 ps (ECO), +8.5 ps (metal-only); mean clock arrivals within 4.6 ps of release 1.0 (runs/018). `signoff run --release` on its records commit 125f758: SIGNOFF PASS on sfa (29 checks) and SIGNOFF PASS on sfa_eco (30 checks); not yet run on sfa_metal |
 
 Release 1.0 stays buildable from its commit. Its RTL is also kept as
 patches/release_1_0.patch, against which `make trace-release` and `make
@@ -88,8 +88,9 @@ moves, and keeps the cells that feed the APB registers, where metal-only
 changes land. A clean checkout of 178bc25 gave SIGNOFF PASS on all three
 revisions with `--record`, every own script passing on all three layouts
 (standard cells 16.49 mW), and the same final DEFs and netlists as the
-main checkout's build. Open: `signoff run --release` on the commit that
-holds these records has not been run, so release 1.2 remains b91358c.
+main checkout's build. `signoff run --release` on the commit that holds
+these records (125f758) gave SIGNOFF PASS on sfa (29 checks) and SIGNOFF PASS on sfa_eco (30 checks).
+Open: its run on sfa_metal, so release 1.2 remains b91358c.
 
 ## Release 1.1
 
@@ -217,7 +218,7 @@ signoff/pending is empty. These are known and not hidden:
 
 - Release 1.2 (b91358c) itself misses the 16.5 mW standard-cell aim
   (16.53 mW); the candidate that meets it (16.49 mW, runs/018) has not had
-  its `signoff run --release` yet. Its margin is 0.008 mW.
+  `signoff run --release` on all three configurations yet. Its margin is 0.008 mW.
 - The mean clk arrival at SS is 4.4 ps after release 1.0's on the base and
   4.6 ps on the ECO and metal-only revisions, against a 5 ps window. A
   change of routes alone moved it by 0.8 ps (runs/018), and no size of the
