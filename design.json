@@ -83,6 +83,7 @@
       "+test=freq_offset",
       "+test=hopping",
       "+test=classify",
+      "+test=allocation",
       "+test=backpressure",
       "+test=markers",
       "+test=reset_core +seed=2",

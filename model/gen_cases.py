@@ -29,6 +29,11 @@ HIGH = (110.0, 130.0)
 LOW = (60.0, 68.0)
 SNR_DB = {0: (31.0, 37.0), 1: (27.0, 36.0), 2: (28.0, 38.0), 3: (34.0, 40.0)}
 
+# three taps at 0, 1 and 2 us with 0, -3 and -6 dB
+TAP_DELAYS = (0.0, 1.0e-6, 2.0e-6)
+TAP_POWERS = (1.0, 0.5, 0.25)
+SUBCARRIER_SPACING = 15e3
+
 
 # stimulus
 
@@ -73,6 +78,7 @@ class User:
     phase: float = 0.0
     edge: float = 0.0
     confirmed: bool = True
+    taps: tuple = ()
 
 
 @dataclass
@@ -90,6 +96,17 @@ def make_settings(joint=False, pucch=0, budget=BUDGET_DEFAULT, share=SHARE_THRES
     return model.Settings(ctrl, DET_THRESHOLD, share, budget)
 
 
+def channel_response(user):
+    # the tap phases of a frequency-selective user, scaled to unit mean power
+    # over the allocation
+    if not user.taps:
+        return 1.0
+    n = np.arange(12 * user.blocks)
+    response = sum(math.sqrt(power) * np.exp(1j * (phase - 2 * math.pi * SUBCARRIER_SPACING * delay * n))
+                   for delay, power, phase in zip(TAP_DELAYS, TAP_POWERS, user.taps))
+    return response / math.sqrt(np.mean(np.abs(response) ** 2))
+
+
 def build_grid(users, rng):
     grid = np.zeros((model.SYMBOLS, model.SUBCARRIERS), dtype=complex)
     occupied = np.zeros((model.SYMBOLS, model.SUBCARRIERS), dtype=bool)
@@ -97,7 +114,7 @@ def build_grid(users, rng):
     floor = min((u.amplitude / math.sqrt(2 * 10 ** (u.snr_db / 10)) for u in users), default=0.5)
     for user in users:
         size = 12 * user.blocks
-        gain = user.amplitude * np.exp(1j * user.phase)
+        gain = user.amplitude * np.exp(1j * user.phase) * channel_response(user)
         noise = user.amplitude / math.sqrt(2 * 10 ** (user.snr_db / 10))
         for slot in (0, 1):
             start = user.starts[slot]
@@ -267,6 +284,40 @@ def pack_sizes():
         else:
             bins.append([size])
     return bins
+
+
+def faded_below(user, settings):
+    # the weakest pilot block of a frequency-selective user against DET_THRESHOLD,
+    # noise left out
+    energy = np.abs(user.amplitude * channel_response(user)) ** 2
+    return energy.reshape(user.blocks, 12).sum(axis=1).min() <= settings.det_threshold
+
+
+def selective_user(rng, blocks, start, settings):
+    # The user is drawn again while a block fades below the threshold, since
+    # such a block cannot be seen by its energy and splits the allocation.
+    while True:
+        user = random_user(rng, blocks, start, level=(60.0, 130.0), hopping=True, snr_db=60.0)
+        user = replace(user, taps=tuple(float(v) for v in rng.uniform(0, 2 * math.pi, len(TAP_DELAYS))))
+        if not faded_below(user, settings):
+            return user
+
+
+def case_allocation(rng):
+    wide = model.Settings(CTRL_ENABLE, 0x00010000, SHARE_THRESHOLD, BUDGET_WIDE)
+    selective = model.Settings(CTRL_ENABLE, 0x4000, SHARE_THRESHOLD, BUDGET_DEFAULT)
+    pair = [random_user(rng, 3, 61, amplitude=110.0, snr_db=120.0),
+            random_user(rng, 4, 64, amplitude=110.0, snr_db=120.0)]
+    for index, user in enumerate(pair):
+        pair[index] = replace(user, shifts=(user.shifts[0],) * 2)
+    triple = [random_user(rng, blocks, start, amplitude=110.0, snr_db=120.0)
+              for blocks, start in ((3, 30), (3, 33), (4, 36))]
+    return [Subframe(pair, wide, note="3 + 4 blocks at one level, no noise"),
+            Subframe(triple, wide, note="3 + 3 + 4 blocks at one level, no noise"),
+            Subframe([selective_user(rng, 6, 48, selective)], selective,
+                     note="6 blocks on the three-tap channel at 60 dB"),
+            Subframe([selective_user(rng, 25, 40, selective)], selective,
+                     note="25 blocks on the three-tap channel at 60 dB")]
 
 
 def case_workload(rng):
@@ -610,6 +661,7 @@ CASES = {
     "backpressure": (108, case_backpressure),
     "small": (109, case_small),
     "classify": (111, case_classify),
+    "allocation": (112, case_allocation),
 }
 
 
@@ -627,6 +679,8 @@ def describe_user(user):
         extra.append("offset %+.0f Hz" % user.offset_hz)
     if user.cover:
         extra.append("cover code [1 -1]")
+    if user.taps:
+        extra.append("three-tap channel, tap phases " + " ".join("%.3f" % v for v in user.taps))
     return "%s, %d blocks, %s, rms %.1f, SNR %.1f dB, phase %.3f%s; %s" % (
         user.kind, user.blocks, model.ORDER_NAMES[user.order], user.amplitude, user.snr_db, user.phase,
         "".join(", " + e for e in extra), "; ".join(slots))

@@ -377,9 +377,21 @@ class Settings:
 
 # allocation detection
 
+def element_energy(grid_i, grid_q, symbol):
+    return grid_i[symbol] ** 2 + grid_q[symbol] ** 2
+
+
 def block_energy(grid_i, grid_q, symbol):
-    e = grid_i[symbol] ** 2 + grid_q[symbol] ** 2
-    return e.reshape(BLOCKS, 12).sum(axis=1)
+    return element_energy(grid_i, grid_q, symbol).reshape(BLOCKS, 12).sum(axis=1)
+
+
+def level_step(energy, element, b):
+    # block energies apart by more than a factor of 2, and the elements either
+    # side of the boundary apart by more than half the mean element energy
+    hi = max(energy[b], energy[b - 1])
+    lo = min(energy[b], energy[b - 1])
+    jump = abs(int(element[12 * b]) - int(element[12 * b - 1]))
+    return hi > 2 * lo and 48 * jump > energy[b] + energy[b - 1]
 
 
 def cut_sizes(n):
@@ -396,6 +408,7 @@ TWO_SLOT, SLOT0_ONLY, SLOT1_ONLY = 0, 1, 2
 
 def detect(grid_i, grid_q, settings):
     energy = [block_energy(grid_i, grid_q, s) for s in PILOT_SYMBOLS]
+    element = [element_energy(grid_i, grid_q, s) for s in PILOT_SYMBOLS]
     p = settings.pucch_blocks
     on = [[energy[s][b] > settings.det and p <= b < BLOCKS - p for b in range(BLOCKS)] for s in range(2)]
     kind = []
@@ -422,16 +435,9 @@ def detect(grid_i, grid_q, settings):
         for c in range(b + 1, end + 2):
             step = c > end
             if not step:
-                for s in slots:
-                    hi = max(energy[s][c], energy[s][c - 1])
-                    lo = min(energy[s][c], energy[s][c - 1])
-                    if hi > 2 * lo:
-                        step = True
+                step = any(level_step(energy[s], element[s], c) for s in slots)
             if step:
-                first = segment
-                for k in cut_sizes(c - segment):
-                    runs.append((first, k, kind[b]))
-                    first += k
+                runs.append((segment, c - segment, kind[b]))
                 segment = c
         b = end + 1
     return runs, energy
@@ -794,21 +800,17 @@ class SubframeProcessor:
     def split_run(self, grid_i, grid_q, first, blocks):
         slots = (0, 1)
         records = []
-        while True:
-            if blocks not in VALID_BLOCKS:
-                # the remainder after a confirmed prefix is not a valid size:
-                # it is cut from the left like a detector segment
-                for k in cut_sizes(blocks):
-                    records.extend(self.split_run(grid_i, grid_q, first, k))
-                    first += k
-                return records
-            result = search(grid_i, grid_q, first, blocks, slots, self.settings)
+        while blocks > 0:
+            size = cut_sizes(blocks)[0]
+            result = search(grid_i, grid_q, first, size, slots, self.settings)
             ok, _ = self.confirmed(result, slots)
             if ok:
-                records.append(self.record(first, blocks, result, True, grid_i, grid_q, slots))
-                return records
+                records.append(self.record(first, size, result, True, grid_i, grid_q, slots))
+                first += size
+                blocks -= size
+                continue
             found = None
-            for k in sorted((v for v in VALID_BLOCKS if v < blocks), reverse=True):
+            for k in sorted((v for v in VALID_BLOCKS if v < size), reverse=True):
                 if not self.budget_left():
                     self.budget_stopped = True
                     break
@@ -819,12 +821,15 @@ class SubframeProcessor:
                     found = (k, prefix)
                     break
             if found is None:
-                records.append(self.record(first, blocks, result, False, grid_i, grid_q, slots))
-                return records
+                records.append(self.record(first, size, result, False, grid_i, grid_q, slots))
+                first += size
+                blocks -= size
+                continue
             k, prefix = found
             records.append(self.record(first, k, prefix, True, grid_i, grid_q, slots))
             first += k
             blocks -= k
+        return records
 
     def process(self, grid_i, grid_q):
         grid_i = np.asarray(grid_i, dtype=np.int64)
@@ -836,9 +841,11 @@ class SubframeProcessor:
                 records.extend(self.split_run(grid_i, grid_q, first, blocks))
             else:
                 slot = 0 if kind == SLOT0_ONLY else 1
-                result = search(grid_i, grid_q, first, blocks, (slot,), self.settings)
-                ok, _ = self.confirmed(result, (slot,))
-                records.append(self.record(first, blocks, result, ok, grid_i, grid_q, (slot,)))
+                for size in cut_sizes(blocks):
+                    result = search(grid_i, grid_q, first, size, (slot,), self.settings)
+                    ok, _ = self.confirmed(result, (slot,))
+                    records.append(self.record(first, size, result, ok, grid_i, grid_q, (slot,)))
+                    first += size
         if not records:
             records.append(Record())
         records[-1].last = 1

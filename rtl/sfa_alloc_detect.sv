@@ -21,13 +21,11 @@ module sfa_alloc_detect
 
   localparam logic [10:0] SLOT0_BASE = 11'd300;
   localparam logic [10:0] SLOT1_BASE = 11'd1000;
-  localparam int LAST_SIZE = NUM_SIZES - 1;
 
   typedef enum logic [2:0] {
     WALK_IDLE,
     WALK_FILL,
     WALK_SCAN,
-    WALK_SIZE,
     WALK_OFFER,
     WALK_DONE
   } walk_state_t;
@@ -140,6 +138,19 @@ module sfa_alloc_detect
     end
   end
 
+  // energies of the block's first and last elements, either side of a boundary
+  logic [19:0] first_element;
+  logic [19:0] last_element;
+
+  always_ff @(posedge clk) begin
+    if (square_valid && square_first) begin
+      first_element <= 20'(square[0]) + 20'(square[1]);
+    end
+    if (square_valid && square_last) begin
+      last_element <= 20'(square[6]) + 20'(square[7]);
+    end
+  end
+
   // twelve-element block energy
   logic [21:0] chunk_sum;
   logic [22:0] energy;
@@ -170,8 +181,14 @@ module sfa_alloc_detect
   logic        result_slot;
   logic [6:0]  result_block;
   logic [22:0] previous_energy [2];
+  logic [19:0] previous_last [2];
+  logic [19:0] edge_difference;
+  logic [25:0] edge_scaled;
+  logic [23:0] energy_pair;
   logic        in_band;
   logic        block_on;
+  logic        ratio_step;
+  logic        edge_step;
   logic        level_step;
   logic        slot0_on;
   logic        slot0_step;
@@ -183,9 +200,23 @@ module sfa_alloc_detect
 
   assign in_band = result_block >= {3'd0, pucch_blocks} && result_block < 7'd100 - {3'd0, pucch_blocks};
   assign block_on = energy > det_threshold && in_band;
-  assign level_step = result_block != 7'd0
-      && ({1'b0, energy} > {previous_energy[result_slot], 1'b0}
-       || {1'b0, previous_energy[result_slot]} > {energy, 1'b0});
+  assign ratio_step = {1'b0, energy} > {previous_energy[result_slot], 1'b0}
+      || {1'b0, previous_energy[result_slot]} > {energy, 1'b0};
+
+  // A pilot has constant modulus, so inside one allocation the elements either
+  // side of a boundary differ only by the channel's slope. The jump is scaled
+  // while the block's last chunk is summed, a cycle ahead of the energy.
+  assign edge_difference = first_element > previous_last[result_slot]
+      ? first_element - previous_last[result_slot] : previous_last[result_slot] - first_element;
+  assign energy_pair = {1'b0, energy} + {1'b0, previous_energy[result_slot]};
+  assign edge_step = edge_scaled > {2'b00, energy_pair};
+  assign level_step = result_block != 7'd0 && ratio_step && edge_step;
+
+  always_ff @(posedge clk) begin
+    if (square_valid && square_last) begin
+      edge_scaled <= {1'b0, edge_difference, 5'd0} + {2'b00, edge_difference, 4'd0};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,6 +241,7 @@ module sfa_alloc_detect
   always_ff @(posedge clk) begin
     if (energy_valid) begin
       previous_energy[result_slot] <= energy;
+      previous_last[result_slot] <= last_element;
       if (!result_slot) begin
         slot0_on <= block_on;
         slot0_step <= level_step;
@@ -243,8 +275,7 @@ module sfa_alloc_detect
   logic       in_segment;
   logic [1:0] segment_class;
   logic [6:0] segment_start;
-  logic [6:0] segment_left;
-  logic [5:0] size_index;
+  logic [6:0] segment_length;
   logic [1:0] block_class;
   logic       segment_cut;
 
@@ -277,10 +308,13 @@ module sfa_alloc_detect
         WALK_SCAN: begin
           if (in_segment) begin
             if (walk_block == 7'd100 || segment_cut) begin
-              size_index <= 6'(LAST_SIZE);
-              walk_state <= WALK_SIZE;
+              run_start <= segment_start;
+              run_len <= segment_length;
+              run_class <= segment_class == 2'b11 ? 2'd0 : segment_class == 2'b10 ? 2'd1 : 2'd2;
+              run_valid <= 1'b1;
+              walk_state <= WALK_OFFER;
             end else begin
-              segment_left <= segment_left + 7'd1;
+              segment_length <= segment_length + 7'd1;
               walk_block <= walk_block + 7'd1;
             end
           end else if (walk_block == 7'd100) begin
@@ -290,36 +324,17 @@ module sfa_alloc_detect
               in_segment <= 1'b1;
               segment_class <= block_class;
               segment_start <= walk_block;
-              segment_left <= 7'd1;
+              segment_length <= 7'd1;
             end
             walk_block <= walk_block + 7'd1;
-          end
-        end
-
-        WALK_SIZE: begin
-          if (SIZE_BLOCKS[size_index] <= segment_left) begin
-            run_start <= segment_start;
-            run_len <= SIZE_BLOCKS[size_index];
-            run_class <= segment_class == 2'b11 ? 2'd0 : segment_class == 2'b10 ? 2'd1 : 2'd2;
-            run_valid <= 1'b1;
-            walk_state <= WALK_OFFER;
-          end else begin
-            size_index <= size_index - 6'd1;
           end
         end
 
         WALK_OFFER: begin
           if (run_next) begin
             run_valid <= 1'b0;
-            segment_start <= segment_start + run_len;
-            segment_left <= segment_left - run_len;
-            size_index <= 6'(LAST_SIZE);
-            if (segment_left == run_len) begin
-              in_segment <= 1'b0;
-              walk_state <= WALK_SCAN;
-            end else begin
-              walk_state <= WALK_SIZE;
-            end
+            in_segment <= 1'b0;
+            walk_state <= WALK_SCAN;
           end
         end
 

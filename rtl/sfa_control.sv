@@ -102,7 +102,6 @@ module sfa_control
     ST_TAKE,
     ST_WAIT_RUN,
     ST_LOOP,
-    ST_SCAN_END,
     ST_FIND,
     ST_SEARCH_SETUP,
     ST_PILOT,
@@ -411,32 +410,6 @@ module sfa_control
 
   assign take_now = enable && full_valid && !release_buffer;
 
-  // a remainder that is not a valid size is cut from its left edge like a
-  // detector segment, and each piece is split on its own. A set bit marks
-  // the end of a run or of such a piece.
-  logic [100:0] region_marks;
-  logic [6:0]   scan_block;
-  logic         region_marks_left;
-  logic         region_mark_found;
-  logic         mark_piece;
-
-  assign mark_piece = state == ST_FIND && SIZE_BLOCKS[size_index] <= region_end - block
-      && SIZE_BLOCKS[size_index] != region_end - block;
-  assign region_marks_left = (region_marks & ~(101'd1 << block)) != 101'd0;
-  assign region_mark_found = (region_marks & (101'd1 << scan_block)) != 101'd0;
-
-  always_ff @(posedge record_clk) begin
-    if (!rst_n) begin
-      region_marks <= 101'd0;
-    end else if (state == ST_WAIT_RUN && run_valid) begin
-      region_marks <= 101'd1 << (run_start + run_len);
-    end else if (state == ST_LOOP) begin
-      region_marks[block] <= 1'b0;
-    end else if (mark_piece) begin
-      region_marks[block + SIZE_BLOCKS[size_index]] <= 1'b1;
-    end
-  end
-
   // sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -503,15 +476,9 @@ module sfa_control
           end
         end
 
-        // region ends of the run, nested where a remainder was cut into valid sizes
+        // the rest of the run, from the block after its last record
         ST_LOOP: begin
-          state <= region_marks_left ? ST_SCAN_END : ST_WAIT_RUN;
-        end
-
-        ST_SCAN_END: begin
-          if (region_mark_found) begin
-            state <= ST_FIND;
-          end
+          state <= block != region_end ? ST_FIND : ST_WAIT_RUN;
         end
 
         ST_FIND: begin
@@ -778,19 +745,12 @@ module sfa_control
           if (run_valid) begin
             run_kind <= run_class;
             block <= run_start;
+            region_end <= run_start + run_len;
           end
         end
 
         ST_LOOP: begin
-          scan_block <= block + 7'd1;
-        end
-
-        ST_SCAN_END: begin
-          region_end <= scan_block;
           size_index <= LAST_SIZE;
-          if (!region_mark_found) begin
-            scan_block <= scan_block + 7'd1;
-          end
         end
 
         ST_FIND: begin
