@@ -194,11 +194,23 @@ endif
 
 # the new paths of the metal-only revision: setup at SS and hold at FF
 # through the spares used, in both modes
-.PHONY: metal-paths metal-layers metal-layers-bad
+.PHONY: metal-paths metal-paths-bad metal-layers metal-layers-bad
 metal-paths:
 	FLOW_BUILD=$(METAL_BUILD) $(PNR_THREADS) $(NUM_CORES) -exit flow/metal_paths.tcl > $(METAL_BUILD)/metal_paths.log 2>&1 \
 		|| { tail -5 $(METAL_BUILD)/metal_paths.log; exit 1; }
 	grep '^figure:' $(METAL_BUILD)/metal_paths.log
+	grep -q '^metal paths: every path' $(METAL_BUILD)/metal_paths.log
+
+# The bad case takes 1.2 ns from every setup and hold check, so that both
+# figures of both modes fall below zero.
+metal-paths-bad:
+	mkdir -p $(CHECKS)
+	! METAL_PATHS_EXTRA_SDC=tests/cases/metal_paths_bad/uncertainty.sdc FLOW_BUILD=$(METAL_BUILD) $(PNR_THREADS) \
+		$(NUM_CORES) -exit flow/metal_paths.tcl > $(CHECKS)/metal_paths_bad.log 2>&1
+	grep -q "^figure: metal_func_setup_ss_ps -" $(CHECKS)/metal_paths_bad.log
+	grep -q "metal paths: negative slack, setup .* in the func mode, hold .* in the func mode, setup .* in the shift mode, hold .* in the shift mode" \
+		$(CHECKS)/metal_paths_bad.log
+	@echo "metal-paths-bad: the bad case fails as expected"
 
 # layers whose shapes the metal-only revision changed against the ECO
 # revision: M1 to M7 and V1 to V6 only, and every cell as it was
