@@ -191,10 +191,18 @@ Registers
 ---------
 
 APB transfers take no wait state, except twiddle writes, which wait for the
-core's acknowledge (at most 20 ``pclk`` cycles).  Reads of unused addresses
-return zero, and writes to them are ignored.  Core-side registers are read from
-a snapshot that the core sends continuously, at most about 10 ``pclk`` cycles
-old.
+core's acknowledge (at most 20 ``pclk`` cycles).  The APB side leaves reset at
+the second ``pclk`` edge after ``apb_presetn`` rises, or the third when its
+synchronizer resolves late, and a transfer that begins before then waits until
+it has.  Reads of unused addresses and of bits that no field names return
+zero, and writes to them are ignored.  ``apb_pslverr`` is raised only in the
+cases listed under Outcomes where requests meet, so writes to read-only
+registers and to unused addresses are otherwise ignored without it.
+
+Core-side registers are read from a snapshot that the core sends
+continuously.  A read shows a change in the core when its setup phase ends at
+the 14th ``pclk`` edge after the ``clk`` edge of the change or later (the 11th
+when no synchronizer resolves late).
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +248,7 @@ old.
      - RO, bit 3 W1C in the metal revision
      - APB
      - 0x0000_0001
-     - 0 ``CORE_RESET`` (core in reset); 1 ``CORE_IDLE`` (disabled and idle, from the snapshot); 2 ``SYNC_PENDING`` (settings not yet acknowledged by the core); 3 ``SATURATED`` (a metric sum has clamped at full scale since the core reset, or since the last clear in the metal revision, kept over an APB reset and 0 while ``CORE_RESET`` is set; reads 0 in the base revision)
+     - 0 ``CORE_RESET`` (core in reset); 1 ``CORE_IDLE`` (from the snapshot, set while the core's copy of ``ENABLE`` is low and no subframe is being filled, processed or transformed, whatever the report FIFO holds, which is when twiddle writes are accepted); 2 ``SYNC_PENDING`` (settings not yet acknowledged by the core); 3 ``SATURATED`` (a metric sum has clamped at full scale since the core reset, or since the last clear in the metal revision, kept over an APB reset and 0 while ``CORE_RESET`` is set; reads 0 in the base revision)
    * - 0x018
      - ``OVERRUN_COUNT``
      - RO
@@ -270,13 +278,23 @@ old.
      - RO
      - core
      - 0
-     - 20:0 ``clk`` cycles from taking the last processed buffer to freeing it
+     - 20:0 ``clk`` cycles from taking the last processed buffer to freeing it, 0x1F_FFFF for that many or more
    * - 0x400 to 0x7FC
      - ``TWIDDLE[0..255]``
      - WO
      - core
      -
      - twiddle table word ``(address - 0x400) / 4``; reads return zero
+
+``SYNC_PENDING`` reads 0 while ``CORE_RESET`` is set.  ``CORE_IDLE`` reads 0
+from the second ``pclk`` edge at which ``CORE_RESET`` reads 1 until the first
+snapshot after release, and a read whose setup phase ends at the first such
+edge can still show the last snapshot's value.  Settings written during a
+core reset are kept, and after release the APB side sends every setting
+again.  ``SYNC_PENDING`` then reads 1 until the core has them, except in a
+read whose setup phase ends at the first ``pclk`` edge after ``CORE_RESET``
+clears, which shows 1 only when a settings write was still waiting to be
+sent, such as one made during the reset.
 
 Counters saturate at 0xFFFF.  ``ID`` reads ``0x5FA0_0000 | (LANES << 8) |
 RR``, where the revision field ``RR`` tells software which of the three
