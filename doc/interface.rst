@@ -379,11 +379,13 @@ Outcomes where requests meet
    * - APB access during core reset
      - core-side registers and the twiddle table: completes in the access phase with ``apb_pslverr`` and no effect; APB-side registers: as usual
    * - core reset during a twiddle write's wait
-     - the write completes with ``apb_pslverr``; the table word may or may not have been written
+     - the write completes with ``apb_pslverr``, and the table word may or may not have been written.  When the core's acknowledge reaches the APB side before the reset does, the write completes without ``apb_pslverr`` and the word has been written.
    * - twiddle write while enabled or processing
      - rejected: completes with ``apb_pslverr`` and no effect
+   * - twiddle write while ``SYNC_PENDING`` reads 1
+     - judged against the core's ``ENABLE`` either before or after the pending settings reach the core
    * - settings written during processing
-     - take effect at the next subframe that processing takes after the core acknowledges them
+     - take effect at the next subframe that processing takes after the core has them.  Processing takes a full buffer at the second ``clk`` edge after the edge that samples its last element, or, while another subframe is in processing, at the second ``clk`` edge after that subframe's last record enters the report FIFO.  The core has a write's settings by the time ``SYNC_PENDING`` reads 0 after it, so a subframe taken in between uses the settings from before or after the write, never a mixture.
    * - two settings writes before the first is acknowledged
      - the core receives the later values; intermediate values may never reach it
    * - subframe start with both buffers busy
