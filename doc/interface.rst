@@ -115,8 +115,9 @@ Element input
 A beat is a cycle with ``re_valid`` high.  There is no backpressure.  The beat
 rules (start, short, long and misaligned subframes, overrun, disabled core)
 are given in the specification, section Capture and subframe buffers.  Beats
-are ignored while the core is in reset and for three cycles after ``rst_n``
-rises.
+are ignored while the core is in reset.  After ``rst_n`` rises the core stays
+disabled until the APB side has sent the settings again, so beats are ignored
+for up to 55 ns more (44 ns when no synchronizer resolves late).
 
 Report output
 -------------

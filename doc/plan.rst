@@ -779,9 +779,9 @@ handshake of the slower clock.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Buffers freed, report FIFO emptied, counters cleared, processing stopped, the core's copy of the settings returned to reset values (disabled).  ``rpt_valid`` falls within three ``clk`` cycles of ``rst_n`` falling (a record accepted before then is complete).  Beats are ignored until three cycles after release.  APB registers keep their values and ``STATUS.CORE_RESET`` is set.  After release the APB side sends every setting again, so the core resumes with the programmed settings.
+     - Buffers freed, report FIFO emptied, counters cleared, processing stopped, the core's copy of the settings returned to reset values (disabled).  ``rpt_valid`` falls within three ``clk`` cycles of ``rst_n`` falling (a record accepted before then is complete).  APB registers keep their values and ``STATUS.CORE_RESET`` is set.  After release the APB side sends every setting again, so the core resumes with the programmed settings.  Until the core has them it is disabled, so beats are ignored for up to 55 ns after ``rst_n`` rises (44 ns when no synchronizer resolves late).
    * - ``apb_presetn`` alone
-     - APB registers return to their reset values (disabled).  The core's copy of the settings returns to reset values at once, so the core stops taking subframes and finishes the one in processing.  Core counters are kept.  After release the reset values are sent again.
+     - APB registers return to their reset values (disabled).  The core's copy of the settings returns to reset values at the third ``clk`` edge after ``apb_presetn`` falls (the fourth when the synchronizer resolves late), so the core stops taking subframes and finishes the one in processing.  Beats sampled before that edge are still handled, and processing can still take a full buffer at it.  Core counters are kept.  After release the reset values are sent again.
    * - both
      - Everything above.  The twiddle table's contents are kept by both resets.
 
