@@ -683,8 +683,9 @@ architecture.
 Level window.  The rule holds over a window of input levels.  In the review's
 trials every point reached 99% from 15 to 300 rms.  At 8 to 12 rms 256-QAM
 at 30 dB was 39.6% correct, and at 350 to 400 rms, where the input clips,
-33.6%.  At its reset value ``DET_THRESHOLD`` detects blocks of about 26 rms
-and more.
+33.6%.  A block of 12 elements of rms magnitude ``a`` has ``E = 12 a^2``, so
+at its reset value (0x0001_0000) ``DET_THRESHOLD`` detects blocks of about 74
+rms and more, and 0x2000 those of about 26 rms and more.
 
 Degraded records.  A record whose noise is too high for its own order is not
 reported as the next lower order.  Because 13/16 lies only 0.07 above the
