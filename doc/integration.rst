@@ -114,6 +114,12 @@ Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and every output
 as loading 10 fF.  The pins are on M4 to M7 and their positions are in the
 abstract view.  Each data port meets a buffer next to its pin.
 
+Users must not arrive before the front end's FFT timing, so the front end
+places its FFT window ahead of the earliest user, though by as little as its
+timing allows.  An early user's record takes a wrong cyclic shift, and a late
+one lowers the peak share of small allocations (specification, section
+Hypothesis search).
+
 Resets
 ------
 

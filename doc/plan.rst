@@ -349,7 +349,12 @@ slots take the joint result.
 
 The IDFT is used rather than the forward transform so that the delay of the
 channel moves the peak to later samples of the window that starts at the
-shift's position.
+shift's position.  Users must not arrive before the front end's FFT timing,
+since an early user's peak falls into the previous shift's window and its
+record takes a wrong cyclic shift.  The front end therefore places its FFT
+window ahead of the earliest user, though by as little as its timing allows,
+because a late user's peak spreads too and lowers the share of small
+allocations.
 
 Confirmation and the split search
 ---------------------------------
