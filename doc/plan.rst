@@ -1044,19 +1044,57 @@ Cycle model
 A pass streams ``M`` points into the IDFT at one a cycle, transforms them and
 drains ``M`` points at one a cycle.  Up to 768 points two passes share the
 working banks, so the load of one pass runs during the transform and drain of
-the one before it.  With one lane a 12-point pass repeats every 29 cycles, a
-72-point pass every 113, a 768-point pass every 1,037, and a 1,200-point pass
-(which needs every bank) every 3,937.  Per two-slot record the fixed work is
-two peak searches (about 200 cycles each with ``v = 0`` only, 380 with both
-sequences), the two estimates (about 34 cycles a subcarrier, set by the
-reciprocal), the correlation (about 19 a subcarrier) and the classifier's
-finish (about 240 cycles).
+the one before it.  Larger passes run one at a time.
 
-The worst mix is 100 one-block allocations: 6,000 pilot passes and 1,200
-data passes of 12 points, and 100 times the fixed work.  The sustained
-workload measures it at 848,405 cycles with one lane, against the 1,060,000
-cycles that a subframe allows.  Split searches add at most the split budget
-(262,144 cycles at the reset value).
+``LAST_CYCLES`` counts the cycles from taking a subframe to freeing it.  The
+cycle measurement of runs/019 gives the following at one lane, with the first
+allocation at block 0.  Allocations are two-slot and confirmed unless the
+table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe
+     - ``LAST_CYCLES``
+   * - no allocation
+     - 712
+   * - one allocation of 1 block
+     - 4,992
+   * - one allocation of 6 blocks
+     - 30,536
+   * - one allocation of 64 blocks
+     - 275,582
+   * - one allocation of 96 blocks
+     - 701,182
+   * - one allocation of 100 blocks
+     - 621,214
+   * - 100 one-block allocations (the workload's first subframe)
+     - 435,246
+   * - 25, 20, 15, 16 and 24 blocks (the workload's second subframe)
+     - 429,955
+   * - a 96-block and four one-block allocations
+     - 718,566
+   * - one 100-block allocation that no sequence matches, split budget at its reset value
+     - 1,171,498
+
+The detector walks the blocks before the first run while processing waits
+for it, so each block before the first allocation adds one cycle.  A further
+single-slot run adds 1,192 cycles at 1 block (30 pilot passes and a peak
+search) and 10,601 at 6 blocks (60 pilot passes and a peak search), in either
+slot.
+
+The worst mix of confirmed allocations is a 96-block allocation with four
+one-block allocations, which takes 718,566 cycles against the 1,060,000
+cycles that a subframe allows.  The bench's workload figure, 848,405 cycles,
+is the span from the last beat of the workload's second subframe to its last
+record, and includes the wait behind the first subframe.
+
+Split searches come on top of these figures.  A prefix search that starts
+before the split budget is spent runs to its end, so they can take more than
+the budget.  The unmatched 100-block allocation in the table spends the reset
+budget in its first prefix search, of 96 blocks, which adds 550,284 cycles to
+the figure of a confirmed one, so its processing outlasts the 1,060,000
+cycles of a subframe.
 
 Size and lanes
 --------------

@@ -146,7 +146,8 @@ runs 009 and 010, release 1.1's runs/014.
 | spare cells about 1%, every site within 30 um of a group | | none | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | own floorplan check |
 | static IR drop at most 3% per rail | 1.77% | 1.06% | 1.54% | 1.54% | sign-off ir |
 | DRC, LVS | pass | pass | pass | pass | sign-off drc, lvs |
-| fully allocated subframe within 1,060,000 cycles | 848,405 | 848,405 | 848,405 | 848,405 | bench workload |
+| worst mix of confirmed allocations (96 blocks and four of 1) within 1,060,000 cycles, from take to free | 718,566 | 718,566 | 718,566 | 718,566 | the cycle measurement of runs/019 |
+| workload's second subframe from its last beat to its last record, with its wait behind the first | 848,405 | 848,405 | 848,405 | 848,405 | bench workload |
 | planned size about 94,000 placed cells | 95,657 | 92,651 | 93,404 | 93,404 | flow report of the final layout |
 | mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
 
