@@ -165,6 +165,14 @@ high and ``scan_mode`` high.  Chains 0 to 6 shift on ``clk`` and chain 7 on
 ``apb_pclk``.  The shift mode is closed at 100 MHz on both clocks.  Every
 chain is checked to shift through on the final netlist of each revision.
 
+Every flop is on a chain except the eight flops of the reset synchronizers
+and the first stage of each of the six data synchronizers (the request and
+acknowledge synchronizers of the settings, twiddle and status handshakes),
+which are plain flops.  The ECO revision adds its flops as scan flops on the
+routed database, so both flops of the flag's synchronizer are on chain 7,
+and the metal-only revision builds both flops of the clear's synchronizer
+from spare flops, which stay on their chains on ``clk``.
+
 .. list-table::
    :header-rows: 1
 
@@ -190,9 +198,8 @@ revision's chains, and a spare flop that it uses keeps its place in them.
 
 Release 1.1 stitches the chains on ``clk`` again in the clock tree's order,
 so the order of flops in chains 0 to 6 differs from release 1.0's.  The
-chain file of each build lists it.  The ECO's flag flop is on chain 3 and
-both flops of its synchronizer are on
-chain 7.  No chain ends on a synchronizer's first stage.
+chain file of each build lists it.  The ECO's flag flop is on chain 3.  No
+chain ends on a synchronizer's first stage.
 
 Spare cells
 -----------

@@ -1174,15 +1174,26 @@ keep two cuts a row, since a full row leaves M7 pads wider than the deck's
 Scan
 ----
 
-Every flop except the reset synchronizers' is swapped for a scan flop after
-the floorplan and stitched by placement after global placement into eight
-chains: seven on ``clk`` (about 1,920 flops each) and one on ``pclk`` (330
-flops).  The spare flops are scan flops from the start and join the chains
-of their clock beside these (see Spare cells).  ASAP7's scan flop has
-only an inverted output, so a chain inverts at each such stage, and the
-chain file records the inversion of every stage.  No chain ends on a
-synchronizer's first stage.  ``scan_en`` reaches every scan flop and the
-clock gates' test enable through a buffer tree.
+Every flop is swapped for a scan flop after the floorplan, except the eight
+flops of the four reset synchronizers and the first stage of each data
+synchronizer, which stay plain flops outside the chains.  The base revision
+has six such first stages, in the request and acknowledge synchronizers of
+the settings, twiddle and status handshakes.  The scan flops are stitched by
+placement after global placement into eight chains: seven on ``clk`` (about
+1,920 flops each) and one on ``pclk`` (330 flops).  The spare flops are scan
+flops from the start and join the chains of their clock beside these (see
+Spare cells).  ASAP7's scan flop has only an inverted output, so a chain
+inverts at each such stage, and the chain file records the inversion of
+every stage.  No chain ends on a synchronizer's first stage.  ``scan_en``
+reaches every scan flop and the clock gates' test enable through a buffer
+tree.
+
+The synchronizer that the ECO revision adds has both stages on chain 7,
+neither at its end (see ECO revision).  The ECO stage edits the routed
+database, where the scan stage does not run again, and makes each of its
+three new flops a scan flop on a chain of its clock.  In the metal-only
+revision both stages of the clear's synchronizer are spare flops and keep
+their places in the chains on ``clk``.
 
 Once the clock tree is built, the chains on ``clk`` are stitched again in
 the order of the tree, so that a link joins two flops of one leaf wherever
