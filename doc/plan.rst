@@ -1267,7 +1267,7 @@ that they do not form a macro tree of their own, and keep their strong
 cell.  Each macro's gates (two for a register file, side by side on one
 feed net, beside the pin) are then fed from their column buffer through a
 chain of buffers of their own, as many as keep the gates' output at or
-before a target: the macro's earliest pin in release 1.0 less 25 ps, the
+before a target: the macro's earliest pin in release 1.0 less 30 ps, the
 drift from this stage to the final layout.  Every macro pin so arrives no
 later than in release 1.0, and the macros stay a little ahead of the
 registers around them, since fed beside their leaf they ended 40 ps after
