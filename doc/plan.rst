@@ -349,7 +349,12 @@ slots take the joint result.
 
 The IDFT is used rather than the forward transform so that the delay of the
 channel moves the peak to later samples of the window that starts at the
-shift's position.
+shift's position.  Users must not arrive before the front end's FFT timing,
+since an early user's peak falls into the previous shift's window and its
+record takes a wrong cyclic shift.  The front end therefore places its FFT
+window ahead of the earliest user, though by as little as its timing allows,
+because a late user's peak spreads too and lowers the share of small
+allocations.
 
 Confirmation and the split search
 ---------------------------------
@@ -683,8 +688,9 @@ architecture.
 Level window.  The rule holds over a window of input levels.  In the review's
 trials every point reached 99% from 15 to 300 rms.  At 8 to 12 rms 256-QAM
 at 30 dB was 39.6% correct, and at 350 to 400 rms, where the input clips,
-33.6%.  At its reset value ``DET_THRESHOLD`` detects blocks of about 26 rms
-and more.
+33.6%.  A block of 12 elements of rms magnitude ``a`` has ``E = 12 a^2``, so
+at its reset value (0x0001_0000) ``DET_THRESHOLD`` detects blocks of about 74
+rms and more, and 0x2000 those of about 26 rms and more.
 
 Degraded records.  A record whose noise is too high for its own order is not
 reported as the next lower order.  Because 13/16 lies only 0.07 above the
@@ -779,9 +785,9 @@ handshake of the slower clock.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Buffers freed, report FIFO emptied, counters cleared, processing stopped, the core's copy of the settings returned to reset values (disabled).  ``rpt_valid`` falls within three ``clk`` cycles of ``rst_n`` falling (a record accepted before then is complete).  Beats are ignored until three cycles after release.  APB registers keep their values and ``STATUS.CORE_RESET`` is set.  After release the APB side sends every setting again, so the core resumes with the programmed settings.
+     - Buffers freed, report FIFO emptied, counters cleared, processing stopped, the core's copy of the settings returned to reset values (disabled).  ``rpt_valid`` falls within three ``clk`` cycles of ``rst_n`` falling (a record accepted before then is complete).  APB registers keep their values and ``STATUS.CORE_RESET`` is set.  After release the APB side sends every setting again, so the core resumes with the programmed settings.  Until the core has them it is disabled, so beats are ignored for up to 55 ns after ``rst_n`` rises (44 ns when no synchronizer resolves late).
    * - ``apb_presetn`` alone
-     - APB registers return to their reset values (disabled).  The core's copy of the settings returns to reset values at once, so the core stops taking subframes and finishes the one in processing.  Core counters are kept.  After release the reset values are sent again.
+     - APB registers return to their reset values (disabled).  The core's copy of the settings returns to reset values at the third ``clk`` edge after ``apb_presetn`` falls (the fourth when the synchronizer resolves late), so the core stops taking subframes and finishes the one in processing.  Beats sampled before that edge are still handled, and processing can still take a full buffer at it.  Core counters are kept.  After release the reset values are sent again.
    * - both
      - Everything above.  The twiddle table's contents are kept by both resets.
 
@@ -1038,19 +1044,57 @@ Cycle model
 A pass streams ``M`` points into the IDFT at one a cycle, transforms them and
 drains ``M`` points at one a cycle.  Up to 768 points two passes share the
 working banks, so the load of one pass runs during the transform and drain of
-the one before it.  With one lane a 12-point pass repeats every 29 cycles, a
-72-point pass every 113, a 768-point pass every 1,037, and a 1,200-point pass
-(which needs every bank) every 3,937.  Per two-slot record the fixed work is
-two peak searches (about 200 cycles each with ``v = 0`` only, 380 with both
-sequences), the two estimates (about 34 cycles a subcarrier, set by the
-reciprocal), the correlation (about 19 a subcarrier) and the classifier's
-finish (about 240 cycles).
+the one before it.  Larger passes run one at a time.
 
-The worst mix is 100 one-block allocations: 6,000 pilot passes and 1,200
-data passes of 12 points, and 100 times the fixed work.  The sustained
-workload measures it at 848,405 cycles with one lane, against the 1,060,000
-cycles that a subframe allows.  Split searches add at most the split budget
-(262,144 cycles at the reset value).
+``LAST_CYCLES`` counts the cycles from taking a subframe to freeing it.  The
+cycle measurement of runs/019 gives the following at one lane, with the first
+allocation at block 0.  Allocations are two-slot and confirmed unless the
+table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe
+     - ``LAST_CYCLES``
+   * - no allocation
+     - 712
+   * - one allocation of 1 block
+     - 4,992
+   * - one allocation of 6 blocks
+     - 30,536
+   * - one allocation of 64 blocks
+     - 275,582
+   * - one allocation of 96 blocks
+     - 701,182
+   * - one allocation of 100 blocks
+     - 621,214
+   * - 100 one-block allocations (the workload's first subframe)
+     - 435,246
+   * - 25, 20, 15, 16 and 24 blocks (the workload's second subframe)
+     - 429,955
+   * - a 96-block and four one-block allocations
+     - 718,566
+   * - one 100-block allocation that no sequence matches, split budget at its reset value
+     - 1,171,498
+
+The detector walks the blocks before the first run while processing waits
+for it, so each block before the first allocation adds one cycle.  A further
+single-slot run adds 1,192 cycles at 1 block (30 pilot passes and a peak
+search) and 10,601 at 6 blocks (60 pilot passes and a peak search), in either
+slot.
+
+The worst mix of confirmed allocations is a 96-block allocation with four
+one-block allocations, which takes 718,566 cycles against the 1,060,000
+cycles that a subframe allows.  The bench's workload figure, 848,405 cycles,
+is the span from the last beat of the workload's second subframe to its last
+record, and includes the wait behind the first subframe.
+
+Split searches come on top of these figures.  A prefix search that starts
+before the split budget is spent runs to its end, so they can take more than
+the budget.  The unmatched 100-block allocation in the table spends the reset
+budget in its first prefix search, of 96 blocks, which adds 550,284 cycles to
+the figure of a confirmed one, so its processing outlasts the 1,060,000
+cycles of a subframe.
 
 Size and lanes
 --------------
@@ -1130,15 +1174,26 @@ keep two cuts a row, since a full row leaves M7 pads wider than the deck's
 Scan
 ----
 
-Every flop except the reset synchronizers' is swapped for a scan flop after
-the floorplan and stitched by placement after global placement into eight
-chains: seven on ``clk`` (about 1,920 flops each) and one on ``pclk`` (330
-flops).  The spare flops are scan flops from the start and join the chains
-of their clock beside these (see Spare cells).  ASAP7's scan flop has
-only an inverted output, so a chain inverts at each such stage, and the
-chain file records the inversion of every stage.  No chain ends on a
-synchronizer's first stage.  ``scan_en`` reaches every scan flop and the
-clock gates' test enable through a buffer tree.
+Every flop is swapped for a scan flop after the floorplan, except the eight
+flops of the four reset synchronizers and the first stage of each data
+synchronizer, which stay plain flops outside the chains.  The base revision
+has six such first stages, in the request and acknowledge synchronizers of
+the settings, twiddle and status handshakes.  The scan flops are stitched by
+placement after global placement into eight chains: seven on ``clk`` (about
+1,920 flops each) and one on ``pclk`` (330 flops).  The spare flops are scan
+flops from the start and join the chains of their clock beside these (see
+Spare cells).  ASAP7's scan flop has only an inverted output, so a chain
+inverts at each such stage, and the chain file records the inversion of
+every stage.  No chain ends on a synchronizer's first stage.  ``scan_en``
+reaches every scan flop and the clock gates' test enable through a buffer
+tree.
+
+The synchronizer that the ECO revision adds has both stages on chain 7,
+neither at its end (see ECO revision).  The ECO stage edits the routed
+database, where the scan stage does not run again, and makes each of its
+three new flops a scan flop on a chain of its clock.  In the metal-only
+revision both stages of the clear's synchronizer are spare flops and keep
+their places in the chains on ``clk``.
 
 Once the clock tree is built, the chains on ``clk`` are stitched again in
 the order of the tree, so that a link joins two flops of one leaf wherever
@@ -1212,7 +1267,7 @@ that they do not form a macro tree of their own, and keep their strong
 cell.  Each macro's gates (two for a register file, side by side on one
 feed net, beside the pin) are then fed from their column buffer through a
 chain of buffers of their own, as many as keep the gates' output at or
-before a target: the macro's earliest pin in release 1.0 less 25 ps, the
+before a target: the macro's earliest pin in release 1.0 less 30 ps, the
 drift from this stage to the final layout.  Every macro pin so arrives no
 later than in release 1.0, and the macros stay a little ahead of the
 registers around them, since fed beside their leaf they ended 40 ps after
