@@ -1,15 +1,15 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -72,6 +72,8 @@
+@@ -78,6 +78,8 @@
      phase: float = 0.0
      edge: float = 0.0
      confirmed: bool = True
 +    dispersion: tuple = (0.0, 0.0)
 +    classified: bool = True
+     taps: tuple = ()
  
  
- @dataclass
-@@ -80,12 +82,15 @@
+@@ -87,12 +89,15 @@
      settings: model.Settings
      variant: str = "good"
      note: str = ""
@@ -26,7 +26,7 @@
      return model.Settings(ctrl, DET_THRESHOLD, share, budget)
  
  
-@@ -117,6 +122,11 @@
+@@ -135,6 +140,11 @@
                  else:
                      value = np.fft.fft(qam(user.order, size, rng, user.edge)) / math.sqrt(size)
                  rotation = np.exp(2j * np.pi * user.offset_hz * symbol * SYMBOL_TIME)
@@ -38,7 +38,7 @@
                  if occupied[symbol, lo:hi].any():
                      raise ValueError("users overlap")
                  grid[symbol, lo:hi] = value * gain * rotation
-@@ -159,7 +169,7 @@
+@@ -177,7 +187,7 @@
          s0, s1 = user.starts
          inside = [s is not None and p <= s and s + user.blocks <= model.BLOCKS - p for s in (s0, s1)]
          checked = TRUTH_FIELDS if user.kind != "unmatched" else ("start", "blocks", "single", "slot")
@@ -47,7 +47,7 @@
              # at a low signal-to-noise ratio the decided order is not the placed one
              checked = tuple(name for name in checked if name != "mod")
          if s0 is not None and s0 == s1:
-@@ -187,6 +197,8 @@
+@@ -205,6 +215,8 @@
  def evm_bound(user):
      # a symbol on a slicer threshold is half a level spacing off the grid
      edge = 4096 * user.edge / (2 * (model.ORDERS[user.order] ** 2 - 1) / 3) if user.edge else 0
@@ -56,7 +56,7 @@
      return int(4096 * 3 / 10 ** (user.snr_db / 10) + edge) + 4
  
  
-@@ -609,6 +621,35 @@
+@@ -665,6 +677,35 @@
  }
  
  
@@ -92,16 +92,16 @@
  # writing
  
  def describe_user(user):
-@@ -623,6 +664,8 @@
+@@ -679,6 +720,8 @@
          extra.append("offset %+.0f Hz" % user.offset_hz)
      if user.cover:
          extra.append("cover code [1 -1]")
 +    if any(user.dispersion):
 +        extra.append("delay sweep %.1f/%.1f of a window" % user.dispersion)
+     if user.taps:
+         extra.append("three-tap channel, tap phases " + " ".join("%.3f" % v for v in user.taps))
      return "%s, %d blocks, %s, rms %.1f, SNR %.1f dB, phase %.3f%s; %s" % (
-         user.kind, user.blocks, model.ORDER_NAMES[user.order], user.amplitude, user.snr_db, user.phase,
-         "".join(", " + e for e in extra), "; ".join(slots))
-@@ -640,6 +683,8 @@
+@@ -698,6 +741,8 @@
          notes.append("pilots match no base sequence, so the record is unconfirmed")
      if not user.confirmed:
          notes.append("share below SHARE_THRESHOLD, so the record is unconfirmed")
@@ -110,7 +110,7 @@
      return notes
  
  
-@@ -689,6 +734,11 @@
+@@ -747,6 +792,11 @@
          return subframes[n].settings
  
      records, counts, processors = model.run_case(beats, lookup, hold)
@@ -122,7 +122,7 @@
  
      processed = []
      cursor = 0
-@@ -697,6 +747,9 @@
+@@ -755,6 +805,9 @@
          processed.append(records[cursor:cursor + count])
          cursor += count
      expected_subframes = [i for i, sub in enumerate(subframes) if sub.variant in ("good", "long")]
@@ -132,7 +132,7 @@
  
      problems = []
      if len(processed) != len(expected_subframes):
-@@ -732,16 +785,26 @@
+@@ -790,16 +843,26 @@
                  for rec in recs:
                      lines.append(record_line(rec))
                  lines.append("prefix searches %d" % proc.prefix_searches)
@@ -160,7 +160,7 @@
  
  
  def write_case(result, root):
-@@ -767,6 +830,9 @@
+@@ -825,6 +888,9 @@
          out.write(HEADER + "\n")
          out.write("OVERRUN_COUNT %d\nFRAME_ERROR_COUNT %d\nSUBFRAME_COUNT %d\nRECORD_COUNT %d\n" % (
              counts.overrun, counts.frame_error, counts.subframes, counts.records))
@@ -172,7 +172,7 @@
          with open(hold_path, "w") as out:
 --- a/model/sfa_model.py
 +++ b/model/sfa_model.py
-@@ -439,6 +439,17 @@
+@@ -445,6 +445,17 @@
  
  # hypothesis search
  
@@ -190,7 +190,7 @@
  @dataclass
  class SlotResult:
      group: int = 0
-@@ -446,6 +457,7 @@
+@@ -452,6 +463,7 @@
      shift: int = 0
      share: int = 0
      metrics: object = None
@@ -198,7 +198,7 @@
  
  
  def pilot_metrics(y_i, y_q, blocks, pilot_shift):
-@@ -476,15 +488,18 @@
+@@ -482,15 +494,18 @@
      hi = lo + 12 * blocks
      ps = settings.pilot_shift
      if len(slots) == 2 and settings.joint:
@@ -221,7 +221,7 @@
      return result
  
  
-@@ -762,6 +777,12 @@
+@@ -768,6 +783,12 @@
          self.spent = 0
          self.prefix_searches = 0
          self.budget_stopped = False
@@ -235,15 +235,15 @@
      def budget_left(self):
          return self.spent < self.settings.budget_cycles
 @@ -802,7 +823,7 @@
-                     records.extend(self.split_run(grid_i, grid_q, first, k))
-                     first += k
-                 return records
--            result = search(grid_i, grid_q, first, blocks, slots, self.settings)
-+            result = self.search(grid_i, grid_q, first, blocks, slots)
+         records = []
+         while blocks > 0:
+             size = cut_sizes(blocks)[0]
+-            result = search(grid_i, grid_q, first, size, slots, self.settings)
++            result = self.search(grid_i, grid_q, first, size, slots)
              ok, _ = self.confirmed(result, slots)
              if ok:
-                 records.append(self.record(first, blocks, result, True, grid_i, grid_q, slots))
-@@ -814,7 +835,7 @@
+                 records.append(self.record(first, size, result, True, grid_i, grid_q, slots))
+@@ -816,7 +837,7 @@
                      break
                  self.prefix_searches += 1
                  self.spent += self.cycles(k, 2)
@@ -252,15 +252,15 @@
                  if self.confirmed(prefix, slots)[0]:
                      found = (k, prefix)
                      break
-@@ -836,7 +857,7 @@
-                 records.extend(self.split_run(grid_i, grid_q, first, blocks))
+@@ -842,7 +863,7 @@
              else:
                  slot = 0 if kind == SLOT0_ONLY else 1
--                result = search(grid_i, grid_q, first, blocks, (slot,), self.settings)
-+                result = self.search(grid_i, grid_q, first, blocks, (slot,))
-                 ok, _ = self.confirmed(result, (slot,))
-                 records.append(self.record(first, blocks, result, ok, grid_i, grid_q, (slot,)))
-         if not records:
+                 for size in cut_sizes(blocks):
+-                    result = search(grid_i, grid_q, first, size, (slot,), self.settings)
++                    result = self.search(grid_i, grid_q, first, size, (slot,))
+                     ok, _ = self.confirmed(result, (slot,))
+                     records.append(self.record(first, size, result, ok, grid_i, grid_q, (slot,)))
+                     first += size
 --- a/tb/sfa_tb.sv
 +++ b/tb/sfa_tb.sv
 @@ -959,6 +959,117 @@
@@ -381,7 +381,7 @@
      // tests
      task test_plain(input string default_case, input int ready, input int gaps);
        prepare(default_case, 0);
-@@ -1376,6 +1487,7 @@
+@@ -1377,6 +1488,7 @@
        else if (test_name == "reset_core" || test_name == "reset_apb" || test_name == "reset_both")
          test_reset(test_name != "reset_apb", test_name != "reset_core");
        else if (test_name == "apb") test_apb();
