@@ -292,12 +292,25 @@ and ``P <= b < 100 - P``, where ``P`` is ``CTRL.PUCCH_BLOCKS``.
 
 A block is two-slot when it is on in both slots, and single-slot (slot 0 only
 or slot 1 only) when it is on in one.  A class run is a maximal sequence of
-consecutive blocks of the same class.  A class run is cut at level steps: a
-new segment begins at block ``b`` when, for a slot that the class uses,
-``max(E_s(b), E_s(b-1)) > 2 min(E_s(b), E_s(b-1))``.  Each segment of ``n``
-blocks is cut from its left edge into pieces of the largest valid size that
-is not above what remains (7 becomes 6 + 1, 11 becomes 10 + 1).  The pieces are
-the runs, handled in increasing order of their first block.
+consecutive blocks of the same class.  A class run is cut at level steps.  With
+``e_s(b, n) = I^2 + Q^2`` of element ``n`` of block ``b``, a new segment begins
+at block ``b`` when, for a slot that the class uses, both of the following
+hold:
+
+* ``max(E_s(b), E_s(b-1)) > 2 min(E_s(b), E_s(b-1))``
+* ``48 |e_s(b, 0) - e_s(b-1, 11)| > E_s(b) + E_s(b-1)``
+
+The second condition asks for a jump at the boundary itself of more than half
+the mean element energy of the two blocks.  A reference signal has constant
+modulus, so inside one allocation the two elements either side of a boundary
+differ only by the channel's slope over one subcarrier, while the energy of
+whole blocks can differ by far more than a factor of 2 where a
+frequency-selective channel fades.  Each segment is one run, whatever its
+length, and the runs are handled in increasing order of their first block.
+
+A block that fades below ``DET_THRESHOLD`` in a slot is off there, so it ends
+its class run, and an allocation with such a block is reported in pieces on
+either side of it.
 
 Base sequences
 --------------
@@ -359,30 +372,31 @@ allocations.
 Confirmation and the split search
 ---------------------------------
 
-A two-slot run is confirmed when its peak share (the lower of the two slots,
-or the joint one) is at least ``SHARE_THRESHOLD``.  A run that is not confirmed
-is searched again from its left edge:
+A search of ``k`` blocks is confirmed when its peak share (the lower of the
+two slots, or the joint one) is at least ``SHARE_THRESHOLD``.  A two-slot run
+of ``n`` blocks at block ``b`` is reported from its left edge, one record at a
+time, until no block is left:
 
 .. code-block:: text
 
    run(b, n):
-     loop
-       R = search(b, n)
-       if R is confirmed: report(b, n, R); return
-       for each valid size k < n, largest first, while the budget lasts:
+     while n > 0
+       k0 = the largest valid size not above n
+       R = search(b, k0)
+       if R is confirmed: report(b, k0, R); b = b + k0; n = n - k0; continue
+       for each valid size k < k0, largest first, while the budget lasts:
          Rk = search(b, k)
-         if Rk is confirmed:
-           report(b, k, Rk)
-           cut (b + k, n - k) from its left edge into valid sizes
-           handle each piece as run(piece); return
-       report(b, n, R) with the unconfirmed flag; return
+         if Rk is confirmed: report(b, k, Rk); b = b + k; n = n - k; continue with while
+       report(b, k0, R) with the unconfirmed flag; b = b + k0; n = n - k0
 
 The split budget is ``SPLIT_BUDGET * 1024`` cycles a subframe, counted over
-the cycles spent in prefix searches.  A prefix search is not started once it
-is spent.  Single-slot runs are searched in their own slot only, are never
-split, and report the unconfirmed flag when their share is below the
-threshold.  Every record of a two-slot run is equalized and classified,
-confirmed or not.
+every ``clk`` cycle from the setup of a prefix search to the end of its last
+peak search, both slots included.  A prefix search is not started once it is
+spent, and one under way runs to its end.  A single-slot run is searched in
+its own slot only, in pieces of the largest valid size from its left edge
+(7 blocks become 6 + 1).  Its pieces are never split and report the
+unconfirmed flag when their share is below the threshold.  Every record of a
+two-slot run is equalized and classified, confirmed or not.
 
 The base sequences of one group nest across lengths: for ``M >= 36`` the root
 ``q`` is close to ``N_ZC (u + 1) / 31``, so the first samples of every length
@@ -392,9 +406,12 @@ share of about ``256 m / k``, and a prefix no longer than the user shows the
 user's own share.  Trying the longest prefix first, the first one confirmed
 is the user itself when ``SHARE_THRESHOLD`` lies above ``256 (1 - 1/81)``
 (252.8, the closest pair of valid sizes, 80 and 81) and below the share of a
-single user.  The reset value 0xFD suits flat channels at 25 dB or more, where
-a single user's share is 254 or 255.  A lower threshold trades the split of
-equal-level neighbours for tolerance of delay spread.
+single user.  The search goes on from the block after each record, so the
+users that follow are found the same way, whether or not the rest is a valid
+size (3 + 4 blocks, 3 + 3 + 4 blocks).  The reset value 0xFD suits flat
+channels at 25 dB or more, where a single user's share is 254 or 255.  A
+lower threshold trades the split of equal-level neighbours for tolerance of
+delay spread.
 
 The split budget bounds the cost.  A prefix search costs as much as a search of
 that length, so four equal-level users of 24 blocks take about 4.7 million
@@ -1059,33 +1076,33 @@ table says otherwise.
    * - no allocation
      - 712
    * - one allocation of 1 block
-     - 4,992
+     - 4,957
    * - one allocation of 6 blocks
-     - 30,536
+     - 30,501
    * - one allocation of 64 blocks
-     - 275,582
+     - 275,510
    * - one allocation of 96 blocks
-     - 701,182
+     - 701,084
    * - one allocation of 100 blocks
-     - 621,214
+     - 621,113
    * - 100 one-block allocations (the workload's first subframe)
-     - 435,246
+     - 435,112
    * - 25, 20, 15, 16 and 24 blocks (the workload's second subframe)
-     - 429,955
+     - 429,836
    * - a 96-block and four one-block allocations
-     - 718,566
+     - 718,464
    * - one 100-block allocation that no sequence matches, split budget at its reset value
-     - 1,171,498
+     - 1,171,397
 
 The detector walks the blocks before the first run while processing waits
 for it, so each block before the first allocation adds one cycle.  A further
-single-slot run adds 1,192 cycles at 1 block (30 pilot passes and a peak
-search) and 10,601 at 6 blocks (60 pilot passes and a peak search), in either
+single-slot run adds 1,191 cycles at 1 block (30 pilot passes and a peak
+search) and 10,595 at 6 blocks (60 pilot passes and a peak search), in either
 slot.
 
 The worst mix of confirmed allocations is a 96-block allocation with four
-one-block allocations, which takes 718,566 cycles against the 1,060,000
-cycles that a subframe allows.  The bench's workload figure, 848,405 cycles,
+one-block allocations, which takes 718,464 cycles against the 1,060,000
+cycles that a subframe allows.  The bench's workload figure, 848,152 cycles,
 is the span from the last beat of the workload's second subframe to its last
 record, and includes the wait behind the first subframe.
 
