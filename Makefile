@@ -201,14 +201,16 @@ metal-paths:
 	grep '^figure:' $(METAL_BUILD)/metal_paths.log
 	grep -q '^metal paths: every path' $(METAL_BUILD)/metal_paths.log
 
-# The bad case takes 1.2 ns from every setup and hold check, so that both
-# figures of both modes fall below zero.
+# The bad case takes 1,200 ps from every setup and hold check on a clock, so
+# that both figures of the func mode and the hold figure of the shift mode fall
+# below zero. The shift mode's worst setup path through the spares is bounded
+# by a delay limit, not by a clock, and keeps its slack.
 metal-paths-bad:
 	mkdir -p $(CHECKS)
 	! METAL_PATHS_EXTRA_SDC=tests/cases/metal_paths_bad/uncertainty.sdc FLOW_BUILD=$(METAL_BUILD) $(PNR_THREADS) \
 		$(NUM_CORES) -exit flow/metal_paths.tcl > $(CHECKS)/metal_paths_bad.log 2>&1
 	grep -q "^figure: metal_func_setup_ss_ps -" $(CHECKS)/metal_paths_bad.log
-	grep -q "metal paths: negative slack, setup .* in the func mode, hold .* in the func mode, setup .* in the shift mode, hold .* in the shift mode" \
+	grep -q "metal paths: negative slack, setup .* in the func mode, hold .* in the func mode, hold .* in the shift mode" \
 		$(CHECKS)/metal_paths_bad.log
 	@echo "metal-paths-bad: the bad case fails as expected"
 
