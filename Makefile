@@ -674,7 +674,8 @@ compare-registers-bad:
 trace:
 	tests/trace/run_trace.sh sfa
 
-# release 1.0's rtl/ as a patch on this tree's, and the hashes of its files
+# release 1.0's rtl/ as a patch on this tree's, the hashes of its files, and
+# their hashes with patches/release_1_0_allocation.patch applied
 release-patch:
 	scripts/release_patch
 
