@@ -423,9 +423,9 @@ CI_OUT := build/ci
 	ci-lane-release
 
 # four lanes side by side: the functional checks, the base revision's flow,
-# the ECO revision's placement with the model's tests, and release 1.1
-# against release 1.0, each printed when it ends. The patched sources are
-# made first, since two lanes read them.
+# the ECO revision's placement with the model's tests, and this tree's RTL
+# against release 1.0's with the allocation mend, each printed when it ends.
+# The patched sources are made first, since two lanes read them.
 ci:
 	$(MAKE) eco-sources metal-sources
 	$(MAKE) -j4 --output-sync=target ci-lane-checks ci-lane-base ci-lane-eco ci-lane-release
@@ -444,7 +444,8 @@ ci-lane-eco:
 	$(MAKE) ci-eco-early
 	$(MAKE) ci-model
 
-# release 1.1 against release 1.0 and the clock gates over the workload
+# this tree's RTL against release 1.0's with the allocation mend, and the
+# clock gates over the workload
 ci-lane-release:
 	$(MAKE) trace-release
 	$(MAKE) gate-activity gate-activity-bad
@@ -646,21 +647,26 @@ gate-activity-bad:
 activity:
 	tests/power/run_activity.sh
 
-# every register of rtl/ against release 1.0's, cycle for cycle, over the
-# workload, then over the workload with an APB reset alone during processing
+# every register of rtl/ against release 1.0's with the allocation mend,
+# cycle for cycle, over the workload, then over the workload with an APB reset
+# alone during processing
 COMPARE_LIMIT := 1200000
 
 compare-registers:
 	tests/power/compare_registers.sh
 	APB_RESET=300000 LIMIT=$(COMPARE_LIMIT) OUT=build/power/compare_apb_reset tests/power/compare_registers.sh
 
-# The bad case gates the core's copy of the settings with the core reset alone,
-# so that the copy outlives an APB reset.
+# The bad cases are a stale allocation patch, refused before any run, and a
+# candidate that gates the core's copy of the settings with the core reset
+# alone, so that the copy outlives an APB reset.
 COMPARE_BAD := build/power/compare_bad
 
 compare-registers-bad:
 	rm -rf $(COMPARE_BAD)
 	mkdir -p $(COMPARE_BAD)
+	! ALLOCATION_PATCH=tests/cases/trace_release_bad/allocation_stale.patch OUT=$(COMPARE_BAD)/stale \
+		tests/power/compare_registers.sh > $(COMPARE_BAD)_stale.log 2>&1
+	grep -q "^FAIL the mended copy is not" $(COMPARE_BAD)_stale.log
 	cp -r rtl $(COMPARE_BAD)/
 	patch -d $(COMPARE_BAD) -p1 --quiet < tests/cases/compare_registers_bad/settings_reset.patch
 	! CANDIDATE=$(COMPARE_BAD)/rtl APB_RESET=300000 LIMIT=$(COMPARE_LIMIT) OUT=$(COMPARE_BAD)/run \
@@ -679,17 +685,27 @@ trace:
 release-patch:
 	scripts/release_patch
 
-# this tree's RTL against release 1.0's, the same traces over the workload
+# this tree's RTL against release 1.0's with the allocation mend of bce4184,
+# the same traces over the workload
 trace-release:
 	tests/trace/run_trace.sh release
 
-# The bad cases are a stale patch, refused before any run, and RTL whose
-# metric loop ignores the forward match.
+# The bad cases are a stale release patch, a stale allocation patch and a
+# missing one, each refused before any run, and RTL whose metric loop ignores
+# the forward match.
 trace-release-bad:
 	mkdir -p $(CHECKS)
 	! RELEASE_PATCH=tests/cases/trace_release_bad/stale.patch TRACE_BUILD=$(CURDIR)/build/unit_metric/trace_release_bad \
 		tests/trace/run_trace.sh release > $(CHECKS)/trace_release_stale.log 2>&1
 	grep -q "^FAIL the patched copy is not release 1.0's rtl/" $(CHECKS)/trace_release_stale.log
+	! ALLOCATION_PATCH=tests/cases/trace_release_bad/allocation_stale.patch \
+		TRACE_BUILD=$(CURDIR)/build/unit_metric/trace_release_bad tests/trace/run_trace.sh release \
+		> $(CHECKS)/trace_release_allocation_stale.log 2>&1
+	grep -q "^FAIL the mended copy is not" $(CHECKS)/trace_release_allocation_stale.log
+	! ALLOCATION_PATCH=tests/cases/trace_release_bad/missing.patch \
+		TRACE_BUILD=$(CURDIR)/build/unit_metric/trace_release_bad tests/trace/run_trace.sh release \
+		> $(CHECKS)/trace_release_missing.log 2>&1
+	grep -q "^FAIL missing tests/cases/trace_release_bad/missing.patch" $(CHECKS)/trace_release_missing.log
 	! BREAK='s/assign other_select = update_first || update_match;/assign other_select = update_first;/' \
 		TRACE_BUILD=$(CURDIR)/build/unit_metric/trace_release_bad tests/trace/run_trace.sh release \
 		> $(CHECKS)/trace_release_bad.log 2>&1

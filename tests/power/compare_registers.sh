@@ -1,6 +1,7 @@
 #!/bin/bash
-# Runs a case on the reference RTL (release 1.0 unless REFERENCE names a
-# folder) and on the candidate (rtl/ unless CANDIDATE names one), and compares every register of the reference, cycle
+# Runs a case on the reference RTL (release 1.0 with the allocation mend of
+# bce4184 unless REFERENCE names a folder) and on the candidate (rtl/ unless
+# CANDIDATE names one), and compares every register of the reference, cycle
 # for cycle, from the first cycle after the core reset. A gate that closes in
 # a cycle in which its register would have loaded a new value shows here,
 # even where no port sees it.
@@ -14,16 +15,7 @@ out=$(cd "$out" && pwd)
 
 if [ -z "${REFERENCE:-}" ]; then
     rm -rf "$out/release"
-    mkdir -p "$out/release"
-    # release 1.0's RTL from the project's patch, checked against its hashes
-    # as the release trace does
-    cp -r "$root/rtl" "$out/release/"
-    (cd "$out/release" && patch -p1 --quiet) < "$root/patches/release_1_0.patch"
-    (cd "$out/release" && find rtl -type f | sort | xargs sha256sum) > "$out/release.sha256"
-    diff <(grep -v '^#' "$root/tests/trace/release_1_0.sha256") "$out/release.sha256" > /dev/null || {
-        echo "FAIL the patched copy is not release 1.0's rtl/, so make release-patch must write the patch anew"
-        exit 1
-    }
+    "$root/tests/trace/release_reference.sh" "$out/release"
     reference=$out/release/rtl
 else
     reference=$(cd "$REFERENCE" && pwd)

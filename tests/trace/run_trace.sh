@@ -1,6 +1,7 @@
 #!/bin/bash
 # The older revision is built from a patch in a copy: the prior metric loop
-# for the modes metric and sfa, release 1.0 for the mode release. BREAK may
+# for the modes metric and sfa, and for the mode release, release 1.0 with the
+# allocation mend of bce4184 (tests/trace/release_reference.sh). BREAK may
 # hold a sed expression for the newer copy of sfa_metric.sv (or of
 # BREAK_FILE in rtl/), to see the comparison fail.
 set -euo pipefail
@@ -28,8 +29,7 @@ case $mode in
         top=tb_sfa_trace
         arguments="+case=${CASE:-$root/tests/cases/workload}"
         new=current
-        old=release_1_0
-        patch_file=${RELEASE_PATCH:-$root/patches/release_1_0.patch}
+        old=release_1_0_allocation
         parameters=-GLANES=1
         ;;
     *)
@@ -43,23 +43,15 @@ for revision in $new $old; do
     mkdir -p "$build/$revision"
     cp -r "$root/rtl" "$root/patches" "$build/$revision/"
 done
-if [ ! -f "$patch_file" ]; then
-    echo "FAIL missing $patch_file"
-    exit 1
-fi
-if grep -q '^--- ' "$patch_file"; then
-    (cd "$build/$old" && patch -p1 --quiet) < "$patch_file"
-fi
-
-# A stale release patch would compare the RTL with something other than
-# release 1.0, so the patched copy must hash to release 1.0's files.
 if [ "$mode" = release ]; then
-    (cd "$build/$old" && find rtl -type f | sort | xargs sha256sum) > "$build/release_1_0.sha256"
-    if ! diff <(grep -v '^#' "$root/tests/trace/release_1_0.sha256") "$build/release_1_0.sha256" \
-            > "$build/release_1_0.diff"; then
-        echo "FAIL the patched copy is not release 1.0's rtl/, so make release-patch must write the patch anew:"
-        head -8 "$build/release_1_0.diff"
+    "$root/tests/trace/release_reference.sh" "$build/$old"
+else
+    if [ ! -f "$patch_file" ]; then
+        echo "FAIL missing $patch_file"
         exit 1
+    fi
+    if grep -q '^--- ' "$patch_file"; then
+        (cd "$build/$old" && patch -p1 --quiet) < "$patch_file"
     fi
 fi
 if [ -n "${BREAK:-}" ]; then
