@@ -1,0 +1,305 @@
+import math
+import multiprocessing
+import os
+import sys
+import time
+from collections import Counter
+from dataclasses import replace
+
+import numpy as np
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import gen_cases  # noqa: E402
+import sfa_model as model  # noqa: E402
+
+SEED = 1
+PROCESSES = 6
+OUTPUT = os.path.join(ROOT, "build", "allocation")
+
+CTRL = 0x000A0001
+SHARE = 0xFD
+EQUAL = model.Settings(CTRL, 0x00010000, SHARE, 0xFFFF)
+SELECTIVE = model.Settings(CTRL, 0x4000, SHARE, 0x100)
+WORKLOAD = model.Settings(CTRL, gen_cases.DET_THRESHOLD, SHARE, gen_cases.BUDGET_DEFAULT)
+
+# equal-level users without noise
+PAIR_SIZES = [k for k in model.VALID_BLOCKS if k <= 12]
+PAIR_DRAWS = 5
+# the blocks after the first user add up to no valid size
+RUNS = [(3, 3, 4), (1, 3, 4), (2, 1, 6), (4, 5, 6), (6, 1, 10), (5, 8, 6), (12, 10, 4),
+        (1, 12, 5), (2, 10, 9), (3, 12, 10), (3, 4, 4, 3), (5, 3, 3, 5)]
+RUN_DRAWS = 10
+EQUAL_RMS = 110.0
+NO_NOISE_DB = 120.0
+
+# one user a subframe on the three-tap channel
+SELECTIVE_USERS = {(6, 60): 1000, (25, 60): 600, (6, 40): 500, (6, 30): 500}
+SELECTIVE_REQUIRED = {(6, 60): 0.95, (25, 60): 0.95}
+SELECTIVE_RMS = (60.0, 130.0)
+CHUNK = 50
+
+# alternating levels, filling the subframe
+LEVEL_USERS = {1: 100, 6: 16, 25: 4}
+LEVEL_SUBFRAMES = 20
+
+# one flat-channel user a subframe at a low ratio
+STEP_RATIOS = (10, 15, 20)
+STEP_USERS = 500
+STEP_BLOCKS = 6
+
+
+def three_tap(rng, user, snr_db):
+    return replace(user, snr_db=float(snr_db), taps=tuple(float(v) for v in rng.uniform(0, 2 * math.pi, 3)))
+
+
+def truth(user):
+    return (user.starts[0], user.blocks, user.groups[0], user.sequences[0], user.shifts[0],
+            user.groups[1], user.sequences[1], user.shifts[1])
+
+
+def fields(rec):
+    return (rec.start, rec.blocks, rec.u0, rec.v0, rec.cs0, rec.u1, rec.v1, rec.cs1)
+
+
+def outcome(user, records, processor):
+    first = user.starts[0]
+    end = first + user.blocks
+    mine = [r for r in records if r.blocks and r.start < end and r.start + r.blocks > first]
+    det = processor.settings.det
+    faded = any(processor.energy[s][b] <= det for s in (0, 1) for b in range(first, end))
+    cuts = sum(1 for start, _, _ in processor.runs if first < start < end)
+    ratios = sum(1 for b in range(first + 1, end)
+                 if any(max(e[b - 1:b + 1]) > 2 * min(e[b - 1:b + 1]) for e in processor.energy))
+    placed = len(mine) == 1 and (mine[0].start, mine[0].blocks) == (first, user.blocks)
+    separated = placed and not mine[0].unconfirmed and fields(mine[0]) == truth(user)
+    return dict(faded=faded, records=len(mine), confirmed=sum(not r.unconfirmed for r in mine), cuts=cuts,
+                ratios=ratios, own_run=any(run[:2] == (first, user.blocks) for run in processor.runs),
+                placed=placed, share=mine[0].share if placed else None,
+                separated=separated, decided=separated and mine[0].modulation == user.order,
+                fields=[fields(r) + (r.modulation, r.share, r.unconfirmed) for r in mine],
+                truth=truth(user) + (user.order,))
+
+
+def process(users, settings, rng):
+    grid_i, grid_q, _ = gen_cases.build_grid(users, rng)
+    processor = model.SubframeProcessor(settings)
+    records = processor.process(grid_i, grid_q)
+
+    # block ratio and full level step where one user meets the next
+    element = [model.element_energy(grid_i, grid_q, symbol) for symbol in model.PILOT_SYMBOLS]
+    boundaries = []
+    for left, right in zip(users, users[1:]):
+        b = right.starts[0]
+        if b == left.starts[0] + left.blocks:
+            boundaries.append((any(max(e[b - 1:b + 1]) > 2 * min(e[b - 1:b + 1]) for e in processor.energy),
+                               any(model.level_step(e, x, b) for e, x in zip(processor.energy, element))))
+
+    return dict(records=len(records), users=[outcome(u, records, processor) for u in users], boundaries=boundaries,
+                prefix_searches=processor.prefix_searches, budget_spent=processor.budget_stopped,
+                sizes=tuple(u.blocks for u in users), start=users[0].starts[0])
+
+
+def equal_level(rng, *sizes):
+    first = int(rng.integers(0, model.BLOCKS - sum(sizes) + 1))
+    users = []
+    for blocks in sizes:
+        users.append(gen_cases.random_user(rng, blocks, first, amplitude=EQUAL_RMS, snr_db=NO_NOISE_DB))
+        first += blocks
+    return process(users, EQUAL, rng)
+
+
+def selective(rng, blocks, snr_db):
+    first = int(rng.integers(0, model.BLOCKS - blocks + 1))
+    user = gen_cases.random_user(rng, blocks, first, level=SELECTIVE_RMS, hopping=True)
+    return process([three_tap(rng, user, snr_db)], SELECTIVE, rng)
+
+
+def levels(rng, blocks, taps):
+    users = gen_cases.alternate(rng, [blocks] * LEVEL_USERS[blocks])
+    if taps:
+        users = [three_tap(rng, u, 60) for u in users]
+    return process(users, WORKLOAD, rng)
+
+
+def step(rng, snr_db):
+    first = int(rng.integers(0, model.BLOCKS - STEP_BLOCKS + 1))
+    user = gen_cases.random_user(rng, STEP_BLOCKS, first, level=SELECTIVE_RMS, snr_db=float(snr_db))
+    return process([user], WORKLOAD, rng)
+
+
+PARTS = {"equal": equal_level, "selective": selective, "levels": levels, "steps": step}
+
+
+def run_job(job):
+    part, key, chunk, count = job
+    rng = np.random.default_rng([SEED, list(PARTS).index(part), len(key), *key, chunk])
+    return job, [PARTS[part](rng, *key) for _ in range(count)]
+
+
+def jobs():
+    work = [("equal", (m, n), 0, PAIR_DRAWS) for m in PAIR_SIZES for n in PAIR_SIZES]
+    work += [("equal", sizes, 0, RUN_DRAWS) for sizes in RUNS]
+    for key, total in SELECTIVE_USERS.items():
+        work += [("selective", key, chunk, CHUNK) for chunk in range(total // CHUNK)]
+    for blocks in LEVEL_USERS:
+        for taps in (0, 1):
+            work += [("levels", (blocks, taps), chunk, 1) for chunk in range(LEVEL_SUBFRAMES)]
+    for snr_db in STEP_RATIOS:
+        work += [("steps", (snr_db,), chunk, CHUNK) for chunk in range(STEP_USERS // CHUNK)]
+    return work
+
+
+@pytest.fixture(scope="module")
+def trials():
+    began = time.time()
+    # fork, because a spawned worker cannot import this file by its name
+    with multiprocessing.get_context("fork").Pool(PROCESSES) as pool:
+        done = pool.map(run_job, jobs(), chunksize=1)
+    result = {}
+    for (part, key, _, _), subframes in done:
+        result.setdefault(part, {}).setdefault(key, []).extend(subframes)
+    result["seconds"] = time.time() - began
+    return result
+
+
+def report(name, lines):
+    os.makedirs(OUTPUT, exist_ok=True)
+    text = "\n".join(lines) + "\n"
+    with open(os.path.join(OUTPUT, name), "w") as out:
+        out.write(text)
+    print(text)
+
+
+def percent(part, whole):
+    return "%d/%d (%.1f%%)" % (part, whole, 100.0 * part / whole) if whole else "0/0"
+
+
+def listed(lines, limit=20):
+    return lines[:limit] + (["and %d more" % (len(lines) - limit)] if len(lines) > limit else [])
+
+
+def users_of(subframes):
+    return [u for s in subframes for u in s["users"]]
+
+
+def record_counts(users):
+    counts = Counter(u["records"] for u in users)
+    return ", ".join("%d: %d" % (n, counts[n]) for n in sorted(counts))
+
+
+def equal_misses(subframes):
+    return [s for s in subframes if s["records"] != len(s["sizes"]) or not all(u["separated"] for u in s["users"])]
+
+
+def test_equal_level_pairs(trials):
+    pairs = {key: value for key, value in trials["equal"].items() if len(key) == 2}
+    misses = [s for value in pairs.values() for s in equal_misses(value)]
+    lines = ["equal-level pairs at %.0f rms without noise, %d draws a pair, seed %d" % (EQUAL_RMS, PAIR_DRAWS, SEED),
+             "pairs %d, subframes %d, wrong %d" % (len(pairs), sum(len(v) for v in pairs.values()), len(misses))]
+    lines += listed(["miss %s at block %d: %s" % (s["sizes"], s["start"], [u["fields"] for u in s["users"]])
+                     for s in misses])
+    report("equal_pairs.txt", lines)
+    assert len(pairs) == len(PAIR_SIZES) ** 2
+    assert misses == []
+
+
+def test_equal_level_runs(trials):
+    runs = {key: value for key, value in trials["equal"].items() if len(key) > 2}
+    lines = ["equal-level runs whose rest after the first user is no valid size, %d draws each, seed %d" % (
+        RUN_DRAWS, SEED), "%-14s %6s" % ("sizes", "right")]
+    misses = []
+    for sizes in RUNS:
+        wrong = equal_misses(runs[sizes])
+        misses += wrong
+        lines.append("%-14s %6s" % (" + ".join(map(str, sizes)), "%d/%d" % (RUN_DRAWS - len(wrong), RUN_DRAWS)))
+    lines += listed(["miss %s at block %d: %s" % (s["sizes"], s["start"], [u["fields"] for u in s["users"]])
+                     for s in misses])
+    report("equal_runs.txt", lines)
+    assert misses == []
+
+
+def shares(users):
+    counts = Counter(u["share"] for u in users if u["placed"])
+    return ", ".join("%d: %d" % (n, counts[n]) for n in sorted(counts, reverse=True)[:4])
+
+
+def test_three_tap_end_to_end(trials):
+    lines = ["three-tap channel, one user a subframe, %d to %d rms, DET_THRESHOLD 0x%X, SPLIT_BUDGET 0x%X, seed %d" % (
+        SELECTIVE_RMS + (SELECTIVE.det_threshold, SELECTIVE.split_budget, SEED))]
+    short = []
+    for (blocks, snr_db), subframes in trials["selective"].items():
+        users = users_of(subframes)
+        whole = [u for u in users if not u["faded"]]
+        faded = [u for u in users if u["faded"]]
+        decided = sum(u["decided"] for u in whole)
+        lines.append("%d blocks at %d dB: %d users, %s with every block above the threshold" % (
+            blocks, snr_db, len(users), percent(len(whole), len(users))))
+        lines.append("  without a faded block: one confirmed record with the right fields %s, "
+                     "and the right modulation %s" % (percent(sum(u["separated"] for u in whole), len(whole)),
+                                                      percent(decided, len(whole))))
+        lines.append("    records a user %s; highest shares %s; block ratio above 2 at %d boundaries, "
+                     "level steps %d" % (record_counts(whole), shares(whole), sum(u["ratios"] for u in whole),
+                                         sum(u["cuts"] for u in whole)))
+        lines.append("  with a faded block: records a user %s; %d of %d records confirmed, %d users with "
+                     "one right record" % (record_counts(faded), sum(u["confirmed"] for u in faded),
+                                           sum(u["records"] for u in faded), sum(u["separated"] for u in faded)))
+        spent = [s for s in subframes if s["users"][0]["faded"]]
+        lines.append("    prefix searches %d, split budget used up in %s of their subframes" % (
+            sum(s["prefix_searches"] for s in spent), percent(sum(s["budget_spent"] for s in spent), len(spent))))
+        lines += ["    confirmed record of a faded user %s: %s" % (u["truth"], u["fields"])
+                  for u in faded if u["confirmed"]]
+        required = SELECTIVE_REQUIRED.get((blocks, snr_db))
+        if required is not None and decided < required * len(whole):
+            short.append((blocks, snr_db, decided, len(whole)))
+            lines += listed(["  miss %s: %s" % (u["truth"], u["fields"]) for u in whole if not u["decided"]])
+    report("three_tap.txt", lines)
+    assert sorted(trials["selective"]) == sorted(SELECTIVE_USERS)
+    assert short == []
+
+
+def test_levels_apart(trials):
+    lines = ["alternating levels (%.0f to %.0f and %.0f to %.0f rms), DET_THRESHOLD 0x%X, seed %d" % (
+        gen_cases.HIGH + gen_cases.LOW + (WORKLOAD.det_threshold, SEED)),
+        "%-6s %-9s %5s %13s %13s %13s %13s %13s" % ("blocks", "channel", "users", "none faded", "own segment",
+                                                     "own record", "confirmed", "right mod")]
+    misses = []
+    steps = []
+    for (blocks, taps), subframes in sorted(trials["levels"].items()):
+        users = users_of(subframes)
+        counts = [sum(not u["faded"] for u in users)]
+        counts += [sum(u[name] for u in users) for name in ("own_run", "placed", "separated", "decided")]
+        lines.append("%-6d %-9s %5d" % (blocks, "three-tap" if taps else "flat", len(users))
+                     + "".join(" %13s" % ("%.1f%%" % (100.0 * n / len(users))) for n in counts))
+        if not taps:
+            misses += [u for u in users if not u["separated"]]
+        between = [b for s in subframes for b in s["boundaries"]]
+        steps.append("%d blocks, %s: %d boundaries, block ratio above 2 at %s, level step at %s" % (
+            blocks, "three-tap" if taps else "flat", len(between), percent(sum(b[0] for b in between), len(between)),
+            percent(sum(b[1] for b in between), len(between))))
+    lines.append("own record: one record with the user's start and size; confirmed: and confirmed with the "
+                 "right groups and shifts; right mod: and the right modulation")
+    lines += steps
+    lines += listed(["miss on the flat channel %s: %s" % (u["truth"], u["fields"]) for u in misses])
+    report("levels.txt", lines)
+    assert sorted(trials["levels"]) == sorted((b, t) for b in LEVEL_USERS for t in (0, 1))
+    assert misses == []
+
+
+def test_level_steps_low_ratio(trials):
+    lines = ["%d-block users on a flat channel, %d to %d rms, DET_THRESHOLD 0x%X, seed %d" % (
+        STEP_BLOCKS, SELECTIVE_RMS[0], SELECTIVE_RMS[1], WORKLOAD.det_threshold, SEED),
+        "%4s %6s %16s %18s %12s %12s %12s  %s" % ("dB", "users", "block ratio > 2", "cut by a step", "own record",
+                                                  "confirmed", "right mod", "highest shares")]
+    for (snr_db,), subframes in sorted(trials["steps"].items()):
+        users = users_of(subframes)
+        lines.append("%4d %6d %16d %18s %12s %12s %12s  %s" % (
+            snr_db, len(users), sum(u["ratios"] for u in users), percent(sum(u["cuts"] > 0 for u in users), len(users)),
+            "%.1f%%" % (100.0 * sum(u["placed"] for u in users) / len(users)),
+            "%.1f%%" % (100.0 * sum(u["separated"] for u in users) / len(users)),
+            "%.1f%%" % (100.0 * sum(u["decided"] for u in users) / len(users)), shares(users)))
+    lines.append("run time with %d processes %.0f s" % (PROCESSES, trials["seconds"]))
+    report("level_steps.txt", lines)
+    assert sorted(trials["steps"]) == [(snr_db,) for snr_db in STEP_RATIOS]
