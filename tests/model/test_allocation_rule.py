@@ -39,6 +39,8 @@ NO_NOISE_DB = 120.0
 SELECTIVE_USERS = {(6, 60): 1000, (25, 60): 600, (6, 40): 500, (6, 30): 500}
 SELECTIVE_REQUIRED = {(6, 60): 0.95, (25, 60): 0.95}
 SELECTIVE_RMS = (60.0, 130.0)
+SWEEP_SIZES = [k for k in model.VALID_BLOCKS if k <= 25]
+SWEEP_USERS = 200
 CHUNK = 50
 
 # alternating levels, filling the subframe
@@ -130,7 +132,7 @@ def step(rng, snr_db):
     return process([user], WORKLOAD, rng)
 
 
-PARTS = {"equal": equal_level, "selective": selective, "levels": levels, "steps": step}
+PARTS = {"equal": equal_level, "selective": selective, "levels": levels, "steps": step, "sweep": selective}
 
 
 def run_job(job):
@@ -144,6 +146,8 @@ def jobs():
     work += [("equal", sizes, 0, RUN_DRAWS) for sizes in RUNS]
     for key, total in SELECTIVE_USERS.items():
         work += [("selective", key, chunk, CHUNK) for chunk in range(total // CHUNK)]
+    for blocks in SWEEP_SIZES:
+        work += [("sweep", (blocks, 60), chunk, CHUNK) for chunk in range(SWEEP_USERS // CHUNK)]
     for blocks in LEVEL_USERS:
         for taps in (0, 1):
             work += [("levels", (blocks, taps), chunk, 1) for chunk in range(LEVEL_SUBFRAMES)]
@@ -258,6 +262,23 @@ def test_three_tap_end_to_end(trials):
     report("three_tap.txt", lines)
     assert sorted(trials["selective"]) == sorted(SELECTIVE_USERS)
     assert short == []
+
+
+def test_three_tap_sizes(trials):
+    lines = ["three-tap channel at 60 dB by size, %d users a size, settings as above, seed %d" % (SWEEP_USERS, SEED),
+             "%-6s %14s %12s %12s %14s %8s" % ("blocks", "none faded", "confirmed", "right mod", "share < 0x%X" % SHARE,
+                                                "lowest")]
+    for (blocks, _), subframes in sorted(trials["sweep"].items()):
+        whole = [u for u in users_of(subframes) if not u["faded"]]
+        low = [u["share"] for u in whole if u["placed"]]
+        lines.append("%-6d %14s %12s %12s %14d %8s" % (
+            blocks, "%d of %d" % (len(whole), SWEEP_USERS),
+            "%.1f%%" % (100.0 * sum(u["separated"] for u in whole) / len(whole)),
+            "%.1f%%" % (100.0 * sum(u["decided"] for u in whole) / len(whole)),
+            sum(share < SHARE for share in low), min(low)))
+    lines.append("confirmed and right mod count the users without a faded block")
+    report("three_tap_sizes.txt", lines)
+    assert sorted(trials["sweep"]) == [(blocks, 60) for blocks in SWEEP_SIZES]
 
 
 def test_levels_apart(trials):
