@@ -202,11 +202,14 @@ def test_equal_level_pairs(trials):
     pairs = {key: value for key, value in trials["equal"].items() if len(key) == 2}
     misses = [s for value in pairs.values() for s in equal_misses(value)]
     lines = ["equal-level pairs at %.0f rms without noise, %d draws a pair, seed %d" % (EQUAL_RMS, PAIR_DRAWS, SEED),
-             "pairs %d, subframes %d, wrong %d" % (len(pairs), sum(len(v) for v in pairs.values()), len(misses))]
+             "pairs %d, subframes %d, wrong %d, most prefix searches in a subframe %d" % (
+                 len(pairs), sum(len(v) for v in pairs.values()), len(misses),
+                 max(s["prefix_searches"] for value in pairs.values() for s in value))]
     lines += listed(["miss %s at block %d: %s" % (s["sizes"], s["start"], [u["fields"] for u in s["users"]])
                      for s in misses])
     report("equal_pairs.txt", lines)
     assert len(pairs) == len(PAIR_SIZES) ** 2
+    assert not any(s["budget_spent"] for value in pairs.values() for s in value)
     assert misses == []
 
 
@@ -222,6 +225,7 @@ def test_equal_level_runs(trials):
     lines += listed(["miss %s at block %d: %s" % (s["sizes"], s["start"], [u["fields"] for u in s["users"]])
                      for s in misses])
     report("equal_runs.txt", lines)
+    assert not any(s["budget_spent"] for value in runs.values() for s in value)
     assert misses == []
 
 
@@ -297,9 +301,12 @@ def test_levels_apart(trials):
         if not taps:
             misses += [u for u in users if not u["separated"]]
         between = [b for s in subframes for b in s["boundaries"]]
-        steps.append("%d blocks, %s: %d boundaries, block ratio above 2 at %s, level step at %s" % (
-            blocks, "three-tap" if taps else "flat", len(between), percent(sum(b[0] for b in between), len(between)),
-            percent(sum(b[1] for b in between), len(between))))
+        steps.append("%d blocks, %s: %d boundaries, block ratio above 2 at %s, level step at %s; "
+                     "prefix searches %d, split budget used up in %d subframes" % (
+                         blocks, "three-tap" if taps else "flat", len(between),
+                         percent(sum(b[0] for b in between), len(between)),
+                         percent(sum(b[1] for b in between), len(between)),
+                         sum(s["prefix_searches"] for s in subframes), sum(s["budget_spent"] for s in subframes)))
     lines.append("own record: one record with the user's start and size; confirmed: and confirmed with the "
                  "right groups and shifts; right mod: and the right modulation")
     lines += steps
@@ -321,6 +328,8 @@ def test_level_steps_low_ratio(trials):
             "%.1f%%" % (100.0 * sum(u["placed"] for u in users) / len(users)),
             "%.1f%%" % (100.0 * sum(u["separated"] for u in users) / len(users)),
             "%.1f%%" % (100.0 * sum(u["decided"] for u in users) / len(users)), shares(users)))
+    lines.append("split budget used up in %d subframes" % sum(
+        s["budget_spent"] for value in trials["steps"].values() for s in value))
     lines.append("run time with %d processes %.0f s" % (PROCESSES, trials["seconds"]))
     report("level_steps.txt", lines)
     assert sorted(trials["steps"]) == [(snr_db,) for snr_db in STEP_RATIOS]
