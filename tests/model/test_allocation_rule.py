@@ -279,7 +279,7 @@ def test_three_tap_sizes(trials):
             blocks, "%d of %d" % (len(whole), SWEEP_USERS),
             "%.1f%%" % (100.0 * sum(u["separated"] for u in whole) / len(whole)),
             "%.1f%%" % (100.0 * sum(u["decided"] for u in whole) / len(whole)),
-            sum(share < SHARE for share in low), min(low)))
+            sum(share < SHARE for share in low), min(low, default="none")))
     lines.append("confirmed and right mod count the users without a faded block")
     report("three_tap_sizes.txt", lines)
     assert sorted(trials["sweep"]) == [(blocks, 60) for blocks in SWEEP_SIZES]
