@@ -41,6 +41,8 @@ SELECTIVE_REQUIRED = {(6, 60): 0.95, (25, 60): 0.95}
 SELECTIVE_RMS = (60.0, 130.0)
 SWEEP_SIZES = [k for k in model.VALID_BLOCKS if k <= 25]
 SWEEP_USERS = 200
+FADE_SIZES = (6, 12, 25, 50, 100)
+FADE_DRAWS = 5000
 CHUNK = 50
 
 # alternating levels, filling the subframe
@@ -96,8 +98,12 @@ def process(users, settings, rng):
     for left, right in zip(users, users[1:]):
         b = right.starts[0]
         if b == left.starts[0] + left.blocks:
+            ratio = max(max(e[b - 1:b + 1]) / max(min(e[b - 1:b + 1]), 1) for e in processor.energy)
+            jump = max(48 * abs(int(x[12 * b]) - int(x[12 * b - 1])) / max(e[b] + e[b - 1], 1)
+                       for e, x in zip(processor.energy, element))
             boundaries.append((any(max(e[b - 1:b + 1]) > 2 * min(e[b - 1:b + 1]) for e in processor.energy),
-                               any(model.level_step(e, x, b) for e, x in zip(processor.energy, element))))
+                               any(model.level_step(e, x, b) for e, x in zip(processor.energy, element)),
+                               ratio, jump))
 
     return dict(records=len(records), users=[outcome(u, records, processor) for u in users], boundaries=boundaries,
                 prefix_searches=processor.prefix_searches, budget_spent=processor.budget_stopped,
@@ -285,6 +291,24 @@ def test_three_tap_sizes(trials):
     assert sorted(trials["sweep"]) == [(blocks, 60) for blocks in SWEEP_SIZES]
 
 
+def test_three_tap_weakest_block():
+    rng = np.random.default_rng([SEED, len(PARTS)])
+    lines = ["three-tap channel alone, weakest block of an allocation against its mean block energy, "
+             "%d draws a size, seed %d" % (FADE_DRAWS, SEED),
+             "%-6s %12s %12s %12s %10s" % ("blocks", "over 3 dB", "over 6 dB", "over 10 dB", "deepest")]
+    for blocks in FADE_SIZES:
+        depths = []
+        for _ in range(FADE_DRAWS):
+            user = three_tap(rng, gen_cases.User(blocks=blocks, starts=(0, 0)), 60)
+            energy = np.abs(gen_cases.channel_response(user)) ** 2
+            depths.append(-10 * math.log10(energy.reshape(blocks, 12).mean(axis=1).min()))
+        depths = np.array(depths)
+        lines.append("%-6d %12s %12s %12s %7.1f dB" % (
+            (blocks,) + tuple("%.2f%%" % (100 * np.mean(depths > limit)) for limit in (3, 6, 10)) + (depths.max(),)))
+    report("weakest_block.txt", lines)
+    assert len(lines) == 2 + len(FADE_SIZES)
+
+
 def test_levels_apart(trials):
     lines = ["alternating levels (%.0f to %.0f and %.0f to %.0f rms), DET_THRESHOLD 0x%X, seed %d" % (
         gen_cases.HIGH + gen_cases.LOW + (WORKLOAD.det_threshold, SEED)),
@@ -302,10 +326,12 @@ def test_levels_apart(trials):
             misses += [u for u in users if not u["separated"]]
         between = [b for s in subframes for b in s["boundaries"]]
         steps.append("%d blocks, %s: %d boundaries, block ratio above 2 at %s, level step at %s; "
+                     "least block ratio %.2f, least jump 48 |de| / (E(b) + E(b-1)) %.2f; "
                      "prefix searches %d, split budget used up in %d subframes" % (
                          blocks, "three-tap" if taps else "flat", len(between),
                          percent(sum(b[0] for b in between), len(between)),
                          percent(sum(b[1] for b in between), len(between)),
+                         min(b[2] for b in between), min(b[3] for b in between),
                          sum(s["prefix_searches"] for s in subframes), sum(s["budget_spent"] for s in subframes)))
     lines.append("own record: one record with the user's start and size; confirmed: and confirmed with the "
                  "right groups and shifts; right mod: and the right modulation")
