@@ -228,6 +228,7 @@ def test_equal_level_runs(trials):
         wrong = equal_misses(runs[sizes])
         misses += wrong
         lines.append("%-14s %6s" % (" + ".join(map(str, sizes)), "%d/%d" % (RUN_DRAWS - len(wrong), RUN_DRAWS)))
+    lines.append("most prefix searches in a subframe %d" % max(s["prefix_searches"] for v in runs.values() for s in v))
     lines += listed(["miss %s at block %d: %s" % (s["sizes"], s["start"], [u["fields"] for u in s["users"]])
                      for s in misses])
     report("equal_runs.txt", lines)
