@@ -308,9 +308,26 @@ whole blocks can differ by far more than a factor of 2 where a
 frequency-selective channel fades.  Each segment is one run, whatever its
 length, and the runs are handled in increasing order of their first block.
 
-A block that fades below ``DET_THRESHOLD`` in a slot is off there, so it ends
-its class run, and an allocation with such a block is reported in pieces on
-either side of it.
+Users at the workload's levels (110 to 130 rms beside 60 to 68 rms, flat
+channel, 27 to 40 dB) show a block ratio of at least 2.63 and a boundary jump
+of at least 1.75 times ``E_s(b) + E_s(b-1)`` where they meet, so each comes
+out as its own run.  Inside one user on a flat channel no step is found at 10
+dB or more.  On the three-tap channel of the Classification section the
+block ratio exceeds 2 at most boundaries inside a user, and the jump
+condition keeps the user whole.  There the jump is also smaller where two
+users 6 dB apart meet, and only about 60% of such boundaries are found
+(``tests/model/test_allocation_rule.py``, seed 1).  Where none is found the
+two users form one run, which the split search can separate only where the
+weaker user's part takes the prefix's share below ``SHARE_THRESHOLD``.
+
+A block whose energy is not above ``DET_THRESHOLD`` in a slot is off there,
+so it ends its class run and has no record.  An allocation with such a block
+is reported in pieces on either side of it, each searched with the base
+sequences of its own length, and these records are unconfirmed or carry a
+wrong cyclic shift.  On the three-tap channel the weakest block of an
+allocation of 6 blocks or more lies up to 10 dB below the allocation's mean
+block energy, so an allocation keeps every block only where its mean block
+energy lies more than about 10 dB above ``DET_THRESHOLD``.
 
 Base sequences
 --------------
@@ -408,7 +425,11 @@ is the user itself when ``SHARE_THRESHOLD`` lies above ``256 (1 - 1/81)``
 (252.8, the closest pair of valid sizes, 80 and 81) and below the share of a
 single user.  The search goes on from the block after each record, so the
 users that follow are found the same way, whether or not the rest is a valid
-size (3 + 4 blocks, 3 + 3 + 4 blocks).  The reset value 0xFD suits flat
+size.  In the model test of the allocation rules every ordered pair of valid
+sizes from 1 to 12 blocks at one level without noise, and runs of three or
+four users such as 3 + 3 + 4 and 3 + 4 + 4 + 3, come out as confirmed
+records of their own users, with ``SPLIT_BUDGET`` 0xFFFF and at most 17
+prefix searches in a subframe.  The reset value 0xFD suits flat
 channels at 25 dB or more, where a single user's share is 254 or 255.  A
 lower threshold trades the split of equal-level neighbours for tolerance of
 delay spread.
@@ -649,10 +670,11 @@ which divides by the estimated channel and so raises the noise where the
 channel fades.  Over the allocation this noise gain has a median of 0.4 dB
 for one block and 6.3 dB for 6 blocks or more, with a 90th percentile of
 12 dB, so wider allocations fare far worse than the one-block table above.
-The design review's trials on the same channel (500 records a point, 300 at
-60 dB and at 25 blocks) gave the following, with nearly every miss reported
-as QPSK with EVM 255.  At 60 dB, 98 to 100% are decided correctly, so the
-rule itself is not the cause.
+The design review's trials on the same channel, with the allocation and its
+base sequences given (500 records a point, 300 at 60 dB and at 25 blocks),
+gave the following, with nearly every miss reported as QPSK with EVM 255.
+At 60 dB, 98 to 100% are decided correctly, so the rule itself is not the
+cause.
 
 .. list-table::
    :header-rows: 1
@@ -701,6 +723,49 @@ rule itself is not the cause.
 This is a known limitation of the design and is not corrected.  A minimum
 mean-square error equalizer would bound the noise gain, but it changes the
 architecture.
+
+End to end, from the pilots to the records, the model test of the
+allocation rules (``tests/model/test_allocation_rule.py``, seed 1) places one
+user a subframe on the same channel at 60 to 130 rms, with base sequences
+and cyclic shifts of its own in each slot and a random order, under
+``DET_THRESHOLD`` 0x4000, ``SHARE_THRESHOLD`` 0xFD and ``SPLIT_BUDGET``
+0x100.  A user is decided correctly when it comes out as one confirmed
+record with its own start, size, base sequences, cyclic shifts and order.
+Users with a block below ``DET_THRESHOLD`` are counted apart (see
+Allocation detection).  The test requires 95% at 6 and at 25 blocks and
+60 dB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - blocks
+     - ratio (dB)
+     - users with every block above the threshold
+     - decided correctly
+   * - 6
+     - 60
+     - 657 of 1,000
+     - 99.8%
+   * - 25
+     - 60
+     - 263 of 600
+     - 100%
+   * - 6
+     - 40
+     - 335 of 500
+     - 98.8%
+   * - 6
+     - 30
+     - 305 of 500
+     - 72.8%
+
+These sizes are favourable.  For most others the delay spread takes the
+peak share below 0xFD (to 203 at 3 blocks), and the record is reported
+unconfirmed.  Of 200 users a size at 60 dB, 100% are decided correctly at 6,
+16 and 25 blocks, 76 to 80% at 5, 12 and 24 blocks, and 0 to 64% at 1, 2, 3,
+4, 8, 9, 10, 15, 18 and 20 blocks.  A lower ``SHARE_THRESHOLD`` trades this
+against the split of equal-level neighbours (see Confirmation and the split
+search).
 
 Level window.  The rule holds over a window of input levels.  In the review's
 trials every point reached 99% from 15 to 300 rms.  At 8 to 12 rms 256-QAM

@@ -33,9 +33,11 @@ revision's routed database by rewiring spare cells in M1 to M7 alone.
 | 1.2 candidate | 178bc25 | release 1.2 with threshold recovery that takes LVT cells with slack to RVT after detailed routing, keeping the cells that feed the APB registers | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions and every own script passing; 111.1 mW (standard cells 16.49 mW against the 16.5 mW aim); setup +26.1 ps, hold +9.9 ps (base), +8.6 ps (ECO), +8.5 ps (metal-only); mean clock arrivals within 4.6 ps of release 1.0 (runs/018). `signoff run --release` on its records commit 125f758: SIGNOFF PASS on sfa (29 checks) and SIGNOFF PASS on sfa_eco (30 checks); not yet run on sfa_metal |
 
 Release 1.0 stays buildable from its commit. Its RTL is also kept as
-patches/release_1_0.patch, against which `make trace-release` and `make
-compare-registers` check release 1.1's RTL. Releases 1.1 and 1.2 stay
-buildable from their commits too.
+patches/release_1_0.patch, and with the allocation mend of release 1.3 made
+in its own registers as patches/release_1_0_allocation.patch. `make
+trace-release` and `make compare-registers` compare this tree's RTL with
+that mended release 1.0, so that they show the clock gates to change
+nothing. Releases 1.1 and 1.2 stay buildable from their commits too.
 
 ## Release 1.2
 
@@ -319,11 +321,11 @@ in four lanes side by side.
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and the constraints of both modes, for each revision in build/views/sfa/, build/views/sfa_eco/ and build/views/sfa_metal/ |
 | `make signoff` | the three revisions from a clean checkout, the sign-off command on signoff/sfa.toml, signoff/sfa_eco.toml and signoff/sfa_metal.toml, and the project's own scripts on the three layouts (four-state reset, scan shift, SLVT share, clock-tree figures and arrivals against release 1.0, power by class, hold buffers, floorplan and spare-grid check, and the metal-only revision's layers and paths) |
 | `make trace` | the prior and the restructured metric loop over the workload, compared cycle for cycle (runs/metric_loop_restructuring.rst) |
-| `make trace-release` | the RTL of this tree against release 1.0's, rebuilt from patches/release_1_0.patch, over the workload cycle for cycle |
-| `make release-patch` | patches/release_1_0.patch and the hashes of release 1.0's RTL files (tests/trace/release_1_0.sha256), from commit 4fee274 |
+| `make trace-release` | the RTL of this tree against release 1.0's with the allocation mend, rebuilt from patches/release_1_0.patch and patches/release_1_0_allocation.patch, over the workload cycle for cycle |
+| `make release-patch` | patches/release_1_0.patch from commit 4fee274, and the hashes of release 1.0's RTL files before and after the allocation patch (tests/trace/release_1_0.sha256, tests/trace/release_1_0_allocation.sha256) |
 | `make clock-reference` | release 1.0's clock arrival table (tests/cases/clock_reference/) from a final layout of release 1.0 |
 | `make gate-activity` | every macro port clocked exactly in its access cycles, and every gate within its bound of open cycles, over the workload |
-| `make compare-registers` | every register against release 1.0's, cycle for cycle, over the workload and with an APB reset in mid-traffic |
+| `make compare-registers` | every register against the mended release 1.0's, cycle for cycle, over the workload and with an APB reset in mid-traffic |
 | `make activity` | each register group's change share and enable duty over a case (tests/power) |
 | `make power-classes`, `make hold-buffers` | power by class from the sign-off's table, and the hold-buffer count, against release 1.0 |
 | `make picture` | doc/layout.png from the base revision's final DEF |
