@@ -79,11 +79,10 @@
     "plusargs": [
       "+test=workload",
       "+test=sizes +subframes=9,12",
-      "+test=adjacent +subframes=0,3:4",
+      "+test=adjacent +subframes=0,3:8",
       "+test=freq_offset",
       "+test=hopping",
       "+test=classify",
-      "+test=allocation",
       "+test=backpressure",
       "+test=markers",
       "+test=reset_core +seed=2",

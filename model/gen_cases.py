@@ -303,7 +303,7 @@ def selective_user(rng, blocks, start, settings):
             return user
 
 
-def case_allocation(rng):
+def neighbours(rng):
     wide = model.Settings(CTRL_ENABLE, 0x00010000, SHARE_THRESHOLD, BUDGET_WIDE)
     selective = model.Settings(CTRL_ENABLE, 0x4000, SHARE_THRESHOLD, BUDGET_DEFAULT)
     pair = [random_user(rng, 3, 61, amplitude=110.0, snr_db=120.0),
@@ -312,12 +312,12 @@ def case_allocation(rng):
         pair[index] = replace(user, shifts=(user.shifts[0],) * 2)
     triple = [random_user(rng, blocks, start, amplitude=110.0, snr_db=120.0)
               for blocks, start in ((3, 30), (3, 33), (4, 36))]
-    return [Subframe(pair, wide, note="3 + 4 blocks at one level, no noise"),
-            Subframe(triple, wide, note="3 + 3 + 4 blocks at one level, no noise"),
+    return [Subframe(pair, wide, note="3 + 4 blocks at one level, no noise", rng=rng),
+            Subframe(triple, wide, note="3 + 3 + 4 blocks at one level, no noise", rng=rng),
             Subframe([selective_user(rng, 6, 48, selective)], selective,
-                     note="6 blocks on the three-tap channel at 60 dB"),
+                     note="6 blocks on the three-tap channel at 60 dB", rng=rng),
             Subframe([selective_user(rng, 25, 40, selective)], selective,
-                     note="25 blocks on the three-tap channel at 60 dB")]
+                     note="25 blocks on the three-tap channel at 60 dB", rng=rng)]
 
 
 def case_workload(rng):
@@ -348,8 +348,8 @@ def equal_level(rng, sizes, first):
 
 def case_adjacent(rng):
     settings = make_settings(budget=BUDGET_WIDE, share=SHARE_THRESHOLD)
-    # the later subframes draw their users from their own generator, so that
-    # the first three stay as they were
+    # later subframes draw their users and noise from generators of their own,
+    # so that the earlier ones stay as they were
     more = np.random.default_rng(CASES["adjacent"][0] + 1000)
     # the first subframe sets only the budget's top bit, which is still far
     # more than a subframe can spend, so that a lost top bit leaves no budget
@@ -359,7 +359,8 @@ def case_adjacent(rng):
             Subframe(unmatched(rng), settings, note="pilots that match no base sequence, and one true user"),
             Subframe(below_threshold(more), make_settings(budget=0, share=0xFF),
                      note="shares below SHARE_THRESHOLD with no split budget, and the last hypotheses"),
-            Subframe(slicer_edge(more), settings, note="256-QAM symbols on the outermost Q thresholds")]
+            Subframe(slicer_edge(more), settings, note="256-QAM symbols on the outermost Q thresholds"),
+            *neighbours(np.random.default_rng(CASES["adjacent"][0] + 2000))]
 
 
 def unmatched(rng):
@@ -661,7 +662,6 @@ CASES = {
     "backpressure": (108, case_backpressure),
     "small": (109, case_small),
     "classify": (111, case_classify),
-    "allocation": (112, case_allocation),
 }
 
 

@@ -1368,7 +1368,6 @@ module sfa_tb;
         "freq_offset": ready = READY_ALWAYS;
         "hopping": gaps = 1;
         "classify": ready = READY_ALWAYS;
-        "allocation": ready = READY_ALWAYS;
         default: plain = 0;
       endcase
       if (plain) test_plain(test_name, ready, gaps);
