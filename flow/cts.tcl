@@ -372,7 +372,7 @@ detailed_placement
 # beside its gates, as many as keep the gates on time. Hung on the balance
 # buffers in front of a tap, six gates slowed that chain and its 320
 # registers came 377 ps late.
-set macro_pad_master [[ord::get_db] findMaster $cts_pad_buffer]
+set macro_pad_master [[ord::get_db] findMaster $cts_macro_pad_buffer]
 set macro_pads 0
 
 proc macro_chain {gates feed count} {
@@ -409,7 +409,7 @@ dict for {name gates} $feed_gates {
     set target [dict get $feed_targets $name]
     macro_chain $gates $feed 0
     set latest [macro_latest $gates]
-    set count [expr {max(0, int(floor(($target - $latest) / $cts_pad_step)))}]
+    set count [expr {max(0, int(floor(($target - $latest) / $cts_macro_pad_step)))}]
     set pads [macro_chain $gates $feed $count]
     set latest [macro_latest $gates]
     while {$latest > $target && $count > 0} {

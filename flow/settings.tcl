@@ -53,9 +53,20 @@ set cts_mouth_offset 3.0
 # longest trunk net: this share of its pins' spanning tree plus this many um
 set cts_trunk_length_share 1.1
 set cts_trunk_length_slack 5.0
-# buffers in front of early taps, about 15 ps each at SS
-set cts_pad_buffer BUFx4f_ASAP7_75t_SL
-set cts_pad_step 15.0
+# Buffers in front of early taps, about 16 ps each at SS. They serve as
+# delay alone: BUFx3 keeps BUFx4f's delay and its scaling from SS to FF into
+# a pad of its own size, at four fifths of its internal energy and half its
+# input load. BUFx4f pads drew 0.59 mW of the base's 16.77 mW of standard
+# cells on the first layout of the allocation mend. BUFx2 draws half, but
+# its pads left this stage's mean 4.4 ps after the aim at SS and 4.4 ps
+# before it at FF, where BUFx4f left 1.6 and 3.5 ps and BUFx3 3.1 and 3.8.
+set cts_pad_buffer BUFx3_ASAP7_75t_SL
+set cts_pad_step 16.0
+# The macros' feed chains only delay their gates up to a target, so they take
+# the smallest buffer, about 18 ps each at SS (0.38 mW in BUFx4f on that
+# layout).
+set cts_macro_pad_buffer BUFx2_ASAP7_75t_SL
+set cts_macro_pad_step 18.0
 set cts_pad_rounds 6
 # Release 1.0's arrival at each macro clock pin on its final layout, and the
 # drift taken off it for this stage. Release 1.0's clk mean moved by 20.5 ps
