@@ -11,7 +11,8 @@ write-one-to-clear by rewiring spare cells of the ECO revision in the metal
 layers alone.  Figures below name the run that made them: release 1.0's
 come from runs 009 and 010, release 1.1's from runs/014, release 1.2's from
 runs/017 (whose base layout equals that of runs/016), and those of the
-release 1.2 candidate from runs/018.  Power and drop are estimates, because
+release 1.3 candidate, which mends allocation detection and was laid out
+again, from runs/019.  Power and drop are estimates, because
 the macros have typical-only views and stated power.
 
 Clocks
@@ -21,63 +22,61 @@ Both clocks enter at their ports and are balanced inside the block.  The
 element, report and APB budgets below are taken from the mean arrival of
 each clock at its registers, so the front end and the report processor must
 launch and capture against a clock delayed by that mean arrival at the same
-corner.  Release 1.2 is a drop-in replacement for release 1.0: the mean
-arrivals of each of its revisions are within 5 ps of release 1.0's at every
-corner.
+corner.  Release 1.2 and the release 1.3 candidate are drop-in
+replacements for release 1.0: the mean arrivals of each of their revisions
+are within 5 ps of release 1.0's at every corner.
 
 .. list-table::
    :header-rows: 1
 
    * - clock, mean arrival SS / TT / FF
      - release 1.0 (run 009)
-     - release 1.1 base (runs/014)
      - release 1.2 base (runs/017)
-     - release 1.2 ECO (runs/017)
-     - release 1.2 metal (runs/017)
+     - 1.3 candidate base (runs/019)
+     - 1.3 candidate ECO (runs/019)
+     - 1.3 candidate metal (runs/019)
    * - ``clk`` (port ``clk``, 943 ps)
      - 322.2 / 261.8 / 230.3 ps
-     - 324.3 / 264.2 / 233.1 ps
      - 326.6 / 262.2 / 228.4 ps
-     - 326.7 / 262.3 / 228.5 ps
-     - 326.7 / 262.4 / 228.5 ps
+     - 327.2 / 262.7 / 228.7 ps
+     - 324.1 / 259.7 / 225.5 ps
+     - 324.1 / 259.7 / 225.5 ps
    * - ``pclk`` (port ``apb_pclk``, 10 ns)
      - 90.2 / 68.1 / 56.2 ps
-     - 90.6 / 68.8 / 57.4 ps
      - 87.3 / 66.3 / 55.1 ps
-     - 87.5 / 66.4 / 55.2 ps
-     - 88.7 / 67.2 / 55.9 ps
+     - 93.6 / 71.3 / 59.3 ps
+     - 93.7 / 71.4 / 59.4 ps
+     - 92.6 / 70.5 / 58.7 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - clock, release 1.2 base (runs/017)
+   * - clock, 1.3 candidate base (runs/019)
      - insertion delay SS / TT / FF
      - clock-pin slew SS / TT / FF
      - largest tree-pin transition SS / TT / FF
    * - ``clk``
-     - 344.4 / 274.9 / 243.9 ps
-     - 46.6 / 34.0 / 30.5 ps
-     - 86.9 / 86.6 / 89.8 ps
+     - 347.2 / 275.2 / 243.1 ps
+     - 52.9 / 37.9 / 30.4 ps
+     - 98.2 / 98.6 / 102.6 ps
    * - ``pclk``
-     - 91.3 / 70.5 / 59.6 ps
-     - 31.9 / 23.0 / 19.3 ps
-     - 55.0 / 42.7 / 38.7 ps
+     - 95.9 / 73.9 / 62.2 ps
+     - 40.8 / 31.7 / 27.9 ps
+     - 43.1 / 32.2 / 29.7 ps
 
-The release 1.2 candidate (runs/018) differs from release 1.2 only in the
-threshold flavour of cells on data paths, taken after routing, so its base
-revision's clock figures above are the same to the tenth of a picosecond.
-Its ECO revision reads 326.8 / 262.4 / 228.5 ps for ``clk`` and 87.5 / 66.4
-/ 55.2 ps for ``pclk``, and its metal revision 326.9 / 262.4 / 228.6 ps and
-87.8 / 66.6 / 55.4 ps, within 4.6 ps of release 1.0; their latest register
-is at 345.2 ps at SS, and their macro pins arrive earlier than release
-1.0's by at least 15.7 ps at SS and 7.5 ps at FF.  The candidate's metal
-revision uses the same 22 spares as release 1.2's.
+The ECO and metal-only revisions of the candidate have their latest
+register at 344.1 and 344.2 ps at SS, and their macro pins arrive earlier
+than those of release 1.0's ECO revision by at least 18.4 ps at SS and
+12.0 ps at FF.  On the base revision the largest tree-pin transition of
+``clk``, at FF on the trunk's middle net, is 2.6 ps over the 100 ps that
+the constraints ask for; the ECO stage routed that net again, and the ECO
+and metal-only revisions read 93.1 ps.
 
 The arrivals and transitions are the project's clock figures on the
 sign-off's parasitics.  The insertion delays are the largest arrival at a
 register, midway between early and late.  Every macro clock pin of the base
-revision arrives earlier than in release 1.0, by at least 15.4 ps at SS and
-7.4 ps at FF.  The constraints limit every clock-tree pin to a 100 ps
+revision arrives earlier than in release 1.0, by at least 15.6 ps at SS and
+9.6 ps at FF.  The constraints limit every clock-tree pin to a 100 ps
 transition.  The block was closed with a clock
 uncertainty of 28 ps for setup and 8 ps for hold on both clocks, and with
 derates of 5% on cells and wires (10% on the macros).  The two clocks are
@@ -177,17 +176,17 @@ from spare flops, which stay on their chains on ``clk``.
    :header-rows: 1
 
    * - chain
-     - flops, base (runs/016)
-     - flops, ECO and metal-only (runs/016)
-   * - 0, 1, 5
-     - 1,934 each
-     - 1,934 each
-   * - 2, 4, 6
-     - 1,935 each
-     - 1,935 each
-   * - 3
+     - flops, base (runs/019)
+     - flops, ECO and metal-only (runs/019)
+   * - 0, 2, 4, 5
+     - 1,933 each
+     - 1,933 each
+   * - 1
+     - 1,933
      - 1,934
-     - 1,935
+   * - 3, 6
+     - 1,934 each
+     - 1,934 each
    * - 7
      - 336
      - 338
@@ -198,7 +197,7 @@ revision's chains, and a spare flop that it uses keeps its place in them.
 
 Release 1.1 stitches the chains on ``clk`` again in the clock tree's order,
 so the order of flops in chains 0 to 6 differs from release 1.0's.  The
-chain file of each build lists it.  The ECO's flag flop is on chain 3.  No
+chain file of each build lists it.  The ECO's flag flop is on chain 1.  No
 chain ends on a synchronizer's first stage.
 
 Spare cells
@@ -215,9 +214,9 @@ RVT.  Group ``NN``'s cells are named ``spare_NN_*`` and its tie net
 outputs are open.  The flops sit in the scan chains of their clock on
 ungated leaves of its tree.  Every standard-cell site lies within 29.1 um
 (Manhattan) of a group's centre, and the six groups nearest the APB
-registers (5.7 to 53.4 um from their centre) have one flop on ``pclk``.
+registers (22.8 to 54.6 um from their centre) have one flop on ``pclk``.
 
-.. generated by scripts/spare_map from the final DEF of runs/016 (base revision, the same in the ECO and metal revisions)
+.. generated by scripts/spare_map from the final DEF of runs/019 (base revision, the same in the ECO and metal revisions)
 
 .. csv-table::
    :header: "group", "centre x (um)", "centre y (um)", "flop_0", "flop_1"
@@ -308,13 +307,14 @@ registers (5.7 to 53.4 um from their centre) have one flop on ``pclk``.
    spare_83, 83.7, 231.7, clk, clk
    spare_84, 347.7, 260.5, clk, clk
 
-The metal-only revision uses 22 of the spares: 4 ``SDFHx1`` (one on
-``pclk``), 7 ``NOR2x1``, 4 ``NAND2x1``, 4 ``INVx2``, 2 ``OA21x2`` and 1
-``OAI21x1``, in groups spare_43, spare_44, spare_45, spare_49, spare_53,
-spare_64 and spare_75 around the APB unit and the flag (runs/017).  A used
+The metal-only revision uses 28 of the spares: 4 ``SDFHx1`` (one on
+``pclk``), 12 ``NOR2x1``, 7 ``NAND2x1``, 3 ``INVx2``, 1 ``AO21x1`` and 1
+``OA21x2``, in groups spare_33, spare_43, spare_44, spare_45, spare_48,
+spare_49, spare_52, spare_53, spare_57, spare_68, spare_75 and spare_84
+around the APB unit and the flag (runs/019).  A used
 flop keeps its instance name; its ``QN`` net carries the register's name
 with ``_n`` (``u_apb.clear_request_n``, ``u_clear_sync.stage_n``,
-``u_clear_sync.q_n``, ``u_metric.clear_seen_n``).  The other 1,083 spares
+``u_clear_sync.q_n``, ``u_metric.clear_seen_n``).  The other 1,077 spares
 stay free for a later change.
 
 Revisions

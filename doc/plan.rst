@@ -1326,8 +1326,11 @@ to 195 ps at the sign-off's extraction, the wire's RC, the same at every
 corner.  The tree builder then
 grows a tree below each tap and gate alone, with SLVT buffers and a skew
 bound of 30 ps.  Those trees end at different times, since they differ in
-size and spread, so buffers go in front of each tap or gate whose latest
-register is early until all end within 15 ps of the latest.  A tap left
+size and spread, so ``BUFx3`` buffers of about 16 ps at SS go in front of
+each tap or gate whose latest register is early until all end within 15 ps
+of the latest.  They serve as delay alone, and ``BUFx3`` keeps the delay and
+the scaling from SS to FF of ``BUFx4f`` at four fifths of its internal
+energy.  A tap left
 without registers takes none.  The estimates before routing price the
 trunk's long nets badly, so on the global routes each tap and gate is
 balanced once more around the mean of its registers, at SS and FF, by
@@ -1348,8 +1351,8 @@ The 34 macro clock gates are taken off the tree before it is built, so
 that they do not form a macro tree of their own, and keep their strong
 cell.  Each macro's gates (two for a register file, side by side on one
 feed net, beside the pin) are then fed from their column buffer through a
-chain of buffers of their own, as many as keep the gates' output at or
-before a target: the macro's earliest pin in release 1.0 less 30 ps, the
+chain of ``BUFx2`` buffers of their own, as many as keep the gates' output
+at or before a target: the macro's earliest pin in release 1.0 less 30 ps, the
 drift from this stage to the final layout.  Every macro pin so arrives no
 later than in release 1.0, and the macros stay a little ahead of the
 registers around them, since fed beside their leaf they ended 40 ps after

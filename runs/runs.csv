@@ -49,3 +49,9 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 018_standard_cell_power,final,1,15.3,0.0,26.9,10.6,0,0,13482.8,93404,4.1,178bc25
 018_standard_cell_power,ECO final,1,21.4,0.0,33.2,13.2,0,0,13625.2,94929,5.2,178bc25
 018_standard_cell_power,metal final,1,21.4,0.0,33.2,13.1,0,0,13625.2,94929,5.2,178bc25
+019_allocation_mend,final (first layout; BUFx4f balance pads),1,18.2,0.0,26.2,8.1,0,0,13487.9,93212,4.4,7796a36 and 8193e3a
+019_allocation_mend,ECO final (first layout),1,18.1,0.0,34.8,8.1,0,0,13544.5,93794,5.0,7796a36
+019_allocation_mend,metal final (first layout),1,15.9,0.0,34.8,8.1,0,0,13544.5,93794,5.0,7796a36
+019_allocation_mend,final,1,8.3,0.0,23.7,9.3,0,0,13447.2,92976,5.0,fd58a93
+019_allocation_mend,ECO final,1,8.5,0.0,35.0,9.0,0,0,13524.3,93832,5.8,fd58a93
+019_allocation_mend,metal final,1,8.5,0.0,35.0,9.1,0,0,13524.3,93832,5.8,fd58a93

@@ -12,12 +12,13 @@ two subframe buffers of six 256x256 banks, ten 128x64 register files (IDFT
 working memory and hypothesis metrics), the channel-estimate memory and the
 twiddle table.
 
-![routed layout of release 1.2's base revision (runs/016; runs/018's base draws the same picture)](doc/layout.png)
+![routed layout of the release 1.3 candidate's base revision (runs/019)](doc/layout.png)
 
 Three revisions ship. The base revision's function was frozen at netlist
 freeze (commit 3686320); release 1.1 adds clock gates that leave it
-unchanged at every port and in every register, and release 1.2 a reserve of
-spare cells. The ECO revision clamps the metric sums at full scale and adds
+unchanged at every port and in every register, release 1.2 a reserve of
+spare cells, and the release 1.3 candidate mends allocation detection and
+the split search. The ECO revision clamps the metric sums at full scale and adds
 the sticky `STATUS.SATURATED` flag, made by a scripted functional ECO on the
 base revision's routed database. The metal-only revision makes that flag
 write-one-to-clear and reads 0x02 in `ID` bits 7:0; it is made from the ECO
@@ -30,14 +31,68 @@ revision's routed database by rewiring spare cells in M1 to M7 alone.
 | 1.0 | 4fee274 | netlist freeze, closure findings C1 and C2, the functional ECO, views and integration notes | SIGNOFF PASS on both revisions; 208.6 mW; setup +35.8 ps, hold +1.4 ps; 341.0 ps insertion delay; 2,755 hold buffers; 16.9% SLVT (runs 009 to 011) |
 | 1.1 | 2a0429a | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order with a scan tail stage after routing, threshold recovery; the ECO run again on the new base | SIGNOFF PASS on both revisions from a clean checkout and with `--release`; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
 | 1.2 | b91358c | spare-cell groups in the base, the metal-only revision of the STATUS clear and ID 0x02 built by rewiring 22 spares in M2 to M7 with the late cones kept by resubstitution, chain ends chosen at the clock stage (H4), clock-path transition held to 100 ps (H5), the ECO run again on the new base with a 15 ps hold aim | SIGNOFF PASS on all three revisions from a clean checkout of 77c2ca6 and with `--release` on the checkout of b91358c; 111.2 mW (standard cells 16.53 mW, 0.03 mW over the own aim: pending); setup +35.7 ps, hold +10.1 ps (base), +8.6 ps (ECO and metal); 344.4 ps insertion delay; mean clock arrivals within 4.5 ps of release 1.0; 897 hold buffers; 4.1% SLVT (runs 015 to 017) |
-| 1.2 candidate | 178bc25 | release 1.2 with threshold recovery that takes LVT cells with slack to RVT after detailed routing, keeping the cells that feed the APB registers | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions and every own script passing; 111.1 mW (standard cells 16.49 mW against the 16.5 mW aim); setup +26.1 ps, hold +9.9 ps (base), +8.6 ps (ECO), +8.5 ps (metal-only); mean clock arrivals within 4.6 ps of release 1.0 (runs/018). `signoff run --release` on its records commit 125f758: SIGNOFF PASS on sfa (29 checks) and SIGNOFF PASS on sfa_eco (30 checks); not yet run on sfa_metal |
+| 1.3 candidate | fd58a93 | allocation detection keeps each segment whole and cuts level steps only at a jump between the boundary elements, the split search goes on over the rest of a segment, `make metal-paths` fails on negative slack, lower-energy clock balance buffers, threshold recovery after routing (runs/018); all three revisions laid out again | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions, every own script passing but the base's clock figures (102.6 ps clock-path transition at FF); 111.1 mW (standard cells 16.49 mW); setup +13.5 ps, hold +8.5 ps (base), +13.7 ps and +10.2 ps (ECO and metal-only); mean clock arrivals within 5.0 ps of release 1.0; 858 hold buffers; 5.0% SLVT (runs/019). `signoff run --release` not run |
 
 Release 1.0 stays buildable from its commit. Its RTL is also kept as
-patches/release_1_0.patch, and with the allocation mend of release 1.3 made
+patches/release_1_0.patch, and with the allocation mend of the release 1.3 candidate made
 in its own registers as patches/release_1_0_allocation.patch. `make
 trace-release` and `make compare-registers` compare this tree's RTL with
 that mended release 1.0, so that they show the clock gates to change
 nothing. Releases 1.1 and 1.2 stay buildable from their commits too.
+
+## Release 1.3 candidate
+
+The release 1.3 candidate mends allocation detection and the split search,
+and lays out all three revisions again from the mended RTL. It also carries the
+threshold recovery after routing of the release 1.2 candidate (runs/018).
+
+Two users at one level whose total is no valid size (3 + 4 blocks, or 3 + 3
++ 4) were not separated, because the detector cut every segment from its
+left edge into valid sizes before any search, and the split search cut the
+rest after a confirmed prefix the same way. The detector now offers each
+segment whole, and the split search goes on from the block after each
+record until the segment is used up. A user of several blocks on a
+frequency-selective channel came out in pieces, because the level step
+fired on the channel's own ripple between neighbouring blocks. A step now
+also needs a jump between the energies of the two elements either side of
+the block boundary, which a pilot of constant modulus shows only where
+users meet. The specification (sections Allocation detection and
+Confirmation and the split search) states both rules and what they achieve
+in the model test of the allocation rules, and the bench's adjacent run
+carries four new subframes that release 1.2's RTL gets wrong (23 of 33
+records) and the mended RTL right.
+
+The new base placed the detector's block flags along the band, and its
+clock branch became the latest by 33 ps, so the balance buffers in front of
+every other branch grew and the standard cells drew 16.77 mW against the
+16.5 mW budget. The balance buffers are now `BUFx3` and the macros' feed
+chains `BUFx2`, which serve as delay at less energy (runs/019).
+
+`make trace-release` and `make compare-registers` compare the RTL with
+release 1.0 carrying the same mend in its own registers, and `make
+metal-paths` now fails on a negative figure (with a bad case).
+
+A clean checkout of fd58a93 ran `make signoff SIGNOFF_FLAGS=--record`
+(runs/019): SIGNOFF PASS on sfa (28 checks), sfa_eco (29) and sfa_metal (29). The
+base has setup +13.5 ps, hold +8.5 ps and 111.1 mW, with 16.49 mW in the
+standard cells; the ECO revision +13.7 ps, +10.2 ps and 111.2 mW; the
+metal-only revision +13.7 ps, +10.2 ps and 111.2 mW. The own scripts passed on the three layouts
+except `make clock-figures` on the base, whose trunk middle net has a
+102.6 ps transition at FF against the 100 ps limit (see Known weaknesses).
+The candidate has not had `signoff run --release`, so release 1.2 remains
+b91358c.
+
+| figure (runs/019) | ECO revision | metal-only revision |
+|---|---|---|
+| cells of the start moved, resized, removed, added | 0, 0, 231, 1,087 (against the base) | 0, 0, 0, 0 (against the ECO revision) |
+| nets routed again by the stage | 2,015 | 64 |
+| mean clk arrival SS / TT / FF | 324.1 / 259.7 / 225.5 ps | 324.1 / 259.7 / 225.5 ps |
+| mean pclk arrival SS / TT / FF | 93.7 / 71.4 / 59.4 ps | 92.6 / 70.5 / 58.7 ps |
+| latest register at SS, largest tree-pin transition | 344.1 ps, 93.1 ps | 344.2 ps, 93.1 ps |
+| hold buffers, SLVT share | 910, 5.8% | 910, 5.8% |
+| standard cells (own power by class) | 16.53 mW | 16.53 mW |
+| spares used, layers changed | | 28, M2 to M7 and V1 to V6 (0 of 293,555 cells changed) |
+| paths through the spares, setup at SS (function, shift), hold at FF | | +578.6, +285.9 ps; +21.0 ps |
 
 ## Release 1.2
 
@@ -83,16 +138,10 @@ giving the same final DEFs and netlists, and `signoff run --release`
 passing on all three configurations of the checkout of b91358c (runs/017). That
 release's base drew 16.53 mW in its standard cells against the 16.5 mW aim.
 
-The release 1.2 candidate (sources of 178bc25, runs/018) meets that aim:
-threshold recovery takes LVT cells with 80 ps and then 40 ps of slack to
-RVT once detailed routing is done, so that no wire and no clock arrival
-moves, and keeps the cells that feed the APB registers, where metal-only
-changes land. A clean checkout of 178bc25 gave SIGNOFF PASS on all three
-revisions with `--record`, every own script passing on all three layouts
-(standard cells 16.49 mW), and the same final DEFs and netlists as the
-main checkout's build. `signoff run --release` on the commit that holds
-these records (125f758) gave SIGNOFF PASS on sfa (29 checks) and SIGNOFF PASS on sfa_eco (30 checks).
-Open: its run on sfa_metal, so release 1.2 remains b91358c.
+A candidate with threshold recovery after routing (178bc25, runs/018) met
+that aim and passed `make signoff` from a clean checkout, and `signoff run
+--release` on sfa and sfa_eco. Its change is part of the release 1.3 candidate, and
+release 1.2 remains b91358c.
 
 ## Release 1.1
 
@@ -126,32 +175,33 @@ runs/signoff.csv (runs/014).
 
 Figures come from the base revision's whole sign-off in runs/017 (from a
 clean checkout of 77c2ca6, whose base layout equals that of runs/016 by
-digest) and in runs/018 (from a clean checkout of 178bc25, the release 1.2
-candidate), and the project's own scripts on the same layouts, unless the
-source column says otherwise. Release 1.0's figures are
-runs 009 and 010, release 1.1's runs/014.
+digest) and in runs/019 (from a clean checkout of fd58a93, the release 1.3
+candidate),
+and the project's own scripts on the same layouts, unless the source column
+says otherwise. Release 1.0's figures are runs 009 and 010, release 1.1's
+runs/014.
 
-| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | release 1.2 base (runs/017) | 1.2 candidate base (runs/018) | source |
+| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | release 1.2 base (runs/017) | release 1.3 base (runs/019) | source |
 |---|---|---|---|---|---|
-| core clock 1.06 GHz at SS, 28 ps setup uncertainty; release 1.2 at least +15 ps | setup +35.8 ps | setup +20.8 ps | setup +35.7 ps | setup +26.1 ps | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty; release 1.2 at least +5 ps | +1.4 ps | +7.4 ps | +10.1 ps | +9.9 ps | sign-off slack |
+| core clock 1.06 GHz at SS, 28 ps setup uncertainty; release 1.2 at least +15 ps | setup +35.8 ps | setup +20.8 ps | setup +35.7 ps | setup +13.5 ps, under the +15 ps aim | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty; release 1.2 at least +5 ps | +1.4 ps | +7.4 ps | +10.1 ps | +8.5 ps | sign-off slack |
 | power at the workload's activity, at most 150 mW | 208.6 mW | 110.6 mW | 111.2 mW (estimate: typical-only macro views) | 111.1 mW (estimate) | sign-off power |
 | standard cells at most 16.5 mW (release 1.2) | 25.4 mW | 15.9 mW | 16.53 mW, missed by 0.03 mW | 16.49 mW | own power by class |
-| core insertion delay at most 350 ps at SS | 342.5 ps | 340.2 ps | 344.4 ps | 344.4 ps | own clock figures, sign-off parasitics |
-| mean clk arrival SS / TT / FF within 5 ps of release 1.0 | 322.2 / 261.8 / 230.3 ps | 324.3 / 264.2 / 233.1 ps | 326.6 / 262.2 / 228.4 ps | 326.6 / 262.2 / 228.4 ps | own clock figures, sign-off parasitics |
-| mean pclk arrival SS / TT / FF within 5 ps of release 1.0 | 90.2 / 68.1 / 56.2 ps | 90.6 / 68.8 / 57.4 ps | 87.3 / 66.3 / 55.1 ps | 87.3 / 66.3 / 55.1 ps | own clock figures, sign-off parasitics |
-| macro clock pins no later than release 1.0 at SS and FF | | all earlier, by at least 7.9 and 2.0 ps | all earlier, by at least 15.4 and 7.4 ps | all earlier, by at least 15.4 and 7.4 ps | own clock figures |
-| clock-tree pin transition at most 100 ps, every corner and mode | | 195.3 / 194.5 / 197.7 ps | 86.9 / 86.6 / 89.8 ps | 86.9 / 86.6 / 89.8 ps | own clock figures |
-| clock-pin slew within 60 ps at TT | 36.6 ps | 37.7 ps | 34.0 ps | 34.0 ps | own clock figures |
-| hold buffers at most 1,300 (release 1.2) | 2,755 | 1,115 | 897 | 897 | own hold-buffer count |
-| SLVT share at most 6% (release 1.2) | 16.9% | 4.1% | 4.1% | 4.1% | own SLVT share |
-| spare cells about 1%, every site within 30 um of a group | | none | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | own floorplan check |
-| static IR drop at most 3% per rail | 1.77% | 1.06% | 1.54% | 1.54% | sign-off ir |
+| core insertion delay at most 350 ps at SS | 342.5 ps | 340.2 ps | 344.4 ps | 347.2 ps | own clock figures, sign-off parasitics |
+| mean clk arrival SS / TT / FF within 5 ps of release 1.0 | 322.2 / 261.8 / 230.3 ps | 324.3 / 264.2 / 233.1 ps | 326.6 / 262.2 / 228.4 ps | 327.2 / 262.7 / 228.7 ps | own clock figures, sign-off parasitics |
+| mean pclk arrival SS / TT / FF within 5 ps of release 1.0 | 90.2 / 68.1 / 56.2 ps | 90.6 / 68.8 / 57.4 ps | 87.3 / 66.3 / 55.1 ps | 93.6 / 71.3 / 59.3 ps | own clock figures, sign-off parasitics |
+| macro clock pins no later than release 1.0 at SS and FF | | all earlier, by at least 7.9 and 2.0 ps | all earlier, by at least 15.4 and 7.4 ps | all earlier, by at least 15.6 and 9.6 ps | own clock figures |
+| clock-tree pin transition at most 100 ps, every corner and mode | | 195.3 / 194.5 / 197.7 ps | 86.9 / 86.6 / 89.8 ps | 98.2 / 98.6 / 102.6 ps, missed at FF | own clock figures |
+| clock-pin slew within 60 ps at TT | 36.6 ps | 37.7 ps | 34.0 ps | 37.9 ps | own clock figures |
+| hold buffers at most 1,300 (release 1.2) | 2,755 | 1,115 | 897 | 858 | own hold-buffer count |
+| SLVT share at most 6% (release 1.2) | 16.9% | 4.1% | 4.1% | 5.0% | own SLVT share |
+| spare cells about 1%, every site within 30 um of a group | | none | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | 85 groups, 1,105 cells (1.19%), farthest site 29.1 um | own floorplan check |
+| static IR drop at most 3% per rail | 1.77% | 1.06% | 1.54% | 1.30% | sign-off ir |
 | DRC, LVS | pass | pass | pass | pass | sign-off drc, lvs |
-| worst mix of confirmed allocations (96 blocks and four of 1) within 1,060,000 cycles, from take to free | 718,566 | 718,566 | 718,566 | 718,566 | the cycle measurement of runs/019 |
-| workload's second subframe from its last beat to its last record, with its wait behind the first | 848,405 | 848,405 | 848,405 | 848,405 | bench workload |
-| planned size about 94,000 placed cells | 95,657 | 92,651 | 93,404 | 93,404 | flow report of the final layout |
-| mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
+| worst mix of confirmed allocations (96 blocks and four of 1) within 1,060,000 cycles, from take to free | 718,566 | 718,566 | 718,566 | 718,464 | the cycle measurement of runs/019 |
+| workload's second subframe from its last beat to its last record, with its wait behind the first | 848,405 | 848,405 | 848,405 | 848,152 | bench workload |
+| planned size about 94,000 placed cells | 95,657 | 92,651 | 93,404 | 92,976 | flow report of the final layout |
+| mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 
 The ECO and metal-only revisions of the same clean checkout (runs/017)
 passed their sign-offs too (SIGNOFF PASS, 29 checks each), with setup
@@ -169,24 +219,7 @@ layouts.
 | hold buffers, SLVT share | 973, 4.8% | 973, 4.8% |
 | standard cells (own power by class) | 16.58 mW | 16.58 mW |
 
-The candidate's ECO and metal-only revisions (runs/018, clean checkout of
-178bc25) passed their sign-offs (SIGNOFF PASS, 29 checks each) with setup
-+28.0 ps, hold +8.6 and +8.5 ps and 111.2 mW, and every own script passed.
-
-| figure (runs/018) | ECO revision | metal-only revision |
-|---|---|---|
-| cells of the start moved, resized, removed, added | 0, 0, 309, 1,834 (against the base) | 0, 0, 0, 0 (against the ECO revision) |
-| nets routed again (sign-off frozen figure) | 3,791 | 52 |
-| mean clk arrival SS / TT / FF | 326.8 / 262.4 / 228.5 ps | 326.9 / 262.4 / 228.6 ps |
-| mean pclk arrival SS / TT / FF | 87.5 / 66.4 / 55.2 ps | 87.8 / 66.6 / 55.4 ps |
-| change against release 1.0's ECO revision | at most 4.6 ps | at most 4.6 ps |
-| latest register at SS, largest tree-pin transition | 345.2 ps, 89.8 ps | 345.2 ps, 89.8 ps |
-| hold buffers, SLVT share | 974, 5.2% | 974, 5.2% |
-| standard cells (own power by class) | 16.57 mW | 16.57 mW |
-| spares used, nets routed by the stage, layers changed | | 22 (as in runs/017), 45, M2 to M7 and V1 to V6 |
-| paths through the spares, setup at SS (function, shift), hold at FF | | +404.5, +108.5 ps; +23.2 ps |
-
-The metal-only revision used 22 spares (4 `SDFHx1`, 7 `NOR2x1`, 4
+Release 1.2's metal-only revision used 22 spares (4 `SDFHx1`, 7 `NOR2x1`, 4
 `NAND2x1`, 4 `INVx2`, 2 `OA21x2`, 1 `OAI21x1`) in seven groups, the metal
 stage routed 46 nets again, and only M2 to M7 and V1 to V6 changed, with
 all 294,531 cells as they were (`make metal-layers`). Its new paths have
@@ -200,80 +233,82 @@ a synthesis of the twice-patched RTL, and its rtl group against that RTL.
 Power by class, in mW, from the sign-off's power table (`make
 power-classes`; runs/013 has the steps between).
 
-| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/017) | 1.2 candidate (runs/018) |
+| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/017) | 1.3 candidate (runs/019) |
 |---|---|---|---|---|
 | macros, stated (fixed) | 83.00 | 83.00 | 83.00 | 83.00 |
 | macro views (estimate) | 100.19 | 11.65 | 11.65 | 11.65 |
-| registers | 13.71 | 7.02 | 7.01 | 7.01 |
-| clock network | 7.18 | 4.76 | 5.22 | 5.22 |
-| other logic | 4.39 | 4.12 | 4.08 | 4.05 |
+| registers | 13.71 | 7.02 | 7.01 | 7.05 |
+| clock network | 7.18 | 4.76 | 5.22 | 5.19 |
+| other logic | 4.39 | 4.12 | 4.08 | 4.02 |
 | hold buffers | 0.15 | 0.02 | 0.01 | 0.01 |
 | spare cells | | | 0.21 | 0.21 |
 | total | 208.63 | 110.57 | 111.18 | 111.14 |
 
-The spares cost 0.21 mW, 1,105 cells and 1.18% of the placed cells (about
-150 um2 of the 13,480 um2 of standard cells), and two of the 897 hold
-buffers stand on spare flops' scan links.
+The spares cost 0.21 mW and 1,105 cells, about 150 um2 of the 13,450 um2
+of standard cells (runs/019).
 
 ## Known weaknesses and open items
 
 signoff/pending is empty. These are known and not hidden:
 
-- Release 1.2 (b91358c) itself misses the 16.5 mW standard-cell aim
-  (16.53 mW); the candidate that meets it (16.49 mW, runs/018) has not had
-  `signoff run --release` on all three configurations yet. Its margin is 0.008 mW.
-- The mean clk arrival at SS is 4.4 ps after release 1.0's on the base and
-  4.6 ps on the ECO and metal-only revisions, against a 5 ps window. A
-  change of routes alone moved it by 0.8 ps (runs/018), and no size of the
-  buffer ahead of the root brings it earlier: the tree stage's latency
-  match cannot centre it.
-- The ECO stage's repair aims at 15 ps on global-route estimates, which
-  read one base path over 250 ps worse than the sign-off did in one build
-  (runs/018). With the base's LVT cells taken to RVT it adds 1,834 cells,
-  508 more than on release 1.2's base, most of them buffers on base paths.
+- A prefix search that starts before the split budget is spent runs to its
+  end, so the budget does not bound the cost. A 100-block allocation that
+  no base sequence matches takes 1,171,397 cycles at the reset budget,
+  more than the 1,060,000 of a subframe (runs/019).
+- On the three-tap channel of the specification only allocations of 6, 16
+  and 25 blocks reach 100% decided correctly end to end at 60 dB; at most
+  other sizes the delay spread keeps the peak share below the reset
+  `SHARE_THRESHOLD` and the record is unconfirmed. Users 6 dB apart on that
+  channel are told apart at only about 60% of their boundaries, and an
+  allocation with a block that fades below `DET_THRESHOLD` comes out in
+  pieces (specification, sections Allocation detection and
+  Classification).
+- The reference model counts each prefix search at an upper bound of its
+  cycles, so a case whose records depend on the split budget running out
+  need not match the RTL. The generator refuses such cases.
+- On the base revision the clock-path transition on the trunk's middle
+  net reaches 102.6 ps at FF at the pins of the east half and gate driver,
+  against the 100 ps limit of the own clock figures (98.2 ps at SS), so
+  `make clock-figures` fails there and `make signoff` ends in that failure
+  (runs/019). The net's resistance rose by 16% with its route on this
+  layout. The ECO revision, whose stage routed the net again, reads
+  93.1 ps; the sign-off's electrical group passes on all three.
+- The base's setup slack is +13.5 ps, under release 1.2's own aim of
+  +15 ps, on the path from the twiddle registers into IDFT lane 0, whose
+  gate branches end 47 ps apart at SS (runs/019).
+- The mean `clk` arrival at SS is 4.96 ps after release 1.0's on the base,
+  against a 5 ps window (runs/019): the tree stage's latency match aims
+  within the window on placement estimates and does not centre it.
 - `make metal-paths` times the paths through the spares only, not those
-  through a base pin that the resubstitution rewired. One such path, from
-  `rst_n` into `prdata[0]`, missed setup by 6.2 ps in the shift mode on a
-  build whose APB inputs had gone to RVT; only the sign-off's slack check
-  saw it (runs/018). Threshold recovery now keeps the cells that feed the
-  APB registers, which protects changes there and not elsewhere.
+  through a base pin that the resubstitution rewired; the sign-off's slack
+  check covers them (runs/018). Threshold recovery keeps the cells that
+  feed the APB registers, which protects changes there and not elsewhere.
 - The metal-only stage's resubstitution takes candidates from random and
-  counting draws and proves them by decision diagrams; the flag's diagrams
-  (256 macro output bits through the metric add) pass their budget, so its
+  counting draws and proves them by decision diagrams; where the diagrams
+  pass their budget (the flag, whose cone holds the metric add), the
   rewired pin rests on the draws and on the sign-off's equiv and rtl
-  groups, which pass. Twelve draws and `scripts/cones_left` had passed a
-  wrong candidate for `prdata[0]` that the gate-level runs caught
-  (runs/017): the cone finder's check of a final netlist is simulation,
-  not proof.
+  groups. `scripts/cones_left` is simulation, not proof (runs/017).
+- The cone finder that the ECO and the metal-only stage rest on matches
+  nets by simulation on random patterns, so a change that shows only on
+  rare states can be missed; `scripts/cones_left` and the equivalence
+  checks stand behind it (runs/015).
 - The grid needs 85 groups and 1,105 spare cells (1.18% of the placed
   cells), against the plan's estimate of about 65 groups and 850 cells,
-  which counted grid points alone; the channels, the east strip and the
-  margins along the macros need 27 more groups to bring every site within
-  30 um.
-- The cone finder that the ECO and the metal-only stage rest on matches
-  nets by simulation on random patterns. A change that shows only on rare
-  states can be missed: the first ECO on the spare base kept an old function
-  at 226 endpoints until matches were tied to the registers behind each net
-  (runs/015), and the metal-only stage needs a quarter of its patterns held
-  at an `ID` read to see its new revision field. `scripts/cones_left` and
-  the equivalence checks stand behind it.
+  which counted grid points alone.
 - The clock-tree stage matches the mean arrival on placement estimates,
   aimed at release 1.0's sign-off means less this trunk's measured gain to
   the sign-off; a change of the trunk needs the gain measured again
   (runs/016).
 - The macros' share of the power saving rests on the views' flat clock-pin
   energy and on stated macro power: an estimate.
-- The macro pins arrive earlier than in release 1.0, by at least 15.4 ps
-  at SS; the target was no later.
 - The APB-reset-alone run of the locked bench does not catch a settings
   gate that leaves out the APB reset, because the APB side sends the reset
-  values again after release. `make compare-registers` (every register
-  against release 1.0 with an APB reset in mid-traffic) catches it and
+  values again after release. `make compare-registers` catches it and
   stands in for it.
 - Gate enables are shown by simulation over the workload and the cases,
   not formally; the twiddle gate relies on the dispatcher's gaps of nine
   cycles or more.
-- Surviving mutants: six, argued in tests/cases/FORMAT.rst, and the
+- Surviving mutants: four, argued in tests/cases/FORMAT.rst, and the
   register file read-gate enable, which only `make gate-activity` catches.
 - Classifier limitations stated in the specification (review findings C1-R1
   to C1-R3), the bench's chosen subframes, and typical-only macro views, as
@@ -315,7 +350,7 @@ in four lanes side by side.
 | `make eco-checks` | the project's own scripts on the ECO layout |
 | `make metal` | the metal-only revision from the ECO revision's final database, under build/sfa_metal/ |
 | `make metal-sources`, `make metal-bench`, `make metal-bench-bad` | the twice-patched RTL and bench, every run of that bench, and its bad case (a level clear) |
-| `make metal-layers`, `make metal-paths`, `make metal-eq` | the layers and cells that the metal-only revision changed against the ECO revision, its new paths' setup and hold, and the equivalence proof against the twice-patched RTL |
+| `make metal-layers`, `make metal-paths`, `make metal-paths-bad`, `make metal-eq` | the layers and cells that the metal-only revision changed against the ECO revision, its new paths' setup and hold (failing on a negative figure in either mode) and that check's bad case, and the equivalence proof against the twice-patched RTL |
 | `make metal-eq-synth` | the full-cell synthesis of the twice-patched RTL that the metal-only revision's sign-off compares with |
 | `make cones-left-bad` | the bad case of the cone finder's check of each patched revision against its synthesis, which runs when their final netlists are written |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and the constraints of both modes, for each revision in build/views/sfa/, build/views/sfa_eco/ and build/views/sfa_metal/ |
