@@ -31,6 +31,31 @@ def without_scan_outputs(source, target):
     target.write_text(header + ";" + body)
 
 
+def with_aliases(netlist, aliases):
+    # A metal-only change builds new registers from spare flops, which keep
+    # their spare names; each takes the name of the register that it holds,
+    # as listed by the metal stage (spare, master, register), so that the
+    # registers pair by name as the others do.
+    text = netlist.read_text()
+    renamed = 0
+    for line in aliases.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 3:
+            sys.exit(f"equivalence: unparsed alias line: {line!r}")
+        spare, master, register = fields
+        if not master.startswith(("SDFH", "DFF")):
+            continue
+        text, count = re.subn(rf"(\b{re.escape(master)}\s+){re.escape(spare)}(\s*\()",
+                              lambda match: f"{match.group(1)}\\{register} {match.group(2)}", text)
+        if count != 1:
+            sys.exit(f"equivalence: spare flop {spare} found {count} times in {netlist}")
+        renamed += 1
+    if renamed == 0:
+        sys.exit(f"equivalence: no spare flop in {aliases}")
+    print(f"equivalence: {renamed} spare flops take their registers' names")
+    netlist.write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -41,6 +66,7 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--mode", default="reset")
     parser.add_argument("--reset-cycles", default="8")
+    parser.add_argument("--alias", help="spares that a metal-only change uses: spare, master, register")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -50,6 +76,8 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     inputs.mkdir(parents=True)
     without_scan_outputs(Path(args.netlist), inputs / "net.v")
+    if args.alias:
+        with_aliases(inputs / "net.v", Path(args.alias))
     shutil.copytree(args.stages, inputs / "stages")
     libs = libraries()
 
