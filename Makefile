@@ -301,10 +301,27 @@ cones-left-bad:
 	@echo "cones-left-bad: the bad case fails as expected"
 
 # equivalence of the metal-only revision's final netlist with the
-# twice-patched RTL, scan held off
-.PHONY: metal-eq
-metal-eq: $(METAL_BUILD)/6_final.gds
-	$(MAKE) eco-eq-run BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL)"
+# twice-patched RTL, scan held off. The registers pair with those of the
+# full-cell synthesis that the sign-off compares with, and the spare flops
+# that hold new registers take those registers' names from the metal
+# stage's list. With the spare-type synthesis and the spare names the
+# search found no relation between the registers within its budget.
+.PHONY: metal-eq metal-eq-run metal-eq-bad
+metal-eq: $(METAL_BUILD)/6_final.gds metal-eq-synth
+	$(MAKE) metal-eq-run BUILD=$(METAL_EQ_BUILD) RTL_FILES="$(METAL_RTL)" EQ_OUT=$(METAL_BUILD)/eq_6_final
+
+metal-eq-run:
+	$(RUN_EQUIV) --netlist $(METAL_BUILD)/6_final.v --alias $(METAL_BUILD)/metal_spares.txt --out $(EQ_OUT) \
+		$(RTL_FILES)
+
+# The bad case holds the metal-only netlist against the ECO revision's RTL
+# and synthesis, which lack the metal change.
+metal-eq-bad: $(METAL_BUILD)/6_final.gds
+	mkdir -p $(CHECKS)
+	! $(MAKE) metal-eq-run BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" EQ_OUT=$(CHECKS)/metal_eq_bad \
+		> $(CHECKS)/metal_eq_bad.log 2>&1
+	grep -q "^equivalence: .* exit 1 (0 is equal)" $(CHECKS)/metal_eq_bad.log
+	@echo "metal-eq-bad: the bad case fails as expected"
 
 # slack of the metric loop on the final layout of each revision
 metric-loop: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb

@@ -350,7 +350,7 @@ in four lanes side by side.
 | `make eco-checks` | the project's own scripts on the ECO layout |
 | `make metal` | the metal-only revision from the ECO revision's final database, under build/sfa_metal/ |
 | `make metal-sources`, `make metal-bench`, `make metal-bench-bad` | the twice-patched RTL and bench, every run of that bench, and its bad case (a level clear) |
-| `make metal-layers`, `make metal-paths`, `make metal-paths-bad`, `make metal-eq` | the layers and cells that the metal-only revision changed against the ECO revision, its new paths' setup and hold (failing on a negative figure in either mode) and that check's bad case, and the equivalence proof against the twice-patched RTL |
+| `make metal-layers`, `make metal-paths`, `make metal-paths-bad`, `make metal-eq`, `make metal-eq-bad` | the layers and cells that the metal-only revision changed against the ECO revision, its new paths' setup and hold (failing on a negative figure in either mode) and that check's bad case, and the equivalence proof against the twice-patched RTL and its full-cell synthesis, with the spare flops that hold new registers named as those registers, and its bad case (the metal-only netlist against the ECO revision's RTL) |
 | `make metal-eq-synth` | the full-cell synthesis of the twice-patched RTL that the metal-only revision's sign-off compares with |
 | `make cones-left-bad` | the bad case of the cone finder's check of each patched revision against its synthesis, which runs when their final netlists are written |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and the constraints of both modes, for each revision in build/views/sfa/, build/views/sfa_eco/ and build/views/sfa_metal/ |
