@@ -1302,8 +1302,12 @@ Clocking
 
 ``clk`` enters at the west edge at the band's middle height, and its trunk
 is placed by script.  A root buffer beside the port drives a feed along the
-band's middle, through one repeater at 0.55 of the way, to the point halfway
-between the outer columns.  There one driver takes the trunk west and one
+band's middle, through one repeater at 0.65 of the way, to the point halfway
+between the outer columns.  The middle net beyond the repeater ends in four
+buffer inputs and the feed before it in one, so the repeater stands nearer
+the split; at 0.55 the middle's far pins reached 102.6 ps edges at FF on the
+sign-off's extraction of the first layout of the allocation mend, where the
+router had narrowed the wide rule through the crowded split.  There one driver takes the trunk west and one
 takes it east, to a column buffer at each of the three pin channels and one
 in the east strip, and two further drivers take the register gates, one
 for each side.  Each gate's balance buffers are spread along its way from

@@ -38,8 +38,12 @@ set cts_max_slew 60
 set cts_max_skew 30
 set cts_trunk_levels 3
 # share of the way from the root to the split at which the trunk's repeater
-# stands; the middle ends in four buffer inputs and the feed in one
-set cts_repeater_share 0.55
+# stands. The middle ends in four buffer inputs and the feed in one, and the
+# middle's far end also runs through the crowded split, where the router
+# narrows the wide rule. At 0.55 the middle ran 86 um and its far pins had
+# 102.6 ps edges at FF on the sign-off's parasitics, against 50.9 ps at the
+# repeater's input; at 0.65 the two nets' edges come nearer each other.
+set cts_repeater_share 0.65
 # hand-placed trunk: column buffers at the channels and in the east strip,
 # taps a little inside each channel mouth
 set cts_trunk_root BUFx24_ASAP7_75t_SL
