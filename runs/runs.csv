@@ -55,3 +55,6 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 019_allocation_mend,final,1,8.3,0.0,23.7,9.3,0,0,13447.2,92976,5.0,fd58a93
 019_allocation_mend,ECO final,1,8.5,0.0,35.0,9.0,0,0,13524.3,93832,5.8,fd58a93
 019_allocation_mend,metal final,1,8.5,0.0,35.0,9.1,0,0,13524.3,93832,5.8,fd58a93
+020_clock_repeater,final,1,15.0,0.0,23.6,9.3,0,0,13486.6,93445,4.6,944d9e3
+020_clock_repeater,ECO final,1,16.8,0.0,35.7,12.8,0,0,13571.5,94416,5.6,944d9e3
+020_clock_repeater,metal final,1,16.8,0.0,35.7,12.8,0,0,13571.5,94416,5.6,944d9e3
