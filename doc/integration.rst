@@ -12,7 +12,7 @@ layers alone.  Figures below name the run that made them: release 1.0's
 come from runs 009 and 010, release 1.1's from runs/014, release 1.2's from
 runs/017 (whose base layout equals that of runs/016), and those of the
 release 1.3 candidate, which mends allocation detection and was laid out
-again, from runs/019.  Power and drop are estimates, because
+again, from runs/020.  Power and drop are estimates, because
 the macros have typical-only views and stated power.
 
 Clocks
@@ -32,51 +32,49 @@ are within 5 ps of release 1.0's at every corner.
    * - clock, mean arrival SS / TT / FF
      - release 1.0 (run 009)
      - release 1.2 base (runs/017)
-     - 1.3 candidate base (runs/019)
-     - 1.3 candidate ECO (runs/019)
-     - 1.3 candidate metal (runs/019)
+     - 1.3 candidate base (runs/020)
+     - 1.3 candidate ECO (runs/020)
+     - 1.3 candidate metal (runs/020)
    * - ``clk`` (port ``clk``, 943 ps)
      - 322.2 / 261.8 / 230.3 ps
      - 326.6 / 262.2 / 228.4 ps
-     - 327.2 / 262.7 / 228.7 ps
-     - 324.1 / 259.7 / 225.5 ps
-     - 324.1 / 259.7 / 225.5 ps
+     - 324.3 / 259.9 / 225.8 ps
+     - 324.5 / 260.1 / 225.9 ps
+     - 324.5 / 260.1 / 225.9 ps
    * - ``pclk`` (port ``apb_pclk``, 10 ns)
      - 90.2 / 68.1 / 56.2 ps
      - 87.3 / 66.3 / 55.1 ps
-     - 93.6 / 71.3 / 59.3 ps
-     - 93.7 / 71.4 / 59.4 ps
-     - 92.6 / 70.5 / 58.7 ps
+     - 89.2 / 68.3 / 57.0 ps
+     - 89.5 / 68.5 / 57.2 ps
+     - 89.6 / 68.5 / 57.2 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - clock, 1.3 candidate base (runs/019)
+   * - clock, 1.3 candidate base (runs/020)
      - insertion delay SS / TT / FF
      - clock-pin slew SS / TT / FF
      - largest tree-pin transition SS / TT / FF
    * - ``clk``
-     - 347.2 / 275.2 / 243.1 ps
-     - 52.9 / 37.9 / 30.4 ps
-     - 98.2 / 98.6 / 102.6 ps
+     - 346.3 / 274.0 / 239.9 ps
+     - 53.5 / 38.4 / 30.8 ps
+     - 86.7 / 76.9 / 79.8 ps
    * - ``pclk``
-     - 95.9 / 73.9 / 62.2 ps
-     - 40.8 / 31.7 / 27.9 ps
-     - 43.1 / 32.2 / 29.7 ps
+     - 92.7 / 71.8 / 60.8 ps
+     - 42.9 / 34.2 / 30.8 ps
+     - 42.9 / 34.2 / 32.2 ps
 
 The ECO and metal-only revisions of the candidate have their latest
-register at 344.1 and 344.2 ps at SS, and their macro pins arrive earlier
-than those of release 1.0's ECO revision by at least 18.4 ps at SS and
-12.0 ps at FF.  On the base revision the largest tree-pin transition of
-``clk``, at FF on the trunk's middle net, is 2.6 ps over the 100 ps that
-the constraints ask for; the ECO stage routed that net again, and the ECO
-and metal-only revisions read 93.1 ps.
+register at 347.0 and 347.1 ps at SS and their largest tree-pin
+transition at 86.9 / 76.9 / 79.8 ps, and their macro pins arrive earlier
+than those of release 1.0's ECO revision by at least 17.4 ps at SS and
+11.6 ps at FF.
 
 The arrivals and transitions are the project's clock figures on the
 sign-off's parasitics.  The insertion delays are the largest arrival at a
 register, midway between early and late.  Every macro clock pin of the base
-revision arrives earlier than in release 1.0, by at least 15.6 ps at SS and
-9.6 ps at FF.  The constraints limit every clock-tree pin to a 100 ps
+revision arrives earlier than in release 1.0, by at least 17.4 ps at SS and
+11.5 ps at FF.  The constraints limit every clock-tree pin to a 100 ps
 transition.  The block was closed with a clock
 uncertainty of 28 ps for setup and 8 ps for hold on both clocks, and with
 derates of 5% on cells and wires (10% on the macros).  The two clocks are
@@ -176,12 +174,12 @@ from spare flops, which stay on their chains on ``clk``.
    :header-rows: 1
 
    * - chain
-     - flops, base (runs/019)
-     - flops, ECO and metal-only (runs/019)
-   * - 0, 2, 4, 5
+     - flops, base (runs/020)
+     - flops, ECO and metal-only (runs/020)
+   * - 0, 1, 4, 5
      - 1,933 each
      - 1,933 each
-   * - 1
+   * - 2
      - 1,933
      - 1,934
    * - 3, 6
@@ -197,14 +195,14 @@ revision's chains, and a spare flop that it uses keeps its place in them.
 
 Release 1.1 stitches the chains on ``clk`` again in the clock tree's order,
 so the order of flops in chains 0 to 6 differs from release 1.0's.  The
-chain file of each build lists it.  The ECO's flag flop is on chain 1.  No
+chain file of each build lists it.  The ECO's flag flop is on chain 2.  No
 chain ends on a synchronizer's first stage.
 
 Spare cells
 -----------
 
 The base revision holds 85 groups of spare cells, 1,105 cells in all (1.18%
-of the 93,404 placed cells), which the ECO revision leaves unused and in
+of the 93,445 placed cells), which the ECO revision leaves unused and in
 place.  A change after tapeout can use them in the metal layers alone, as
 the metal-only revision does.  Each group holds one ``TIELOx1``, two
 ``INVx2``, one each of ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
@@ -216,7 +214,7 @@ ungated leaves of its tree.  Every standard-cell site lies within 29.1 um
 (Manhattan) of a group's centre, and the six groups nearest the APB
 registers (22.8 to 54.6 um from their centre) have one flop on ``pclk``.
 
-.. generated by scripts/spare_map from the final DEF of runs/019 (base revision, the same in the ECO and metal revisions)
+.. generated by scripts/spare_map from the final DEF of runs/020 (base revision, the same in the ECO and metal revisions)
 
 .. csv-table::
    :header: "group", "centre x (um)", "centre y (um)", "flop_0", "flop_1"
@@ -309,9 +307,9 @@ registers (22.8 to 54.6 um from their centre) have one flop on ``pclk``.
 
 The metal-only revision uses 28 of the spares: 4 ``SDFHx1`` (one on
 ``pclk``), 12 ``NOR2x1``, 7 ``NAND2x1``, 3 ``INVx2``, 1 ``AO21x1`` and 1
-``OA21x2``, in groups spare_33, spare_43, spare_44, spare_45, spare_48,
-spare_49, spare_52, spare_53, spare_57, spare_68, spare_75 and spare_84
-around the APB unit and the flag (runs/019).  A used
+``OA21x2``, in groups spare_32, spare_43, spare_44, spare_45, spare_49,
+spare_52, spare_53, spare_57, spare_68, spare_75, spare_81 and spare_84
+around the APB unit and the flag (runs/020).  A used
 flop keeps its instance name; its ``QN`` net carries the register's name
 with ``_n`` (``u_apb.clear_request_n``, ``u_clear_sync.stage_n``,
 ``u_clear_sync.q_n``, ``u_metric.clear_seen_n``).  The other 1,077 spares

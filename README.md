@@ -12,7 +12,7 @@ two subframe buffers of six 256x256 banks, ten 128x64 register files (IDFT
 working memory and hypothesis metrics), the channel-estimate memory and the
 twiddle table.
 
-![routed layout of the release 1.3 candidate's base revision (runs/019)](doc/layout.png)
+![routed layout of the release 1.3 candidate's base revision (runs/020)](doc/layout.png)
 
 Three revisions ship. The base revision's function was frozen at netlist
 freeze (commit 3686320); release 1.1 adds clock gates that leave it
@@ -31,7 +31,7 @@ revision's routed database by rewiring spare cells in M1 to M7 alone.
 | 1.0 | 4fee274 | netlist freeze, closure findings C1 and C2, the functional ECO, views and integration notes | SIGNOFF PASS on both revisions; 208.6 mW; setup +35.8 ps, hold +1.4 ps; 341.0 ps insertion delay; 2,755 hold buffers; 16.9% SLVT (runs 009 to 011) |
 | 1.1 | 2a0429a | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order with a scan tail stage after routing, threshold recovery; the ECO run again on the new base | SIGNOFF PASS on both revisions from a clean checkout and with `--release`; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
 | 1.2 | b91358c | spare-cell groups in the base, the metal-only revision of the STATUS clear and ID 0x02 built by rewiring 22 spares in M2 to M7 with the late cones kept by resubstitution, chain ends chosen at the clock stage (H4), clock-path transition held to 100 ps (H5), the ECO run again on the new base with a 15 ps hold aim | SIGNOFF PASS on all three revisions from a clean checkout of 77c2ca6 and with `--release` on the checkout of b91358c; 111.2 mW (standard cells 16.53 mW, 0.03 mW over the own aim: pending); setup +35.7 ps, hold +10.1 ps (base), +8.6 ps (ECO and metal); 344.4 ps insertion delay; mean clock arrivals within 4.5 ps of release 1.0; 897 hold buffers; 4.1% SLVT (runs 015 to 017) |
-| 1.3 candidate | fd58a93 | allocation detection keeps each segment whole and cuts level steps only at a jump between the boundary elements, the split search goes on over the rest of a segment, `make metal-paths` fails on negative slack, lower-energy clock balance buffers, threshold recovery after routing (runs/018); all three revisions laid out again | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions, every own script passing but the base's clock figures (102.6 ps clock-path transition at FF); 111.1 mW (standard cells 16.49 mW); setup +13.5 ps, hold +8.5 ps (base), +13.7 ps and +10.2 ps (ECO and metal-only); mean clock arrivals within 5.0 ps of release 1.0; 858 hold buffers; 5.0% SLVT (runs/019). `signoff run --release` not run |
+| 1.3 candidate | 944d9e3 | allocation detection keeps each segment whole and cuts level steps only at a jump between the boundary elements, the split search goes on over the rest of a segment, `make metal-paths` fails on negative slack, `make metal-eq` proves the metal-only revision, lower-energy clock balance buffers, the trunk's repeater at 0.65 of the feed, threshold recovery after routing (runs/018); all three revisions laid out again | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions and every own script passing; 111.1 mW (standard cells 16.50 mW); setup +23.4 ps, hold +9.0 ps (base), +24.1 ps and +14.2 / +14.0 ps (ECO and metal-only); 346.3 ps insertion delay; mean clock arrivals within 4.5 ps of release 1.0; 1,054 hold buffers; 4.6% SLVT (runs/019, runs/020). `signoff run --release` not run yet |
 
 Release 1.0 stays buildable from its commit. Its RTL is also kept as
 patches/release_1_0.patch, and with the allocation mend of the release 1.3 candidate made
@@ -72,27 +72,38 @@ chains `BUFx2`, which serve as delay at less energy (runs/019).
 release 1.0 carrying the same mend in its own registers, and `make
 metal-paths` now fails on a negative figure (with a bad case).
 
-A clean checkout of fd58a93 ran `make signoff SIGNOFF_FLAGS=--record`
-(runs/019): SIGNOFF PASS on sfa (28 checks), sfa_eco (29) and sfa_metal (29). The
-base has setup +13.5 ps, hold +8.5 ps and 111.1 mW, with 16.49 mW in the
-standard cells; the ECO revision +13.7 ps, +10.2 ps and 111.2 mW; the
-metal-only revision +13.7 ps, +10.2 ps and 111.2 mW. The own scripts passed on the three layouts
-except `make clock-figures` on the base, whose trunk middle net has a
-102.6 ps transition at FF against the 100 ps limit (see Known weaknesses).
-The candidate has not had `signoff run --release`, so release 1.2 remains
-b91358c.
+On that layout one own check failed: the clock-path transition on the
+trunk's middle net, which ends in four buffer inputs at the crowded split,
+reached 102.6 ps at FF against the 100 ps limit (runs/019). The feed's
+repeater now stands at 0.65 of the way from the root to the split instead
+of 0.55, so the middle is 20 um shorter; its far pins have 79.8 ps edges at
+FF, and the clock reaches the split at the same time (runs/020). `make
+metal-eq` now proves the metal-only netlist equal to the twice-patched RTL
+(it had ended inconclusive), with the spare flops that hold new registers
+named as those registers, and has a bad case.
 
-| figure (runs/019) | ECO revision | metal-only revision |
+A clean checkout of 944d9e3 ran `make signoff SIGNOFF_FLAGS=--record`
+(runs/020): SIGNOFF PASS on sfa (28 checks), sfa_eco (29) and sfa_metal (29),
+and every own script passed on the three layouts. The base has setup
++23.4 ps, hold +9.0 ps and 111.1 mW, with 16.50 mW in the standard cells;
+the ECO revision +24.1 ps, +14.2 ps and 111.2 mW; the metal-only revision
++24.1 ps, +14.0 ps and 111.2 mW. `make eco-eq` and `make metal-eq` give
+EQUIVALENT on the same layouts (main checkout, identical DEFs).
+
+| figure (runs/020) | ECO revision | metal-only revision |
 |---|---|---|
-| cells of the start moved, resized, removed, added | 0, 0, 231, 1,087 (against the base) | 0, 0, 0, 0 (against the ECO revision) |
-| nets routed again by the stage | 2,015 | 64 |
-| mean clk arrival SS / TT / FF | 324.1 / 259.7 / 225.5 ps | 324.1 / 259.7 / 225.5 ps |
-| mean pclk arrival SS / TT / FF | 93.7 / 71.4 / 59.4 ps | 92.6 / 70.5 / 58.7 ps |
-| latest register at SS, largest tree-pin transition | 344.1 ps, 93.1 ps | 344.2 ps, 93.1 ps |
-| hold buffers, SLVT share | 910, 5.8% | 910, 5.8% |
-| standard cells (own power by class) | 16.53 mW | 16.53 mW |
-| spares used, layers changed | | 28, M2 to M7 and V1 to V6 (0 of 293,555 cells changed) |
-| paths through the spares, setup at SS (function, shift), hold at FF | | +578.6, +285.9 ps; +21.0 ps |
+| cells of the start moved, resized, removed, added | 0, 0, 230, 1,201 (against the base) | 0, 0, 0, 0 (against the ECO revision) |
+| nets routed again by the stage | 2,280 | 64 |
+| mean clk arrival SS / TT / FF | 324.5 / 260.1 / 225.9 ps | 324.5 / 260.1 / 225.9 ps |
+| mean pclk arrival SS / TT / FF | 89.5 / 68.5 / 57.2 ps | 89.6 / 68.5 / 57.2 ps |
+| latest register at SS, largest tree-pin transition | 347.0 ps, 86.9 ps | 347.1 ps, 86.9 ps |
+| hold buffers, SLVT share | 1,101, 5.6% | 1,101, 5.6% |
+| standard cells (own power by class) | 16.54 mW | 16.54 mW |
+| spares used, layers changed | | 28, M2 to M7 and V1 to V6 (0 of 294,524 cells changed) |
+| paths through the spares, setup at SS (function, shift), hold at FF | | +466.4, +196.1 ps; +26.4 ps |
+
+The candidate has not had `signoff run --release` yet, so release 1.2
+remains b91358c.
 
 ## Release 1.2
 
@@ -175,32 +186,32 @@ runs/signoff.csv (runs/014).
 
 Figures come from the base revision's whole sign-off in runs/017 (from a
 clean checkout of 77c2ca6, whose base layout equals that of runs/016 by
-digest) and in runs/019 (from a clean checkout of fd58a93, the release 1.3
+digest) and in runs/020 (from a clean checkout of 944d9e3, the release 1.3
 candidate),
 and the project's own scripts on the same layouts, unless the source column
 says otherwise. Release 1.0's figures are runs 009 and 010, release 1.1's
 runs/014.
 
-| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | release 1.2 base (runs/017) | release 1.3 base (runs/019) | source |
+| target | release 1.0 base (run 009) | release 1.1 base (runs/014) | release 1.2 base (runs/017) | release 1.3 base (runs/020) | source |
 |---|---|---|---|---|---|
-| core clock 1.06 GHz at SS, 28 ps setup uncertainty; release 1.2 at least +15 ps | setup +35.8 ps | setup +20.8 ps | setup +35.7 ps | setup +13.5 ps, under the +15 ps aim | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty; release 1.2 at least +5 ps | +1.4 ps | +7.4 ps | +10.1 ps | +8.5 ps | sign-off slack |
+| core clock 1.06 GHz at SS, 28 ps setup uncertainty; release 1.2 at least +15 ps | setup +35.8 ps | setup +20.8 ps | setup +35.7 ps | setup +23.4 ps | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty; release 1.2 at least +5 ps | +1.4 ps | +7.4 ps | +10.1 ps | +9.0 ps | sign-off slack |
 | power at the workload's activity, at most 150 mW | 208.6 mW | 110.6 mW | 111.2 mW (estimate: typical-only macro views) | 111.1 mW (estimate) | sign-off power |
-| standard cells at most 16.5 mW (release 1.2) | 25.4 mW | 15.9 mW | 16.53 mW, missed by 0.03 mW | 16.49 mW | own power by class |
-| core insertion delay at most 350 ps at SS | 342.5 ps | 340.2 ps | 344.4 ps | 347.2 ps | own clock figures, sign-off parasitics |
-| mean clk arrival SS / TT / FF within 5 ps of release 1.0 | 322.2 / 261.8 / 230.3 ps | 324.3 / 264.2 / 233.1 ps | 326.6 / 262.2 / 228.4 ps | 327.2 / 262.7 / 228.7 ps | own clock figures, sign-off parasitics |
-| mean pclk arrival SS / TT / FF within 5 ps of release 1.0 | 90.2 / 68.1 / 56.2 ps | 90.6 / 68.8 / 57.4 ps | 87.3 / 66.3 / 55.1 ps | 93.6 / 71.3 / 59.3 ps | own clock figures, sign-off parasitics |
-| macro clock pins no later than release 1.0 at SS and FF | | all earlier, by at least 7.9 and 2.0 ps | all earlier, by at least 15.4 and 7.4 ps | all earlier, by at least 15.6 and 9.6 ps | own clock figures |
-| clock-tree pin transition at most 100 ps, every corner and mode | | 195.3 / 194.5 / 197.7 ps | 86.9 / 86.6 / 89.8 ps | 98.2 / 98.6 / 102.6 ps, missed at FF | own clock figures |
-| clock-pin slew within 60 ps at TT | 36.6 ps | 37.7 ps | 34.0 ps | 37.9 ps | own clock figures |
-| hold buffers at most 1,300 (release 1.2) | 2,755 | 1,115 | 897 | 858 | own hold-buffer count |
-| SLVT share at most 6% (release 1.2) | 16.9% | 4.1% | 4.1% | 5.0% | own SLVT share |
-| spare cells about 1%, every site within 30 um of a group | | none | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | 85 groups, 1,105 cells (1.19%), farthest site 29.1 um | own floorplan check |
-| static IR drop at most 3% per rail | 1.77% | 1.06% | 1.54% | 1.30% | sign-off ir |
+| standard cells at most 16.5 mW (release 1.2) | 25.4 mW | 15.9 mW | 16.53 mW, missed by 0.03 mW | 16.50 mW | own power by class |
+| core insertion delay at most 350 ps at SS | 342.5 ps | 340.2 ps | 344.4 ps | 346.3 ps | own clock figures, sign-off parasitics |
+| mean clk arrival SS / TT / FF within 5 ps of release 1.0 | 322.2 / 261.8 / 230.3 ps | 324.3 / 264.2 / 233.1 ps | 326.6 / 262.2 / 228.4 ps | 324.3 / 259.9 / 225.8 ps | own clock figures, sign-off parasitics |
+| mean pclk arrival SS / TT / FF within 5 ps of release 1.0 | 90.2 / 68.1 / 56.2 ps | 90.6 / 68.8 / 57.4 ps | 87.3 / 66.3 / 55.1 ps | 89.2 / 68.3 / 57.0 ps | own clock figures, sign-off parasitics |
+| macro clock pins no later than release 1.0 at SS and FF | | all earlier, by at least 7.9 and 2.0 ps | all earlier, by at least 15.4 and 7.4 ps | all earlier, by at least 17.4 and 11.5 ps | own clock figures |
+| clock-tree pin transition at most 100 ps, every corner and mode | | 195.3 / 194.5 / 197.7 ps | 86.9 / 86.6 / 89.8 ps | 86.7 / 76.9 / 79.8 ps | own clock figures |
+| clock-pin slew within 60 ps at TT | 36.6 ps | 37.7 ps | 34.0 ps | 38.4 ps | own clock figures |
+| hold buffers at most 1,300 (release 1.2) | 2,755 | 1,115 | 897 | 1,054 | own hold-buffer count |
+| SLVT share at most 6% (release 1.2) | 16.9% | 4.1% | 4.1% | 4.6% | own SLVT share |
+| spare cells about 1%, every site within 30 um of a group | | none | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | 85 groups, 1,105 cells (1.18%), farthest site 29.1 um | own floorplan check |
+| static IR drop at most 3% per rail | 1.77% | 1.06% | 1.54% | 1.44% | sign-off ir |
 | DRC, LVS | pass | pass | pass | pass | sign-off drc, lvs |
 | worst mix of confirmed allocations (96 blocks and four of 1) within 1,060,000 cycles, from take to free | 718,566 | 718,566 | 718,566 | 718,464 | the cycle measurement of runs/019 |
 | workload's second subframe from its last beat to its last record, with its wait behind the first | 848,405 | 848,405 | 848,405 | 848,152 | bench workload |
-| planned size about 94,000 placed cells | 95,657 | 92,651 | 93,404 | 92,976 | flow report of the final layout |
+| planned size about 94,000 placed cells | 95,657 | 92,651 | 93,404 | 93,445 | flow report of the final layout |
 | mutants (at least 26 of 30 and 14 of 20) | 27 of 30, 19 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 
 The ECO and metal-only revisions of the same clean checkout (runs/017)
@@ -233,19 +244,19 @@ a synthesis of the twice-patched RTL, and its rtl group against that RTL.
 Power by class, in mW, from the sign-off's power table (`make
 power-classes`; runs/013 has the steps between).
 
-| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/017) | 1.3 candidate (runs/019) |
+| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/017) | 1.3 candidate (runs/020) |
 |---|---|---|---|---|
 | macros, stated (fixed) | 83.00 | 83.00 | 83.00 | 83.00 |
 | macro views (estimate) | 100.19 | 11.65 | 11.65 | 11.65 |
 | registers | 13.71 | 7.02 | 7.01 | 7.05 |
-| clock network | 7.18 | 4.76 | 5.22 | 5.19 |
-| other logic | 4.39 | 4.12 | 4.08 | 4.02 |
-| hold buffers | 0.15 | 0.02 | 0.01 | 0.01 |
+| clock network | 7.18 | 4.76 | 5.22 | 5.20 |
+| other logic | 4.39 | 4.12 | 4.08 | 4.03 |
+| hold buffers | 0.15 | 0.02 | 0.01 | 0.00 |
 | spare cells | | | 0.21 | 0.21 |
 | total | 208.63 | 110.57 | 111.18 | 111.14 |
 
-The spares cost 0.21 mW and 1,105 cells, about 150 um2 of the 13,450 um2
-of standard cells (runs/019).
+The spares cost 0.21 mW and 1,105 cells, about 150 um2 of the 13,490 um2
+of standard cells (runs/020).
 
 ## Known weaknesses and open items
 
@@ -266,19 +277,16 @@ signoff/pending is empty. These are known and not hidden:
 - The reference model counts each prefix search at an upper bound of its
   cycles, so a case whose records depend on the split budget running out
   need not match the RTL. The generator refuses such cases.
-- On the base revision the clock-path transition on the trunk's middle
-  net reaches 102.6 ps at FF at the pins of the east half and gate driver,
-  against the 100 ps limit of the own clock figures (98.2 ps at SS), so
-  `make clock-figures` fails there and `make signoff` ends in that failure
-  (runs/019). The net's resistance rose by 16% with its route on this
-  layout. The ECO revision, whose stage routed the net again, reads
-  93.1 ps; the sign-off's electrical group passes on all three.
-- The base's setup slack is +13.5 ps, under release 1.2's own aim of
-  +15 ps, on the path from the twiddle registers into IDFT lane 0, whose
-  gate branches end 47 ps apart at SS (runs/019).
-- The mean `clk` arrival at SS is 4.96 ps after release 1.0's on the base,
-  against a 5 ps window (runs/019): the tree stage's latency match aims
-  within the window on placement estimates and does not centre it.
+- The mean `clk` arrival at FF is 4.5 ps before release 1.0's on the base
+  (4.4 ps on the ECO revision), against a 5 ps window (runs/020): the tree
+  stage's latency match aims within the window on placement estimates and
+  does not centre it, and the tree's mean from SS to FF spreads about
+  7 ps wider than release 1.0's.
+- The router still narrows the wide rule on the trunk's middle net for
+  about 9 um near the split (runs/020); the net's far pins have 79.8 ps
+  edges at FF, and a route that narrows it further is not prevented.
+- The base's standard cells draw 16.50 mW against the 16.5 mW aim, with
+  no margin (runs/020).
 - `make metal-paths` times the paths through the spares only, not those
   through a base pin that the resubstitution rewired; the sign-off's slack
   check covers them (runs/018). Threshold recovery keeps the cells that
