@@ -213,7 +213,7 @@ hand-off review of release 1.0's layout.
      - The core's copy of the settings, cleared by either reset, gated with the core reset alone stays shut during an APB reset alone, so the core keeps taking subframes.
      - medium
      - Fixed.  A gate is held open by every reset that clears a register behind it, as the clock gate rule now says; the settings gate takes both resets.  The locked bench's ``reset_apb`` run does not see the fault, because the APB side sends the reset values again after release, so the register comparison with release 1.0 under an APB reset during processing stands in for it.
-     - ``make compare-registers`` (every register equal to release 1.0's with the allocation mend of the release 1.3 candidate, cycle for cycle, with an APB reset alone in mid-traffic) and its bad case, which gates the copy with the core reset alone and fails; the four-state check
+     - ``make compare-registers`` (every register equal to release 1.0's with the allocation mend of release 1.3, cycle for cycle, with an APB reset alone in mid-traffic) and its bad case, which gates the copy with the core reset alone and fails; the four-state check
    * - P4
      - A rebuilt tree moves the mean clock arrival that the front end and the report processor are matched to, by tens of picoseconds, and the block's own sign-off cannot see it.
      - medium

@@ -11,7 +11,7 @@ write-one-to-clear by rewiring spare cells of the ECO revision in the metal
 layers alone.  Figures below name the run that made them: release 1.0's
 come from runs 009 and 010, release 1.1's from runs/014, release 1.2's from
 runs/017 (whose base layout equals that of runs/016), and those of the
-release 1.3 candidate, which mends allocation detection and was laid out
+release 1.3, which mends allocation detection and was laid out
 again, from runs/020.  Power and drop are estimates, because
 the macros have typical-only views and stated power.
 
@@ -22,7 +22,7 @@ Both clocks enter at their ports and are balanced inside the block.  The
 element, report and APB budgets below are taken from the mean arrival of
 each clock at its registers, so the front end and the report processor must
 launch and capture against a clock delayed by that mean arrival at the same
-corner.  Release 1.2 and the release 1.3 candidate are drop-in
+corner.  Releases 1.2 and 1.3 are drop-in
 replacements for release 1.0: the mean arrivals of each of their revisions
 are within 5 ps of release 1.0's at every corner.
 
@@ -32,9 +32,9 @@ are within 5 ps of release 1.0's at every corner.
    * - clock, mean arrival SS / TT / FF
      - release 1.0 (run 009)
      - release 1.2 base (runs/017)
-     - 1.3 candidate base (runs/020)
-     - 1.3 candidate ECO (runs/020)
-     - 1.3 candidate metal (runs/020)
+     - release 1.3 base (runs/020)
+     - release 1.3 ECO (runs/020)
+     - release 1.3 metal (runs/020)
    * - ``clk`` (port ``clk``, 943 ps)
      - 322.2 / 261.8 / 230.3 ps
      - 326.6 / 262.2 / 228.4 ps
@@ -51,7 +51,7 @@ are within 5 ps of release 1.0's at every corner.
 .. list-table::
    :header-rows: 1
 
-   * - clock, 1.3 candidate base (runs/020)
+   * - clock, release 1.3 base (runs/020)
      - insertion delay SS / TT / FF
      - clock-pin slew SS / TT / FF
      - largest tree-pin transition SS / TT / FF
@@ -64,7 +64,7 @@ are within 5 ps of release 1.0's at every corner.
      - 42.9 / 34.2 / 30.8 ps
      - 42.9 / 34.2 / 32.2 ps
 
-The ECO and metal-only revisions of the candidate have their latest
+The ECO and metal-only revisions of release 1.3 have their latest
 register at 347.0 and 347.1 ps at SS and their largest tree-pin
 transition at 86.9 / 76.9 / 79.8 ps, and their macro pins arrive earlier
 than those of release 1.0's ECO revision by at least 17.4 ps at SS and

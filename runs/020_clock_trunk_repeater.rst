@@ -163,9 +163,25 @@ The metal-only stage used 28 spares (4 ``SDFHx1``, 12 ``NOR2x1``, 7
 cell.  No script or patch of an ECO or metal change became unneeded: both
 stages ran from the same patches on the new databases.
 
+Release runs
+------------
+
+The same clean checkout, moved to c60a16c (which adds only the sign-off
+record, runs/signoff.csv and runs/runs.csv, so its build stands), ran
+``signoff run --release`` on the three configurations one after the other
+(about 30 minutes each); the record check compares each run's figures with
+runs/signoff.csv::
+
+    SIGNOFF PASS sfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sfa_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3 is commit c60a16c.  A trial of ``.ci/run`` on a clean checkout
+of 518de50 with an empty home folder passed (13 minutes, beside the release
+runs).
+
 What was not run
 ----------------
 
-``signoff run --release`` had not been run on this candidate when this
-record was written.  The cycle measurement and the model test were not
-repeated: the RTL is that of fd58a93.
+The cycle measurement and the model test were not repeated: the RTL is
+that of fd58a93 (runs/019).

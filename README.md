@@ -12,12 +12,12 @@ two subframe buffers of six 256x256 banks, ten 128x64 register files (IDFT
 working memory and hypothesis metrics), the channel-estimate memory and the
 twiddle table.
 
-![routed layout of the release 1.3 candidate's base revision (runs/020)](doc/layout.png)
+![routed layout of release 1.3's base revision (runs/020)](doc/layout.png)
 
 Three revisions ship. The base revision's function was frozen at netlist
 freeze (commit 3686320); release 1.1 adds clock gates that leave it
 unchanged at every port and in every register, release 1.2 a reserve of
-spare cells, and the release 1.3 candidate mends allocation detection and
+spare cells, and release 1.3 mends allocation detection and
 the split search. The ECO revision clamps the metric sums at full scale and adds
 the sticky `STATUS.SATURATED` flag, made by a scripted functional ECO on the
 base revision's routed database. The metal-only revision makes that flag
@@ -31,18 +31,18 @@ revision's routed database by rewiring spare cells in M1 to M7 alone.
 | 1.0 | 4fee274 | netlist freeze, closure findings C1 and C2, the functional ECO, views and integration notes | SIGNOFF PASS on both revisions; 208.6 mW; setup +35.8 ps, hold +1.4 ps; 341.0 ps insertion delay; 2,755 hold buffers; 16.9% SLVT (runs 009 to 011) |
 | 1.1 | 2a0429a | clock gates on all 34 macro clock pins and on 19 register groups, a clock tree for them that keeps release 1.0's clock arrivals, scan chains in clock-tree order with a scan tail stage after routing, threshold recovery; the ECO run again on the new base | SIGNOFF PASS on both revisions from a clean checkout and with `--release`; 110.6 mW (standard cells 15.9 mW); setup +20.8 ps, hold +7.4 ps; 340.2 ps insertion delay; mean clock arrivals within 2.8 ps of release 1.0; 1,115 hold buffers; 4.1% SLVT (runs 012 to 014) |
 | 1.2 | b91358c | spare-cell groups in the base, the metal-only revision of the STATUS clear and ID 0x02 built by rewiring 22 spares in M2 to M7 with the late cones kept by resubstitution, chain ends chosen at the clock stage (H4), clock-path transition held to 100 ps (H5), the ECO run again on the new base with a 15 ps hold aim | SIGNOFF PASS on all three revisions from a clean checkout of 77c2ca6 and with `--release` on the checkout of b91358c; 111.2 mW (standard cells 16.53 mW, 0.03 mW over the own aim: pending); setup +35.7 ps, hold +10.1 ps (base), +8.6 ps (ECO and metal); 344.4 ps insertion delay; mean clock arrivals within 4.5 ps of release 1.0; 897 hold buffers; 4.1% SLVT (runs 015 to 017) |
-| 1.3 candidate | 944d9e3 | allocation detection keeps each segment whole and cuts level steps only at a jump between the boundary elements, the split search goes on over the rest of a segment, `make metal-paths` fails on negative slack, `make metal-eq` proves the metal-only revision, lower-energy clock balance buffers, the trunk's repeater at 0.65 of the feed, threshold recovery after routing (runs/018); all three revisions laid out again | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions and every own script passing; 111.1 mW (standard cells 16.50 mW); setup +23.4 ps, hold +9.0 ps (base), +24.1 ps and +14.2 / +14.0 ps (ECO and metal-only); 346.3 ps insertion delay; mean clock arrivals within 4.5 ps of release 1.0; 1,054 hold buffers; 4.6% SLVT (runs/019, runs/020). `signoff run --release` not run yet |
+| 1.3 | c60a16c | allocation detection keeps each segment whole and cuts level steps only at a jump between the boundary elements, the split search goes on over the rest of a segment, `make metal-paths` fails on negative slack, `make metal-eq` proves the metal-only revision, lower-energy clock balance buffers, the trunk's repeater at 0.65 of the feed, threshold recovery after routing (runs/018); all three revisions laid out again | `make signoff` from a clean checkout: SIGNOFF PASS on all three revisions and every own script passing; 111.1 mW (standard cells 16.50 mW); setup +23.4 ps, hold +9.0 ps (base), +24.1 ps and +14.2 / +14.0 ps (ECO and metal-only); 346.3 ps insertion delay; mean clock arrivals within 4.5 ps of release 1.0; 1,054 hold buffers; 4.6% SLVT (runs/019, runs/020). `signoff run --release` SIGNOFF PASS on all three configurations of the checkout of c60a16c |
 
 Release 1.0 stays buildable from its commit. Its RTL is also kept as
-patches/release_1_0.patch, and with the allocation mend of the release 1.3 candidate made
+patches/release_1_0.patch, and with the allocation mend of release 1.3 made
 in its own registers as patches/release_1_0_allocation.patch. `make
 trace-release` and `make compare-registers` compare this tree's RTL with
 that mended release 1.0, so that they show the clock gates to change
 nothing. Releases 1.1 and 1.2 stay buildable from their commits too.
 
-## Release 1.3 candidate
+## Release 1.3
 
-The release 1.3 candidate mends allocation detection and the split search,
+Release 1.3 mends allocation detection and the split search,
 and lays out all three revisions again from the mended RTL. It also carries the
 threshold recovery after routing of the release 1.2 candidate (runs/018).
 
@@ -102,8 +102,12 @@ EQUIVALENT on the same layouts (main checkout, identical DEFs).
 | spares used, layers changed | | 28, M2 to M7 and V1 to V6 (0 of 294,524 cells changed) |
 | paths through the spares, setup at SS (function, shift), hold at FF | | +466.4, +196.1 ps; +26.4 ps |
 
-The candidate has not had `signoff run --release` yet, so release 1.2
-remains b91358c.
+The same clean checkout, moved to c60a16c (which adds only the sign-off
+record, so its build stands), ran `signoff run --release` on the three
+configurations one after the other: SIGNOFF PASS on sfa (29 checks),
+sfa_eco (30) and sfa_metal (30), the record check comparing runs/signoff.csv
+(runs/020). Release 1.3 is commit c60a16c; the commits after it add
+documents only.
 
 ## Release 1.2
 
@@ -151,8 +155,7 @@ release's base drew 16.53 mW in its standard cells against the 16.5 mW aim.
 
 A candidate with threshold recovery after routing (178bc25, runs/018) met
 that aim and passed `make signoff` from a clean checkout, and `signoff run
---release` on sfa and sfa_eco. Its change is part of the release 1.3 candidate, and
-release 1.2 remains b91358c.
+--release` on sfa and sfa_eco. Its change is part of release 1.3.
 
 ## Release 1.1
 
@@ -186,8 +189,8 @@ runs/signoff.csv (runs/014).
 
 Figures come from the base revision's whole sign-off in runs/017 (from a
 clean checkout of 77c2ca6, whose base layout equals that of runs/016 by
-digest) and in runs/020 (from a clean checkout of 944d9e3, the release 1.3
-candidate),
+digest) and in runs/020 (from a clean checkout of 944d9e3, release 1.3's
+layout sources),
 and the project's own scripts on the same layouts, unless the source column
 says otherwise. Release 1.0's figures are runs 009 and 010, release 1.1's
 runs/014.
@@ -244,7 +247,7 @@ a synthesis of the twice-patched RTL, and its rtl group against that RTL.
 Power by class, in mW, from the sign-off's power table (`make
 power-classes`; runs/013 has the steps between).
 
-| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/017) | 1.3 candidate (runs/020) |
+| class | release 1.0 (run 009) | release 1.1 (runs/014) | release 1.2 (runs/017) | release 1.3 (runs/020) |
 |---|---|---|---|---|
 | macros, stated (fixed) | 83.00 | 83.00 | 83.00 | 83.00 |
 | macro views (estimate) | 100.19 | 11.65 | 11.65 | 11.65 |
