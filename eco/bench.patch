@@ -172,7 +172,7 @@
          with open(hold_path, "w") as out:
 --- a/model/sfa_model.py
 +++ b/model/sfa_model.py
-@@ -445,6 +445,17 @@
+@@ -446,6 +446,17 @@
  
  # hypothesis search
  
@@ -190,7 +190,7 @@
  @dataclass
  class SlotResult:
      group: int = 0
-@@ -452,6 +463,7 @@
+@@ -453,6 +464,7 @@
      shift: int = 0
      share: int = 0
      metrics: object = None
@@ -198,7 +198,7 @@
  
  
  def pilot_metrics(y_i, y_q, blocks, pilot_shift):
-@@ -482,15 +494,18 @@
+@@ -483,15 +495,18 @@
      hi = lo + 12 * blocks
      ps = settings.pilot_shift
      if len(slots) == 2 and settings.joint:
@@ -221,7 +221,7 @@
      return result
  
  
-@@ -768,6 +783,12 @@
+@@ -775,6 +790,12 @@
          self.spent = 0
          self.prefix_searches = 0
          self.budget_stopped = False
@@ -232,9 +232,9 @@
 +        self.saturated = self.saturated or any(r.clamped for r in result.values())
 +        return result
  
-     def budget_left(self):
-         return self.spent < self.settings.budget_cycles
-@@ -802,7 +823,7 @@
+     def fits(self, blocks):
+         return self.spent + SEARCH_COST[blocks] <= self.settings.budget
+@@ -809,7 +830,7 @@
          records = []
          while blocks > 0:
              size = cut_sizes(blocks)[0]
@@ -243,16 +243,16 @@
              ok, _ = self.confirmed(result, slots)
              if ok:
                  records.append(self.record(first, size, result, True, grid_i, grid_q, slots))
-@@ -816,7 +837,7 @@
+@@ -823,7 +844,7 @@
                      break
                  self.prefix_searches += 1
-                 self.spent += self.cycles(k, 2)
+                 self.spent += SEARCH_COST[k]
 -                prefix = search(grid_i, grid_q, first, k, slots, self.settings)
 +                prefix = self.search(grid_i, grid_q, first, k, slots)
                  if self.confirmed(prefix, slots)[0]:
                      found = (k, prefix)
                      break
-@@ -842,7 +863,7 @@
+@@ -849,7 +870,7 @@
              else:
                  slot = 0 if kind == SLOT0_ONLY else 1
                  for size in cut_sizes(blocks):

@@ -780,9 +780,6 @@ def build_case(name):
                 proc = processors[position]
                 found = compare(entries, recs)
                 problems.extend("subframe %d: %s" % (index, p) for p in found)
-                limit = s.budget_cycles
-                if proc.prefix_searches and (s.split_budget < BUDGET_TOP or proc.spent > limit):
-                    problems.append("subframe %d: split search depends on the cycle budget" % index)
                 for entry in entries:
                     lines.append(entry_line(entry))
                 if not entries:

@@ -7,9 +7,14 @@ equalization, Classification and The IDFT).  Rounded values are computed in
 exact integer arithmetic where the formula allows it, and the floating-point
 ones are checked to lie well away from a rounding boundary.
 
-Usage: gen_rtl_tables.py [--check] [OUTPUT]
+The split budget's cost table is taken from the measured search cycles in
+tests/unit/budget/search_cycles.txt: the worst of the two modes, rounded up
+to whole units of 1,024 cycles, plus one unit.
+
+Usage: gen_rtl_tables.py [--check] [--cycles=FILE] [OUTPUT]
 With --check the file is compared with OUTPUT instead of written, and the
-script fails when they differ.
+script fails when they differ.  --cycles names another file of measured
+search cycles.
 """
 
 import math
@@ -25,6 +30,8 @@ SCALE = 16384
 TURN = 1024
 ORDERS = (2, 4, 8, 16)
 SIZE_ROWS = 64
+COST_UNIT = 1024
+COST_MARGIN = 1
 
 
 def rint_real(value):
@@ -133,6 +140,21 @@ def check_size_table(rows):
     assert by_m[972]["shift"] == 12 and by_m[1200]["shift"] == 10
 
 
+def search_costs(path):
+    worst = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("//"):
+                continue
+            blocks, normal, joint = (int(v) for v in line.split())
+            if blocks in worst:
+                raise ValueError(f"{path}: {blocks} blocks measured twice")
+            worst[blocks] = max(normal, joint)
+    if sorted(worst) != valid_blocks():
+        raise ValueError(f"{path}: the measured sizes are not the 34 valid sizes")
+    return [-(-worst[m] // COST_UNIT) + COST_MARGIN for m in valid_blocks()]
+
+
 def phasor(angle):
     theta = 2 * math.pi * angle / TURN
     return (rint_real(SCALE * math.cos(theta)),
@@ -235,8 +257,10 @@ def size_array(lines, name, rows, key, comment):
     return width
 
 
-def render():
+def render(cycles_path):
     rows = size_table()
+    for row, cost in zip(rows, search_costs(cycles_path)):
+        row["cost"] = cost
     check_size_table(rows)
     cosine, sine = octant_tables()
     check_phasors(cosine, sine)
@@ -266,6 +290,8 @@ def render():
     size_array(lines, "SIZE_N3", rows, "n3", "power-of-five factor N3")
     size_array(lines, "SIZE_SHIFT", rows, "shift", "total IDFT shift S_M")
     size_array(lines, "SIZE_W", rows, "weight", "W_M = rint(512 A_M)")
+    size_array(lines, "SEARCH_COST", rows, "cost",
+               "split budget units of 1,024 cycles charged for a prefix search of m blocks")
 
     deltas = [d for row in rows for d in row["deltas"]]
     width = bits_unsigned(deltas)
@@ -337,7 +363,11 @@ def main(argv):
     paths = [a for a in argv if not a.startswith("--")]
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     output = paths[0] if paths else os.path.join(root, "rtl", "sfa_pkg.sv")
-    text = render()
+    cycles = os.path.join(root, "tests", "unit", "budget", "search_cycles.txt")
+    for a in argv:
+        if a.startswith("--cycles="):
+            cycles = a[len("--cycles="):]
+    text = render(cycles)
     if check:
         with open(output) as handle:
             if handle.read() != text:

@@ -1,5 +1,6 @@
 import math
 import os
+import re
 import sys
 from dataclasses import dataclass, field
 
@@ -371,8 +372,8 @@ class Settings:
         return self.share_threshold & 0xFF
 
     @property
-    def budget_cycles(self):
-        return (self.split_budget & 0xFFFF) * 1024
+    def budget(self):
+        return self.split_budget & 0xFFFF
 
 
 # allocation detection
@@ -494,11 +495,18 @@ def search(grid_i, grid_q, first, blocks, slots, settings):
     return result
 
 
-def search_cycles_bound(blocks, slots):
-    # generous upper bound of one search at one lane, used only to prove that
-    # a split budget is either never reached or far from every decision
-    size = 12 * blocks
-    return slots * len(hypotheses(blocks)) * (size * 12 + 400)
+def search_costs():
+    # the split budget's cost of a prefix search by size, as the RTL's package lists it
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "sfa_pkg.sv")
+    with open(path) as handle:
+        text = handle.read()
+    table = text[text.index("SEARCH_COST ["):]
+    table = table[table.index("'{") + 2:table.index("};")]
+    costs = [int(v) for v in re.findall(r"'d(\d+)", table)]
+    return dict(zip(VALID_BLOCKS, costs))
+
+
+SEARCH_COST = search_costs()
 
 
 # channel estimate, correction and equalization
@@ -762,15 +770,14 @@ def equalize_and_classify(grid_i, grid_q, first, blocks, result):
 
 
 class SubframeProcessor:
-    def __init__(self, settings, cycles=search_cycles_bound):
+    def __init__(self, settings):
         self.settings = settings
-        self.cycles = cycles
         self.spent = 0
         self.prefix_searches = 0
         self.budget_stopped = False
 
-    def budget_left(self):
-        return self.spent < self.settings.budget_cycles
+    def fits(self, blocks):
+        return self.spent + SEARCH_COST[blocks] <= self.settings.budget
 
     def confirmed(self, result, slots):
         share = min(result[s].share for s in slots)
@@ -811,11 +818,11 @@ class SubframeProcessor:
                 continue
             found = None
             for k in sorted((v for v in VALID_BLOCKS if v < size), reverse=True):
-                if not self.budget_left():
+                if not self.fits(k):
                     self.budget_stopped = True
                     break
                 self.prefix_searches += 1
-                self.spent += self.cycles(k, 2)
+                self.spent += SEARCH_COST[k]
                 prefix = search(grid_i, grid_q, first, k, slots, self.settings)
                 if self.confirmed(prefix, slots)[0]:
                     found = (k, prefix)

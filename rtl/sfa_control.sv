@@ -270,25 +270,8 @@ module sfa_control
   assign status = {!enable && idle, last_cycles, record_count, subframe_count,
                    frame_error_count, overrun_count};
 
-  // split budget, in cycles of prefix searches
-  logic        searching_prefix;
-  logic [25:0] budget_count;
-  logic        budget_spent;
-  logic        in_search;
-
-  assign in_search = state == ST_SEARCH_SETUP || state == ST_PILOT || state == ST_PILOT_DRAIN
-      || state == ST_SEARCH_WAIT;
-  assign budget_spent = budget_count >= {split_budget, 10'd0};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || state == ST_TAKE) begin
-      budget_count <= 26'd0;
-    end else if (in_search && searching_prefix && !budget_spent) begin
-      budget_count <= budget_count + 26'd1;
-    end
-  end
-
   // run, search and report registers
+  logic       searching_prefix;
   logic [1:0] run_kind;
   logic [6:0] block;
   logic [6:0] region_end;
@@ -337,6 +320,26 @@ module sfa_control
   assign found_peak = run_kind == CLASS_TWO_SLOT ? found_lower
       : run_kind == CLASS_SLOT1 ? found_share[1] : found_share[0];
   assign found_confirmed = found_peak >= share_threshold;
+
+  // split budget left in the subframe
+  // A prefix search is charged its listed cost when it starts and starts only
+  // if the cost fits, because a search under way cannot be cut short.
+  logic [15:0] budget_left;
+  logic [9:0]  prefix_cost;
+  logic        prefix_fits;
+
+  assign prefix_cost = SEARCH_COST[prefix_index];
+  assign prefix_fits = {6'd0, prefix_cost} <= budget_left;
+
+  always_ff @(posedge record_clk) begin
+    if (!rst_n) begin
+      budget_left <= 16'd0;
+    end else if (state == ST_TAKE) begin
+      budget_left <= split_budget;
+    end else if (state == ST_PREFIX && prefix_fits) begin
+      budget_left <= budget_left - {6'd0, prefix_cost};
+    end
+  end
 
   logic [4:0] report_u [2];
   logic       report_v [2];
@@ -561,7 +564,7 @@ module sfa_control
         end
 
         ST_PREFIX: begin
-          if (budget_spent) begin
+          if (!prefix_fits) begin
             state <= ST_EST0;
           end else begin
             searching_prefix <= 1'b1;
@@ -796,7 +799,7 @@ module sfa_control
         end
 
         ST_PREFIX: begin
-          if (budget_spent) begin
+          if (!prefix_fits) begin
             work_index <= size_index;
             report_main <= 1'b1;
             report_unconfirmed <= 1'b1;

@@ -100,6 +100,16 @@ package sfa_pkg;
     19'd0, 19'd0, 19'd0, 19'd0
   };
 
+  // split budget units of 1,024 cycles charged for a prefix search of m blocks
+  localparam logic [9:0] SEARCH_COST [SIZE_ROWS] = '{
+    10'd4, 10'd6, 10'd7, 10'd8, 10'd9, 10'd22, 10'd27, 10'd29, 10'd32, 10'd37, 10'd44, 10'd46,
+    10'd62, 10'd57, 10'd80, 10'd69, 10'd87, 10'd98, 10'd102, 10'd113, 10'd127, 10'd139, 10'd146, 10'd155,
+    10'd193, 10'd180, 10'd187, 10'd415, 10'd359, 10'd378, 10'd456, 10'd510, 10'd539, 10'd464, 10'd0, 10'd0,
+    10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0,
+    10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0, 10'd0,
+    10'd0, 10'd0, 10'd0, 10'd0
+  };
+
   // DELTA_{M,Q} for QPSK, 16-, 64- and 256-QAM
   localparam logic [18:0] SIZE_DELTA [SIZE_ROWS][4] = '{
     '{19'd321060, 19'd143582, 19'd70061, 19'd34824},
