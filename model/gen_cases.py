@@ -651,6 +651,28 @@ def case_classify(rng):
             Subframe(classify_users(rng, larger), settings, note="2 to 10 blocks, every order near its lowest ratio and higher")]
 
 
+def full_band(rng):
+    while True:
+        user = random_user(rng, 100, 0, order=0, hopping=True, amplitude=110.0, snr_db=15.0, confirmed=False)
+        if user.groups[0] != user.groups[1] and user.shifts[0] != user.shifts[1]:
+            return user
+
+
+def case_budget(rng):
+    # The full-band user's share stays below SHARE_THRESHOLD, so its run asks
+    # for a prefix search of 96 blocks, whose cost exceeds the reset budget.
+    # Both copies draw their noise from generators with one seed, so that the
+    # second subframe repeats the first.
+    settings = model.Settings(CTRL_ENABLE, 0x00010000, SHARE_THRESHOLD, BUDGET_DEFAULT)
+    user = full_band(rng)
+    repeat = CASES["budget"][0] + 1000
+    note = "100 blocks at 15 dB, share below SHARE_THRESHOLD, reset split budget"
+    return [Subframe([user], settings, note=note, rng=np.random.default_rng(repeat)),
+            Subframe([user], settings, note=note + ", again", rng=np.random.default_rng(repeat)),
+            Subframe([random_user(rng, 2, 40)], settings, note="one user of 2 blocks"),
+            Subframe([random_user(rng, 2, 70)], settings, note="one user of 2 blocks")]
+
+
 CASES = {
     "workload": (101, case_workload),
     "sizes": (102, case_sizes),
@@ -662,6 +684,7 @@ CASES = {
     "backpressure": (108, case_backpressure),
     "small": (109, case_small),
     "classify": (111, case_classify),
+    "budget": (112, case_budget),
 }
 
 

@@ -12,6 +12,9 @@ The classifier model reports MOD = b mod 4 and EVM = 16 * passes + n mod 16.
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
+from sfa_model import SEARCH_COST  # noqa: E402
+
 SIZES = [1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36,
          40, 45, 48, 50, 54, 60, 64, 72, 75, 80, 81, 90, 96, 100]
 
@@ -93,8 +96,9 @@ def split_run(sub, index, b, n, state):
             return words + [record(sub, index, b, n, result, 0, False)]
         found = None
         for k in sorted((v for v in SIZES if v < n), reverse=True):
-            if state["spent"]:
+            if SEARCH_COST[k] > state["left"]:
                 break
+            state["left"] -= SEARCH_COST[k]
             prefix = two_slot_search(sub, b, k)
             if min(prefix[0][3], prefix[1][3]) >= sub.share:
                 found = (k, prefix)
@@ -110,7 +114,7 @@ def split_run(sub, index, b, n, state):
 def expected(subframes):
     words = []
     for index, sub in enumerate(subframes):
-        state = {"spent": sub.budget == 0}
+        state = {"left": sub.budget}
         got = []
         for b, n, kind in sub.runs:
             if kind == 0:
@@ -168,6 +172,19 @@ def scenarios():
     s.user(54, 6, slot0=(5, 1, 6), slot1=(8, 1, 11))
     s.run(50, 10, 0)
     subs.append(s)
+
+    # One unit short of what splitting 4 + 6 costs, the budget pays for the
+    # prefixes of 9, 8, 6 and 5 blocks but not 4, and the run is reported
+    # unconfirmed. With a pair's cost more, the first run is split and the
+    # second stops at the same prefix.
+    pair = sum(SEARCH_COST[k] for k in (9, 8, 6, 5, 4))
+    for budget, first in ((pair - 1, 50), (2 * pair - 1, 0)):
+        s = Subframe(budget=budget)
+        for start in range(first, 100, 20)[:2]:
+            s.user(start, 4, slot0=(start % 30, 0, 2), slot1=(2, 0, 3))
+            s.user(start + 4, 6, slot0=(5, 1, 6), slot1=(8, 1, start % 12))
+            s.run(start, 10, 0)
+        subs.append(s)
 
     s = Subframe(share=0)
     for k in range(8):
