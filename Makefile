@@ -462,6 +462,7 @@ ci-lane-base:
 ci-lane-eco:
 	$(MAKE) ci-eco-early
 	$(MAKE) ci-model
+	$(MAKE) budget-test budget-test-bad
 
 # this tree's RTL against release 1.0's with the allocation mend, and the
 # clock gates over the workload
@@ -472,6 +473,17 @@ ci-lane-release:
 
 ci-model:
 	python3 -m pytest -q tests/model
+
+# the split budget: a full-band run that is not confirmed, at the reset budget
+# and the real-time pace, and every prefix search against its listed cost
+.PHONY: budget-test budget-test-bad
+budget-test:
+	$(MAKE) -C tests/unit/budget test
+
+# The bad case lists the 96-block search 3,000 cycles short.
+budget-test-bad:
+	$(MAKE) -C tests/unit/budget costs-bad
+	@echo "budget-test-bad: the bad case fails as expected"
 
 ci-bench:
 	timeout 5400 signoff run signoff/sfa.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
