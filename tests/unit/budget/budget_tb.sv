@@ -106,6 +106,7 @@ module budget_tb
   int          sub_count;
   int          expected_count;
   int          counts [4];
+  int          expected_prefixes;
 
   function automatic string next_line(int fd);
     string line;
@@ -156,6 +157,20 @@ module budget_tb
       end
       void'($sscanf(line, "%h %h %h %h", sub_settings[k][0], sub_settings[k][1], sub_settings[k][2],
                     sub_settings[k][3]));
+    end
+    $fclose(fd);
+
+    // the model's prefix searches, from its notes
+    fd = $fopen({folder, "/truth.txt"}, "r");
+    if (fd == 0) begin
+      $fatal(1, "no truth.txt in %s", folder);
+    end
+    expected_prefixes = 0;
+    while ($fgets(line, fd) != 0) begin
+      int searches;
+      if ($sscanf(line, "prefix searches %d", searches) == 1) begin
+        expected_prefixes += searches;
+      end
     end
     $fclose(fd);
 
@@ -333,6 +348,9 @@ module budget_tb
       end
     end
     $display("%0d prefix searches, %0d above their cost", prefix_count, over_cost);
+    if (prefix_count != expected_prefixes) begin
+      fail($sformatf("%0d prefix searches, the model makes %0d", prefix_count, expected_prefixes));
+    end
 
     if (errors == 0) begin
       $display("BUDGET PASS");
