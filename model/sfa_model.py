@@ -385,13 +385,21 @@ def block_energy(grid_i, grid_q, symbol):
     return element_energy(grid_i, grid_q, symbol).reshape(BLOCKS, 12).sum(axis=1)
 
 
-def level_step(energy, element, b):
+def block_roughness(element):
+    # sum of |e(n+1) - e(n)| over the eleven neighbouring pairs inside each block
+    e = element.reshape(BLOCKS, 12).astype(np.int64)
+    return np.abs(np.diff(e, axis=1)).sum(axis=1)
+
+
+def level_step(energy, element, roughness, b):
     # block energies apart by more than a factor of 2, and the elements either
-    # side of the boundary apart by more than half the mean element energy
+    # side of the boundary apart by more than half the mean element energy and
+    # by more than five times the mean neighbour difference inside both blocks
     hi = max(energy[b], energy[b - 1])
     lo = min(energy[b], energy[b - 1])
     jump = abs(int(element[12 * b]) - int(element[12 * b - 1]))
-    return hi > 2 * lo and 48 * jump > energy[b] + energy[b - 1]
+    return (hi > 2 * lo and 48 * jump > energy[b] + energy[b - 1]
+            and 22 * jump > 5 * (int(roughness[b]) + int(roughness[b - 1])))
 
 
 def cut_sizes(n):
@@ -409,6 +417,7 @@ TWO_SLOT, SLOT0_ONLY, SLOT1_ONLY = 0, 1, 2
 def detect(grid_i, grid_q, settings):
     energy = [block_energy(grid_i, grid_q, s) for s in PILOT_SYMBOLS]
     element = [element_energy(grid_i, grid_q, s) for s in PILOT_SYMBOLS]
+    roughness = [block_roughness(e) for e in element]
     p = settings.pucch_blocks
     on = [[energy[s][b] > settings.det and p <= b < BLOCKS - p for b in range(BLOCKS)] for s in range(2)]
     kind = []
@@ -435,7 +444,7 @@ def detect(grid_i, grid_q, settings):
         for c in range(b + 1, end + 2):
             step = c > end
             if not step:
-                step = any(level_step(energy[s], element[s], c) for s in slots)
+                step = any(level_step(energy[s], element[s], roughness[s], c) for s in slots)
             if step:
                 runs.append((segment, c - segment, kind[b]))
                 segment = c

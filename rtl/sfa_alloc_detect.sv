@@ -114,40 +114,52 @@ module sfa_alloc_detect
   assign chunk_valid = word_arrives || chunk_phase != 2'd0;
   assign chunk_last = chunk_phase == 2'd2;
 
-  // squares of the eight components of a chunk
-  logic [18:0] square [8];
-  logic        square_valid;
-  logic        square_first;
-  logic        square_last;
+  // element energies of a chunk
+  logic [19:0] element_energy [4];
+  logic        element_valid;
+  logic        element_first;
+  logic        element_last;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      square[i] <= 19'($signed(chunk[10*i +: 10]) * $signed(chunk[10*i +: 10]));
+    for (int i = 0; i < 4; i++) begin
+      element_energy[i] <= 20'($signed(chunk[20*i +: 10]) * $signed(chunk[20*i +: 10]))
+          + 20'($signed(chunk[20*i+10 +: 10]) * $signed(chunk[20*i+10 +: 10]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      square_valid <= 1'b0;
-      square_first <= 1'b0;
-      square_last <= 1'b0;
+      element_valid <= 1'b0;
+      element_first <= 1'b0;
+      element_last <= 1'b0;
     end else begin
-      square_valid <= chunk_valid && !start;
-      square_first <= word_arrives;
-      square_last <= chunk_last;
+      element_valid <= chunk_valid && !start;
+      element_first <= word_arrives;
+      element_last <= chunk_last;
     end
   end
 
-  // energies of the block's first and last elements, either side of a boundary
+  // slot of the word in the element stage
+  logic word_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      word_slot <= 1'b0;
+    end else if (element_valid && element_last) begin
+      word_slot <= !word_slot;
+    end
+  end
+
+  // first element of the block, last element of the latest chunk
   logic [19:0] first_element;
   logic [19:0] last_element;
 
   always_ff @(posedge clk) begin
-    if (square_valid && square_first) begin
-      first_element <= 20'(square[0]) + 20'(square[1]);
+    if (element_valid && element_first) begin
+      first_element <= element_energy[0];
     end
-    if (square_valid && square_last) begin
-      last_element <= 20'(square[6]) + 20'(square[7]);
+    if (element_valid) begin
+      last_element <= element_energy[3];
     end
   end
 
@@ -158,14 +170,14 @@ module sfa_alloc_detect
 
   always_comb begin
     chunk_sum = '0;
-    for (int i = 0; i < 8; i++) begin
-      chunk_sum = chunk_sum + 22'(square[i]);
+    for (int i = 0; i < 4; i++) begin
+      chunk_sum = chunk_sum + 22'(element_energy[i]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (square_valid) begin
-      energy <= (square_first ? 23'd0 : energy) + 23'(chunk_sum);
+    if (element_valid) begin
+      energy <= (element_first ? 23'd0 : energy) + 23'(chunk_sum);
     end
   end
 
@@ -173,7 +185,36 @@ module sfa_alloc_detect
     if (!rst_n) begin
       energy_valid <= 1'b0;
     end else begin
-      energy_valid <= square_valid && square_last && !start;
+      energy_valid <= element_valid && element_last && !start;
+    end
+  end
+
+  // neighbour differences inside the block, own and with the previous block
+  // of the same slot
+  logic [19:0] neighbour_difference [4];
+  logic [21:0] chunk_roughness;
+  logic [22:0] roughness;
+  logic [23:0] roughness_pair;
+  logic [22:0] previous_roughness [2];
+
+  always_comb begin
+    neighbour_difference[0] = element_first ? 20'd0 : element_energy[0] > last_element
+        ? element_energy[0] - last_element : last_element - element_energy[0];
+    for (int i = 1; i < 4; i++) begin
+      neighbour_difference[i] = element_energy[i] > element_energy[i-1]
+          ? element_energy[i] - element_energy[i-1] : element_energy[i-1] - element_energy[i];
+    end
+    chunk_roughness = '0;
+    for (int i = 0; i < 4; i++) begin
+      chunk_roughness = chunk_roughness + 22'(neighbour_difference[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (element_valid) begin
+      roughness <= (element_first ? 23'd0 : roughness) + 23'(chunk_roughness);
+      roughness_pair <= (element_first ? {1'b0, previous_roughness[word_slot]} : roughness_pair)
+          + 24'(chunk_roughness);
     end
   end
 
@@ -184,11 +225,14 @@ module sfa_alloc_detect
   logic [19:0] previous_last [2];
   logic [19:0] edge_difference;
   logic [25:0] edge_scaled;
+  logic [25:0] jump_scaled;
   logic [23:0] energy_pair;
+  logic [27:0] roughness_scaled;
   logic        in_band;
   logic        block_on;
   logic        ratio_step;
   logic        edge_step;
+  logic        roughness_step;
   logic        level_step;
   logic        slot0_on;
   logic        slot0_step;
@@ -204,17 +248,24 @@ module sfa_alloc_detect
       || {1'b0, previous_energy[result_slot]} > {energy, 1'b0};
 
   // A pilot has constant modulus, so inside one allocation the elements either
-  // side of a boundary differ only by the channel's slope. The jump is scaled
-  // while the block's last chunk is summed, a cycle ahead of the energy.
+  // side of a boundary differ only by the channel's slope and the noise. The
+  // jump must clear half the mean element energy and five times the mean
+  // neighbour difference of the two blocks. Both are scaled while the block's
+  // last chunk is summed, a cycle ahead of the energy.
   assign edge_difference = first_element > previous_last[result_slot]
       ? first_element - previous_last[result_slot] : previous_last[result_slot] - first_element;
   assign energy_pair = {1'b0, energy} + {1'b0, previous_energy[result_slot]};
   assign edge_step = edge_scaled > {2'b00, energy_pair};
-  assign level_step = result_block != 7'd0 && ratio_step && edge_step;
+
+  // 66 j > 15 p is 22 j > 5 p times three, so each side takes one adder
+  assign roughness_scaled = {roughness_pair, 4'd0} - {4'd0, roughness_pair};
+  assign roughness_step = {2'b00, jump_scaled} > roughness_scaled;
+  assign level_step = result_block != 7'd0 && ratio_step && edge_step && roughness_step;
 
   always_ff @(posedge clk) begin
-    if (square_valid && square_last) begin
+    if (element_valid && element_last) begin
       edge_scaled <= {1'b0, edge_difference, 5'd0} + {2'b00, edge_difference, 4'd0};
+      jump_scaled <= {edge_difference, 6'd0} + {5'd0, edge_difference, 1'b0};
     end
   end
 
@@ -242,6 +293,7 @@ module sfa_alloc_detect
     if (energy_valid) begin
       previous_energy[result_slot] <= energy;
       previous_last[result_slot] <= last_element;
+      previous_roughness[result_slot] <= roughness;
       if (!result_slot) begin
         slot0_on <= block_on;
         slot0_step <= level_step;
