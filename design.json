@@ -79,7 +79,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sizes +subframes=9,12",
-      "+test=adjacent +subframes=0,3:8",
+      "+test=adjacent +subframes=0,3:9",
       "+test=freq_offset",
       "+test=hopping",
       "+test=classify",

@@ -320,6 +320,45 @@ def neighbours(rng):
                      note="25 blocks on the three-tap channel at 60 dB", rng=rng)]
 
 
+def ripple_cuts(gi, gq, user):
+    # boundaries inside the user where the block ratio and the boundary jump
+    # alone would start a segment
+    element = [model.element_energy(gi, gq, symbol) for symbol in model.PILOT_SYMBOLS]
+    energy = [e.reshape(model.BLOCKS, 12).sum(axis=1) for e in element]
+    cuts = 0
+    for b in range(user.starts[0] + 1, user.starts[0] + user.blocks):
+        jumps = [abs(int(e[12 * b]) - int(e[12 * b - 1])) for e in element]
+        if any(max(E[b - 1:b + 1]) > 2 * min(E[b - 1:b + 1]) and 48 * jump > E[b] + E[b - 1]
+               for E, jump in zip(energy, jumps)):
+            cuts += 1
+    return cuts
+
+
+def noisy_selective(rng, check_records=True):
+    # The users and the noise are drawn again until every block is on in both
+    # slots, the detector keeps each user whole where the block ratio and the
+    # boundary jump alone would cut it, and the records match the users.
+    settings = model.Settings(CTRL_ENABLE, 0x1000, SHARE_THRESHOLD, 0)
+    while True:
+        seed = int(rng.integers(1 << 32))
+        users = []
+        for blocks, start in ((25, 17), (6, 60)):
+            user = random_user(rng, blocks, start, order=0, level=(60.0, 130.0), hopping=True, snr_db=20.0,
+                               confirmed=False)
+            users.append(replace(user, taps=tuple(float(v) for v in rng.uniform(0, 2 * math.pi, len(TAP_DELAYS)))))
+        gi, gq, _ = build_grid(users, np.random.default_rng(seed))
+        runs, _ = model.detect(gi, gq, settings)
+        cuts = [ripple_cuts(gi, gq, user) for user in users]
+        if runs != [(user.starts[0], user.blocks, model.TWO_SLOT) for user in users] or not all(cuts):
+            continue
+        note = ("25 and 6 blocks on the three-tap channel at 20 dB, which the block ratio and the boundary "
+                "jump alone cut at %d and %d boundaries" % tuple(cuts))
+        sub = Subframe(users, settings, note=note, rng=np.random.default_rng(seed))
+        if check_records and compare(truth_entries(sub), model.SubframeProcessor(settings).process(gi, gq)):
+            continue
+        return sub
+
+
 def case_workload(rng):
     one = alternate(rng, [1] * 100)
     mix = alternate(rng, [25, 20, 15, 16, 24])
@@ -360,7 +399,8 @@ def case_adjacent(rng):
             Subframe(below_threshold(more), make_settings(budget=0, share=0xFF),
                      note="shares below SHARE_THRESHOLD with no split budget, and the last hypotheses"),
             Subframe(slicer_edge(more), settings, note="256-QAM symbols on the outermost Q thresholds"),
-            *neighbours(np.random.default_rng(CASES["adjacent"][0] + 2000))]
+            *neighbours(np.random.default_rng(CASES["adjacent"][0] + 2000)),
+            noisy_selective(np.random.default_rng(CASES["adjacent"][0] + 3000))]
 
 
 def unmatched(rng):

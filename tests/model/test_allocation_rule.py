@@ -36,8 +36,11 @@ EQUAL_RMS = 110.0
 NO_NOISE_DB = 120.0
 
 # one user a subframe on the three-tap channel
-SELECTIVE_USERS = {(6, 60): 1000, (25, 60): 600, (6, 40): 500, (6, 30): 500}
+SELECTIVE_USERS = {(6, 60): 1000, (25, 60): 600, (6, 40): 500, (6, 30): 500,
+                   (6, 25): 500, (25, 25): 600, (6, 20): 500, (25, 20): 600, (6, 15): 500, (25, 15): 600}
 SELECTIVE_REQUIRED = {(6, 60): 0.95, (25, 60): 0.95}
+# kept whole: the detector gives the user one run of its own
+SELECTIVE_WHOLE = {(6, 20): 0.95, (25, 20): 0.95}
 SELECTIVE_RMS = (60.0, 130.0)
 SWEEP_SIZES = [k for k in model.VALID_BLOCKS if k <= 25]
 SWEEP_USERS = 200
@@ -48,6 +51,10 @@ CHUNK = 50
 # alternating levels, filling the subframe
 LEVEL_USERS = {1: 100, 6: 16, 25: 4}
 LEVEL_SUBFRAMES = 20
+
+# alternating levels at one ratio, 6-block users
+APART_RATIOS = (15, 20, 25)
+APART_SUBFRAMES = 20
 
 # one flat-channel user a subframe at a low ratio
 STEP_RATIOS = (10, 15, 20)
@@ -94,6 +101,7 @@ def process(users, settings, rng):
 
     # block ratio and full level step where one user meets the next
     element = [model.element_energy(grid_i, grid_q, symbol) for symbol in model.PILOT_SYMBOLS]
+    roughness = [model.block_roughness(x) for x in element]
     boundaries = []
     for left, right in zip(users, users[1:]):
         b = right.starts[0]
@@ -101,9 +109,12 @@ def process(users, settings, rng):
             ratio = max(max(e[b - 1:b + 1]) / max(min(e[b - 1:b + 1]), 1) for e in processor.energy)
             jump = max(48 * abs(int(x[12 * b]) - int(x[12 * b - 1])) / max(e[b] + e[b - 1], 1)
                        for e, x in zip(processor.energy, element))
+            clear = max(22 * abs(int(x[12 * b]) - int(x[12 * b - 1])) / max(int(r[b] + r[b - 1]), 1)
+                        for x, r in zip(element, roughness))
             boundaries.append((any(max(e[b - 1:b + 1]) > 2 * min(e[b - 1:b + 1]) for e in processor.energy),
-                               any(model.level_step(e, x, b) for e, x in zip(processor.energy, element)),
-                               ratio, jump))
+                               any(model.level_step(e, x, r, b)
+                                   for e, x, r in zip(processor.energy, element, roughness)),
+                               ratio, jump, clear))
 
     return dict(records=len(records), users=[outcome(u, records, processor) for u in users], boundaries=boundaries,
                 prefix_searches=processor.prefix_searches, budget_spent=processor.budget_stopped,
@@ -132,13 +143,21 @@ def levels(rng, blocks, taps):
     return process(users, WORKLOAD, rng)
 
 
+def apart(rng, snr_db, taps):
+    users = gen_cases.alternate(rng, [6] * 16, snr_db=float(snr_db))
+    if taps:
+        users = [three_tap(rng, u, snr_db) for u in users]
+    return process(users, WORKLOAD, rng)
+
+
 def step(rng, snr_db):
     first = int(rng.integers(0, model.BLOCKS - STEP_BLOCKS + 1))
     user = gen_cases.random_user(rng, STEP_BLOCKS, first, level=SELECTIVE_RMS, snr_db=float(snr_db))
     return process([user], WORKLOAD, rng)
 
 
-PARTS = {"equal": equal_level, "selective": selective, "levels": levels, "steps": step, "sweep": selective}
+PARTS = {"equal": equal_level, "selective": selective, "levels": levels, "steps": step, "sweep": selective,
+         "apart": apart}
 
 
 def run_job(job):
@@ -159,6 +178,9 @@ def jobs():
             work += [("levels", (blocks, taps), chunk, 1) for chunk in range(LEVEL_SUBFRAMES)]
     for snr_db in STEP_RATIOS:
         work += [("steps", (snr_db,), chunk, CHUNK) for chunk in range(STEP_USERS // CHUNK)]
+    for snr_db in APART_RATIOS:
+        for taps in (0, 1):
+            work += [("apart", (snr_db, taps), chunk, 1) for chunk in range(APART_SUBFRAMES)]
     return work
 
 
@@ -266,10 +288,16 @@ def test_three_tap_end_to_end(trials):
             sum(s["prefix_searches"] for s in spent), percent(sum(s["budget_spent"] for s in spent), len(spent))))
         lines += ["    confirmed record of a faded user %s: %s" % (u["truth"], u["fields"])
                   for u in faded if u["confirmed"]]
+        kept = sum(u["own_run"] for u in whole)
+        lines.append("  without a faded block: kept whole by the detector %s" % percent(kept, len(whole)))
         required = SELECTIVE_REQUIRED.get((blocks, snr_db))
         if required is not None and decided < required * len(whole):
             short.append((blocks, snr_db, decided, len(whole)))
             lines += listed(["  miss %s: %s" % (u["truth"], u["fields"]) for u in whole if not u["decided"]])
+        required = SELECTIVE_WHOLE.get((blocks, snr_db))
+        if required is not None and kept < required * len(whole):
+            short.append((blocks, snr_db, kept, len(whole)))
+            lines += listed(["  cut %s: %s" % (u["truth"], u["fields"]) for u in whole if not u["own_run"]])
     report("three_tap.txt", lines)
     assert sorted(trials["selective"]) == sorted(SELECTIVE_USERS)
     assert short == []
@@ -327,12 +355,13 @@ def test_levels_apart(trials):
             misses += [u for u in users if not u["separated"]]
         between = [b for s in subframes for b in s["boundaries"]]
         steps.append("%d blocks, %s: %d boundaries, block ratio above 2 at %s, level step at %s; "
-                     "least block ratio %.2f, least jump 48 |de| / (E(b) + E(b-1)) %.2f; "
+                     "least block ratio %.2f, least jump 48 |de| / (E(b) + E(b-1)) %.2f, "
+                     "least jump 22 |de| / (R(b) + R(b-1)) %.2f; "
                      "prefix searches %d, split budget used up in %d subframes" % (
                          blocks, "three-tap" if taps else "flat", len(between),
                          percent(sum(b[0] for b in between), len(between)),
                          percent(sum(b[1] for b in between), len(between)),
-                         min(b[2] for b in between), min(b[3] for b in between),
+                         min(b[2] for b in between), min(b[3] for b in between), min(b[4] for b in between),
                          sum(s["prefix_searches"] for s in subframes), sum(s["budget_spent"] for s in subframes)))
     lines.append("own record: one record with the user's start and size; confirmed: and confirmed with the "
                  "right groups and shifts; right mod: and the right modulation")
@@ -360,3 +389,17 @@ def test_level_steps_low_ratio(trials):
     lines.append("run time with %d processes %.0f s" % (PROCESSES, trials["seconds"]))
     report("level_steps.txt", lines)
     assert sorted(trials["steps"]) == [(snr_db,) for snr_db in STEP_RATIOS]
+
+
+def test_levels_apart_low_ratio(trials):
+    lines = ["alternating levels (%.0f to %.0f and %.0f to %.0f rms), 16 users of 6 blocks a subframe, "
+             "%d subframes a point, DET_THRESHOLD 0x%X, seed %d" % (
+                 gen_cases.HIGH + gen_cases.LOW + (APART_SUBFRAMES, WORKLOAD.det_threshold, SEED)),
+             "%4s %-9s %10s %16s %14s" % ("dB", "channel", "boundaries", "block ratio > 2", "level step")]
+    for (snr_db, taps), subframes in sorted(trials["apart"].items()):
+        between = [b for s in subframes for b in s["boundaries"]]
+        lines.append("%4d %-9s %10d %16s %14s" % (
+            snr_db, "three-tap" if taps else "flat", len(between), percent(sum(b[0] for b in between), len(between)),
+            percent(sum(b[1] for b in between), len(between))))
+    report("levels_apart.txt", lines)
+    assert sorted(trials["apart"]) == sorted((r, t) for r in APART_RATIOS for t in (0, 1))

@@ -114,15 +114,25 @@ module detect_tb;
 
   initial begin
     string folder;
+    string name;
+    int    list;
+    int    count = 0;
     if (!$value$plusargs("cases=%s", folder)) begin
       $fatal(1, "+cases=FOLDER missing");
     end
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
-    run_case({folder, "/edge"}, 1);
-    run_case({folder, "/full"}, 2);
-    for (int k = 0; k < 6; k++) begin
-      run_case($sformatf("%s/random%0d", folder, k), 3 + k);
+    list = $fopen({folder, "/cases.txt"}, "r");
+    if (list == 0) begin
+      $fatal(1, "no case list in %s", folder);
+    end
+    while ($fscanf(list, "%s", name) == 1) begin
+      run_case({folder, "/", name}, 1 + count);
+      count++;
+    end
+    $fclose(list);
+    if (count == 0) begin
+      $fatal(1, "empty case list");
     end
     // a new start in the middle of a scan restarts it
     load_case({folder, "/random0"});

@@ -5,47 +5,31 @@ import random
 import sys
 from pathlib import Path
 
-SIZES = [1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36,
-         40, 45, 48, 50, 54, 60, 64, 72, 75, 80, 81, 90, 96, 100]
-PILOT_SYMBOLS = (3, 10)
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
+import gen_cases as stimulus  # noqa: E402
+import sfa_model as model  # noqa: E402
+
+PILOT_SYMBOLS = model.PILOT_SYMBOLS
 
 
-def block_energy(elements):
-    return sum(i * i + q * q for i, q in elements)
-
-
-def expected_runs(energy, threshold, pucch):
-    on = [[energy[s][b] > threshold and pucch <= b < 100 - pucch for b in range(100)]
-          for s in range(2)]
-
-    def block_class(b):
-        return (on[0][b], on[1][b])
-
-    def level_step(s, b):
-        high = max(energy[s][b], energy[s][b - 1])
-        low = min(energy[s][b], energy[s][b - 1])
-        return high > 2 * low
-
-    runs = []
-    b = 0
-    while b < 100:
-        cls = block_class(b)
-        if cls == (False, False):
-            b += 1
-            continue
-        first = b
-        b += 1
-        while b < 100 and block_class(b) == cls \
-                and not any(cls[s] and level_step(s, b) for s in range(2)):
-            b += 1
-        left = b - first
-        code = {(True, True): 0, (True, False): 1, (False, True): 2}[cls]
-        while left:
-            piece = max(m for m in SIZES if m <= left)
-            runs.append((first, piece, code))
-            first += piece
-            left -= piece
+def expected_runs(blocks, threshold, pucch):
+    grid_i = np.zeros((model.SYMBOLS, model.SUBCARRIERS), dtype=np.int64)
+    grid_q = np.zeros((model.SYMBOLS, model.SUBCARRIERS), dtype=np.int64)
+    for s, symbol in enumerate(PILOT_SYMBOLS):
+        for b in range(100):
+            for p, (i, q) in enumerate(blocks[s][b]):
+                grid_i[symbol, 12 * b + p] = i
+                grid_q[symbol, 12 * b + p] = q
+    settings = model.Settings(ctrl=pucch << 8, det_threshold=threshold)
+    runs, _ = model.detect(grid_i, grid_q, settings)
     return runs
+
+
+def grid_blocks(grid_i, grid_q):
+    return [[[(int(grid_i[symbol, 12 * b + p]), int(grid_q[symbol, 12 * b + p])) for p in range(12)]
+             for b in range(100)] for symbol in PILOT_SYMBOLS]
 
 
 def flat_block(amplitude, rng, spread=0):
@@ -100,6 +84,27 @@ def full_band(rng):
     return blocks, 65536, 0
 
 
+def three_tap_case(seed):
+    sub = stimulus.noisy_selective(np.random.default_rng(seed), check_records=False)
+    grid_i, grid_q, _ = stimulus.build_grid(sub.users, sub.rng)
+    return grid_blocks(grid_i, grid_q), sub.settings.det, 0
+
+
+def levels_case(seed, sizes, snr_db=None):
+    # alternating levels, every boundary a level step
+    rng = np.random.default_rng(seed)
+    while True:
+        extra = {} if snr_db is None else {"snr_db": snr_db}
+        users = stimulus.alternate(rng, sizes, **extra)
+        grid_i, grid_q, _ = stimulus.build_grid(users, rng)
+        blocks = grid_blocks(grid_i, grid_q)
+        runs = expected_runs(blocks, stimulus.DET_THRESHOLD, 0)
+        if [run[:2] for run in runs] == [(user.starts[0], user.blocks) for user in users]:
+            return blocks, stimulus.DET_THRESHOLD, 0
+        if snr_db is None:
+            raise ValueError("a boundary at the workload's levels is not found")
+
+
 def write_case(folder, name, blocks, threshold, pucch):
     words = ["0" * 60] * 1400
     for s, symbol in enumerate(PILOT_SYMBOLS):
@@ -109,8 +114,7 @@ def write_case(folder, name, blocks, threshold, pucch):
                 value |= (i & 0x3FF) << (20 * p)
                 value |= (q & 0x3FF) << (20 * p + 10)
             words[symbol * 100 + b] = f"{value:060x}"
-    energy = [[block_energy(blocks[s][b]) for b in range(100)] for s in range(2)]
-    runs = expected_runs(energy, threshold, pucch)
+    runs = expected_runs(blocks, threshold, pucch)
     (folder / f"{name}.mem").write_text("\n".join(words) + "\n")
     lines = [f"{threshold:x} {pucch:x} {len(runs):x}"]
     lines += [f"{first:x} {size:x} {code:x}" for first, size, code in runs]
@@ -124,9 +128,14 @@ def main():
     rng = random.Random(2417)
     cases = [("edge", edge_case(rng)), ("full", full_band(rng))]
     cases += [(f"random{k}", random_case(rng)) for k in range(6)]
+    cases += [("three_tap", three_tap_case(29)),
+              ("workload_levels", levels_case(30, [1] * 100)),
+              ("workload_sizes", levels_case(31, [25, 20, 15, 16, 24])),
+              ("levels_20db", levels_case(32, [6] * 16, snr_db=20.0))]
     for name, (blocks, threshold, pucch) in cases:
         count = write_case(folder, name, blocks, threshold, pucch)
         print(f"{name}: {count} runs")
+    (folder / "cases.txt").write_text("\n".join(name for name, _ in cases) + "\n")
 
 
 if __name__ == "__main__":
