@@ -243,7 +243,7 @@ when no synchronizer resolves late).
      - RW
      - APB
      - 0x0000_0100
-     - 15:0 prefix-search cycles a subframe, in units of 1,024
+     - 15:0 split budget a subframe, in units of 1,024 cycles, charged the listed cost of each prefix search (specification, Confirmation and the split search)
    * - 0x014
      - ``STATUS``
      - RO, bit 3 W1C in the metal revision

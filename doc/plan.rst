@@ -293,32 +293,76 @@ and ``P <= b < 100 - P``, where ``P`` is ``CTRL.PUCCH_BLOCKS``.
 A block is two-slot when it is on in both slots, and single-slot (slot 0 only
 or slot 1 only) when it is on in one.  A class run is a maximal sequence of
 consecutive blocks of the same class.  A class run is cut at level steps.  With
-``e_s(b, n) = I^2 + Q^2`` of element ``n`` of block ``b``, a new segment begins
-at block ``b`` when, for a slot that the class uses, both of the following
-hold:
+``e_s(b, n) = I^2 + Q^2`` of element ``n`` of block ``b``, the boundary jump
+``J_s(b) = |e_s(b, 0) - e_s(b-1, 11)|`` and the roughness
+``R_s(b) = sum over n = 0 .. 10 of |e_s(b, n+1) - e_s(b, n)|``, a new segment
+begins at block ``b`` when, for a slot that the class uses, all three of the
+following hold:
 
 * ``max(E_s(b), E_s(b-1)) > 2 min(E_s(b), E_s(b-1))``
-* ``48 |e_s(b, 0) - e_s(b-1, 11)| > E_s(b) + E_s(b-1)``
+* ``48 J_s(b) > E_s(b) + E_s(b-1)``
+* ``22 J_s(b) > 5 (R_s(b) + R_s(b-1))``
 
 The second condition asks for a jump at the boundary itself of more than half
-the mean element energy of the two blocks.  A reference signal has constant
-modulus, so inside one allocation the two elements either side of a boundary
-differ only by the channel's slope over one subcarrier, while the energy of
-whole blocks can differ by far more than a factor of 2 where a
-frequency-selective channel fades.  Each segment is one run, whatever its
-length, and the runs are handled in increasing order of their first block.
+the mean element energy of the two blocks, and the third for a jump of more
+than five times the mean difference between neighbouring elements inside
+them.  A reference signal has constant modulus, so inside one allocation the
+two elements either side of a boundary differ only by the channel's slope
+over one subcarrier and by the noise, while the energy of whole blocks can
+differ by far more than a factor of 2 where a frequency-selective channel
+fades.  Where the channel fades, the noise on those two elements alone can
+meet the second condition, but it moves the other neighbouring elements of
+the two blocks as much, and the third condition then fails.  Each segment is
+one run, whatever its length, and the runs are handled in increasing order
+of their first block.
 
 Users at the workload's levels (110 to 130 rms beside 60 to 68 rms, flat
-channel, 27 to 40 dB) show a block ratio of at least 2.63 and a boundary jump
-of at least 1.75 times ``E_s(b) + E_s(b-1)`` where they meet, so each comes
-out as its own run.  Inside one user on a flat channel no step is found at 10
-dB or more.  On the three-tap channel of the Classification section the
-block ratio exceeds 2 at most boundaries inside a user, and the jump
-condition keeps the user whole.  There the jump is also smaller where two
-users 6 dB apart meet, and only about 60% of such boundaries are found
-(``tests/model/test_allocation_rule.py``, seed 1).  Where none is found the
-two users form one run, which the split search can separate only where the
-weaker user's part takes the prefix's share below ``SHARE_THRESHOLD``.
+channel, 27 to 40 dB) show a block ratio of at least 2.63, a boundary jump of
+at least 1.75 times ``E_s(b) + E_s(b-1)`` and of at least 13.7 times the mean
+neighbour difference where they meet, so each comes out as its own run.
+Inside one user on a flat channel no step is found at 10 dB or more.
+
+At lower ratios the third condition trades the users kept whole on the
+three-tap channel of the Classification section against the boundaries found
+between users at those two levels, which lie about 6 dB apart.  The model
+test of the allocation rules (``tests/model/test_allocation_rule.py``, seed 1)
+gives the following.  A user is kept whole when the detector gives it one run
+of its own, counted over the users with every block above ``DET_THRESHOLD``
+(0x4000, one user a subframe at 60 to 130 rms, 500 users of 6 blocks and
+600 of 25 blocks a point).  Boundaries are counted between alternating users
+of 6 blocks at the workload's levels (``DET_THRESHOLD`` 0x2000, 300
+boundaries a point).  The test requires 95% of users of 6 and of 25 blocks
+to be kept whole at 20 dB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ratio (dB)
+     - 6 blocks kept whole
+     - 25 blocks kept whole
+     - boundaries found, flat
+     - boundaries found, three-tap
+   * - 15
+     - 99.1%
+     - 96.8%
+     - 47.3%
+     - 39.7%
+   * - 20
+     - 99.4%
+     - 96.1%
+     - 96.0%
+     - 53.3%
+   * - 25
+     - 100%
+     - 97.8%
+     - 100%
+     - 58.0%
+
+At 60 dB the three-tap channel keeps every user of 6 and 25 blocks whole, and
+70% of the boundaries between one-block users and 60% between users of 6
+blocks at the workload's levels are found there.  Where no boundary is found
+the two users form one run, which the split search can separate only where
+the weaker user's part takes the prefix's share below ``SHARE_THRESHOLD``.
 
 A block whose energy is not above ``DET_THRESHOLD`` in a slot is off there,
 so it ends its class run and has no record.  An allocation with such a block
@@ -401,19 +445,107 @@ time, until no block is left:
        k0 = the largest valid size not above n
        R = search(b, k0)
        if R is confirmed: report(b, k0, R); b = b + k0; n = n - k0; continue
-       for each valid size k < k0, largest first, while the budget lasts:
+       for each valid size k < k0, largest first, while cost(k) fits the budget left:
          Rk = search(b, k)
          if Rk is confirmed: report(b, k, Rk); b = b + k; n = n - k; continue with while
        report(b, k0, R) with the unconfirmed flag; b = b + k0; n = n - k0
 
-The split budget is ``SPLIT_BUDGET * 1024`` cycles a subframe, counted over
-every ``clk`` cycle from the setup of a prefix search to the end of its last
-peak search, both slots included.  A prefix search is not started once it is
-spent, and one under way runs to its end.  A single-slot run is searched in
-its own slot only, in pieces of the largest valid size from its left edge
-(7 blocks become 6 + 1).  Its pieces are never split and report the
+The split budget is counted in units of 1,024 ``clk`` cycles.  At take the
+budget left is loaded with ``SPLIT_BUDGET``.  Before each prefix search of
+``k`` blocks, its listed cost ``cost(k)`` (table below) is compared with the
+budget left.  If the cost fits, it is subtracted and the search starts.  If
+it does not fit, the split search of the run ends there and the full-length
+result is reported with the unconfirmed flag, as when no prefix is confirmed.
+Smaller prefixes are not tried after one that does not fit.  The budget left
+carries over to the later runs of the same subframe.  A single-slot run is
+searched in its own slot only, in pieces of the largest valid size from its
+left edge (7 blocks become 6 + 1).  Its pieces are never split and report the
 unconfirmed flag when their share is below the threshold.  Every record of a
 two-slot run is equalized and classified, confirmed or not.
+
+``cost(k)`` bounds the cycles from the setup of a search of ``k`` blocks to
+the end of its last peak search, both slots included, at ``LANES = 1``, in
+normal and in joint mode.  It is the longer of the two modes' measured
+search, rounded up to whole units, plus one unit.  The search time does not
+depend on the data or on the first block, and a search at two or three lanes
+is shorter than at one lane at every size.  The extra unit also covers the
+cycle that decides on the prefix and the cycle that checks its result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - ``cost(k)``
+     - ``k``
+     - ``cost(k)``
+     - ``k``
+     - ``cost(k)``
+   * - 1
+     - 4
+     - 16
+     - 46
+     - 48
+     - 146
+   * - 2
+     - 6
+     - 18
+     - 62
+     - 50
+     - 155
+   * - 3
+     - 7
+     - 20
+     - 57
+     - 54
+     - 193
+   * - 4
+     - 8
+     - 24
+     - 80
+     - 60
+     - 180
+   * - 5
+     - 9
+     - 25
+     - 69
+     - 64
+     - 187
+   * - 6
+     - 22
+     - 27
+     - 87
+     - 72
+     - 415
+   * - 8
+     - 27
+     - 30
+     - 98
+     - 75
+     - 359
+   * - 9
+     - 29
+     - 32
+     - 102
+     - 80
+     - 378
+   * - 10
+     - 32
+     - 36
+     - 113
+     - 81
+     - 456
+   * - 12
+     - 37
+     - 40
+     - 127
+     - 90
+     - 510
+   * - 15
+     - 44
+     - 45
+     - 139
+     - 96
+     - 539
 
 The base sequences of one group nest across lengths: for ``M >= 36`` the root
 ``q`` is close to ``N_ZC (u + 1) / 31``, so the first samples of every length
@@ -434,11 +566,12 @@ channels at 25 dB or more, where a single user's share is 254 or 255.  A
 lower threshold trades the split of equal-level neighbours for tolerance of
 delay spread.
 
-The split budget bounds the cost.  A prefix search costs as much as a search of
-that length, so four equal-level users of 24 blocks take about 4.7 million
-cycles to separate at ``LANES = 2``, far beyond the default budget; such runs are
-reported unconfirmed once the budget is spent.  A budget of 0 allows no prefix
-search.
+Prefix searches therefore take at most ``SPLIT_BUDGET * 1024`` cycles in a
+subframe, whatever their sizes.  Separating long equal-level users costs far
+more than the reset budget.  Four users of 24 blocks need 6,285 units, the
+first of them 3,794.  At the reset budget (256 units), no prefix of 72
+blocks or more can start, so such runs are reported unconfirmed.  A budget
+of 0 allows no prefix search.
 
 In joint mode, single-slot runs are searched in their own slot with metrics
 written afresh, as in the normal mode, and their records carry ``JOINT = 0``.
@@ -1129,8 +1262,8 @@ working banks, so the load of one pass runs during the transform and drain of
 the one before it.  Larger passes run one at a time.
 
 ``LAST_CYCLES`` counts the cycles from taking a subframe to freeing it.  The
-cycle measurement of runs/019 gives the following at one lane, with the first
-allocation at block 0.  Allocations are two-slot and confirmed unless the
+split budget testbench (``make -C tests/unit/budget figures``, runs/021) gives
+the following at one lane, with the first allocation at block 0.  Allocations are two-slot and confirmed unless the
 table says otherwise.
 
 .. list-table::
@@ -1157,7 +1290,7 @@ table says otherwise.
    * - a 96-block and four one-block allocations
      - 718,464
    * - one 100-block allocation that no sequence matches, split budget at its reset value
-     - 1,171,397
+     - 621,096
 
 The detector walks the blocks before the first run while processing waits
 for it, so each block before the first allocation adds one cycle.  A further
@@ -1171,12 +1304,14 @@ cycles that a subframe allows.  The bench's workload figure, 848,152 cycles,
 is the span from the last beat of the workload's second subframe to its last
 record, and includes the wait behind the first subframe.
 
-Split searches come on top of these figures.  A prefix search that starts
-before the split budget is spent runs to its end, so they can take more than
-the budget.  The unmatched 100-block allocation in the table spends the reset
-budget in its first prefix search, of 96 blocks, which adds 550,284 cycles to
-the figure of a confirmed one, so its processing outlasts the 1,060,000
-cycles of a subframe.
+Split searches come on top of these figures and take at most the split
+budget, ``SPLIT_BUDGET * 1024`` cycles a subframe.  At the reset budget a
+subframe therefore takes at most 718,464 + 262,144 = 980,608 cycles, within
+the 1,060,000 that a subframe allows.  The unmatched 100-block allocation in
+the table starts no prefix search at the reset budget, because its first
+prefix of 96 blocks costs 539 units and the budget is 256.  Its record is
+reported unconfirmed after the full-length search, and the subframe takes
+about as long as a confirmed 100-block allocation.
 
 Size and lanes
 --------------
