@@ -44,14 +44,16 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb flow/kit.tcl flow/settings.tcl flo
 # clock tree, then timing repair with the port budgets on the built tree
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/kit.tcl flow/settings.tcl flow/cts.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/report.tcl \
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/kit.tcl flow/settings.tcl flow/cts.tcl flow/clock_trunk.tcl flow/clock_pads.tcl \
+		flow/scan_order.tcl flow/report.tcl \
 		constraints/sfa.sdc
 	$(RUN_PNR_WIDE) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 || (tail -20 $(BUILD)/4_cts.log; exit 1)
 
 # global route with repair, then detailed route and fill
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/kit.tcl flow/settings.tcl flow/route.tcl flow/trunk_balance.tcl flow/vt_recovery.tcl flow/report.tcl \
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/kit.tcl flow/settings.tcl flow/route.tcl flow/trunk_balance.tcl flow/clock_pads.tcl \
+		flow/vt_recovery.tcl flow/report.tcl \
 		constraints/sfa.sdc
 	$(RUN_PNR_WIDE) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; exit 1)
 

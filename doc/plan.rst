@@ -1445,8 +1445,13 @@ sign-off's extraction of the first layout of the allocation mend, where the
 router had narrowed the wide rule through the crowded split.  There one driver takes the trunk west and one
 takes it east, to a column buffer at each of the three pin channels and one
 in the east strip, and two further drivers take the register gates, one
-for each side.  Each gate's balance buffers are spread along its way from
-that point.
+for each side.  Each register gate stands at the centre of its registers'
+extent, so that its tree starts there: left beside its enable, the
+detector's gate stood at the east end of 1,022 registers that run 237 um
+along the band, and that branch ended 36 ps after every other.  Each
+gate's balance buffers are spread along its way from the split, on the
+nearest row along the same leg where the way crosses a macro or a channel
+without rows, since the legalizer moved such buffers up to 25 um aside.
 Each column buffer branches up to a tap just inside the channel's north
 mouth, down to one just inside its south mouth, and to one in the band
 beside it, which makes twelve taps.  The root, repeater and trunk drivers
@@ -1472,8 +1477,12 @@ the scaling from SS to FF of ``BUFx4f`` at four fifths of its internal
 energy.  A tap left
 without registers takes none.  The estimates before routing price the
 trunk's long nets badly, so on the global routes each tap and gate is
-balanced once more around the mean of its registers, at SS and FF, by
-buffers added in front of an early branch and taken from a late one.  The trunk
+balanced once more, at SS and FF, by buffers added in front of an early
+branch and taken from a late one.  The aim is fixed at the first pass,
+0.5 ps before the mean of all registers at SS and in proportion at FF.
+Left to follow the mean from pass to pass, it fell as late branches gave
+back buffers.  The routing of the trunk's wide nets alone moves the means
+at the sign-off by about 3 ps from one layout to another.  The trunk
 reaches all taps through the same cells and nearly the same wire, so that
 the balance holds at every corner.  A trunk with a repeater before each
 column, balanced at SS by buffers in front of the western taps, came out
@@ -1490,8 +1499,9 @@ The 34 macro clock gates are taken off the tree before it is built, so
 that they do not form a macro tree of their own, and keep their strong
 cell.  Each macro's gates (two for a register file, side by side on one
 feed net, beside the pin) are then fed from their column buffer through a
-chain of ``BUFx2`` buffers of their own, as many as keep the gates' output
-at or before a target: the macro's earliest pin in release 1.0 less 30 ps, the
+chain of ``BUFx2`` buffers of their own, sized one macro after another
+with only the gates already placed on the feed, as many as keep the gates'
+output at or before a target: the macro's earliest pin in release 1.0 less 30 ps, the
 drift from this stage to the final layout.  Every macro pin so arrives no
 later than in release 1.0, and the macros stay a little ahead of the
 registers around them, since fed beside their leaf they ended 40 ps after
@@ -1508,11 +1518,12 @@ the port and the root, each of the size that brings the mean arrival of
 each clock nearest its aim at SS and FF, before the macro feeds are built.
 The aims are the stage's estimates on placement, so they are release 1.0's
 sign-off means less the gain of this trunk from the clock-tree stage to the
-sign-off's extraction: 288.7 and 192.2 ps for ``clk`` at SS and FF, and
+sign-off's extraction: 289.9 and 194.5 ps for ``clk`` at SS and FF, and
 release 1.0's own stage figures, 89.4 and 51.8 ps, for ``pclk``.  The
-repeated trunk gains 33.5 and 38.1 ps there, where release 1.0's gained
-40.8 and 44.3 ps, and its first build, aimed at release 1.0's stage
-figures, came 8.6 to 9.8 ps early (runs/016).
+trunk with its gates at the centre of their registers gains 32.3 and
+35.8 ps there (runs/021), where release 1.0's gained 40.8 and 44.3 ps.  A
+root buffer moves the mean by more than the window at SS, so the last few
+picoseconds come from the aim of the balance on the global routes.
 
 The budget for insertion delay is 350 ps at the slow corner, matched to the
 front end and the report processor, with 300 ps as the aim.  On the

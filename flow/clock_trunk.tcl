@@ -139,10 +139,30 @@ foreach x $columns {
 # registers, ended 80 ps after the free taps.
 set gate_master [[ord::get_db] findMaster $cts_gate_cell]
 set gate_cells {}
+
+# A gate moves to the centre of its registers' extent, so that its tree
+# starts there. The placer left the detector's gate beside its enable, at
+# the east end of 1,022 registers that run 237 um along the band, and that
+# branch ended 36 ps after every other, which were all padded to it.
+proc place_gate {gate} {
+    set xs {}
+    set ys {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} return
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $gate setLocation $x $y
+}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     $inst swapMaster $gate_master
+    place_gate $inst
     $iterm disconnect
     $iterm connect [gate_feed [lindex [$inst getLocation] 0]]
     lappend gate_cells $inst
@@ -320,6 +340,8 @@ foreach net $trunk_nets {
     unset_dont_touch [get_nets [$net getName]]
 }
 
+source flow/clock_pads.tcl
+
 # A gate's buffers are spread evenly along its way from the split, first
 # along the band and then across it, so that each drives an equal share of
 # the wire and the gates' nets end near the split. With the buffers beside
@@ -344,11 +366,18 @@ proc spread_chain {gate} {
         if {$share <= $along} {
             set x [expr {$::middle + ($gate_x < $::middle ? -$share : $share)}]
             set y $::band_middle
+            set leg along
         } else {
             set x $gate_x
             set y [expr {$::band_middle + ($across < 0 ? $along - $share : $share - $along)}]
+            set leg across
         }
-        $pad setLocation [expr {round($x)}] [expr {round($y)}]
+        if {$leg eq "along"} {
+            set span [list [expr {min($gate_x, $::middle)}] [expr {max($gate_x, $::middle)}]]
+        } else {
+            set span [list [expr {min($gate_y, $::band_middle)}] [expr {max($gate_y, $::band_middle)}]]
+        }
+        $pad setLocation {*}[pad_spot $x $y $leg {*}$span]
     }
 }
 

@@ -361,11 +361,6 @@ dict for {name choices} $feed_choices {
         }
     }
 }
-dict for {name gates} $feed_gates {
-    foreach gate $gates {
-        [$gate findITerm CLK] connect [lindex [dict get $feed_choices $name] end]
-    }
-}
 global_connect
 detailed_placement
 # Each macro is fed from its column through a chain of buffers of its own
@@ -403,6 +398,11 @@ proc macro_latest {gates} {
     return $latest
 }
 
+# Each macro's chain is sized with only the gates that already hang on the
+# feed. With every gate of a column on the column net at once, the first
+# measurement read them 30 to 46 ps late, so that none took a buffer and
+# eleven gates stayed on one wide net, whose edges reached 169 ps at the
+# sign-off.
 set chain_lengths {}
 dict for {name gates} $feed_gates {
     set feed [lindex [dict get $feed_choices $name] end]

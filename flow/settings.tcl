@@ -81,18 +81,29 @@ set cts_macro_reference tests/cases/clock_reference/release_1_0_flow.tsv
 set cts_macro_drift 30.0
 # passes of the balance on the global routes
 set cts_balance_passes 2
+# The balance on the global routes aims at the branches' mean at its first
+# pass plus this offset at SS, and in proportion at FF. Balanced around a
+# mean that each pass measured again, the mean fell 5.1 ps as late branches
+# gave back buffers, and the sign-off read the clk means 2.6 / 5.7 / 7.6 ps
+# before release 1.0's at SS / TT / FF (runs/021). The tree stage's root
+# buffers are too coarse to move them by a few picoseconds: a second one
+# overshot at SS. Offsets of +1.5, +0.5 and -0.5 ps left every branch with
+# the same buffers, and the routes alone put the SS mean at +5.0, +7.0 and
+# +4.1 ps, so the means stand about 3 ps apart from one routing to another.
+set cts_balance_offset -0.5
 
 # The mean clock arrival at the registers that this stage aims at, on
 # placement estimates. The sign-off's extraction, with via resistance, read
 # 322.2 / 261.8 / 230.3 ps for clk at SS / TT / FF and 90.2 / 68.1 / 56.2 ps
 # for pclk on release 1.0 (run 009), which this stage had measured as 281.4
 # and 186.0 ps for clk at SS and FF. The trunk whose clock gates take
-# drivers of their own gains less from here to the sign-off: its first build
-# read 280.1 and 182.3 ps here and 313.6 and 220.4 ps at the sign-off, 8.6
-# and 9.8 ps early. The clk aims take that gain off release 1.0's sign-off means.
+# drivers of their own, and stand at the centre of their registers, gains
+# less from here to the sign-off: a build of the level-step mend read 287.2
+# and 186.8 ps here and 319.5 and 222.6 ps at the sign-off (runs/021). The
+# clk aims take that gain off release 1.0's sign-off means.
 # Buffers of these sizes go between port and root until the new tree's mean
 # is within the window at both corners.
-set cts_release_arrival {clk {slow 288.7 fast 192.2} pclk {slow 89.4 fast 51.8}}
+set cts_release_arrival {clk {slow 289.9 fast 194.5} pclk {slow 89.4 fast 51.8}}
 set cts_arrival_window 5.0
 set cts_root_pad_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 

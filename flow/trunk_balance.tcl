@@ -69,6 +69,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+source flow/clock_pads.tcl
+
 # A gate's buffers are spread evenly along its way from the split, as at
 # the clock tree stage, once their count has changed.
 set split_x [lindex [[$block findInst clock_gates_west] getLocation] 0]
@@ -85,11 +87,18 @@ proc spread_chain {gate pads} {
         if {$share <= $along} {
             set x [expr {$::split_x + ($gate_x < $::split_x ? -$share : $share)}]
             set y $::band_y
+            set leg along
         } else {
             set x $gate_x
             set y [expr {$::band_y + ($across < 0 ? $along - $share : $share - $along)}]
+            set leg across
         }
-        $pad setLocation [expr {round($x)}] [expr {round($y)}]
+        if {$leg eq "along"} {
+            set span [list [expr {min($gate_x, $::split_x)}] [expr {max($gate_x, $::split_x)}]]
+        } else {
+            set span [list [expr {min($gate_y, $::band_y)}] [expr {max($gate_y, $::band_y)}]]
+        }
+        $pad setLocation {*}[pad_spot $x $y $leg {*}$span]
         incr step -1
     }
 }
@@ -137,6 +146,17 @@ for {set pass 0} {$pass < $cts_balance_passes} {incr pass} {
     # fast corner as the clock's mean arrival is there.
     set steps [dict create slow $cts_pad_step fast \
                    [expr {$cts_pad_step * [dict get $targets fast] / [dict get $targets slow]}]]
+
+    # the first pass fixes the aim, the mean moved by the offset in buffers'
+    # worth, and later passes keep it
+    if {$pass == 0} {
+        set aims {}
+        foreach corner {slow fast} {
+            dict set aims $corner [expr {[dict get $targets $corner] \
+                + $cts_balance_offset * [dict get $steps $corner] / $cts_pad_step}]
+        }
+    }
+    set targets $aims
     dict for {name entry} $branches {
         set input [lindex $entry 0]
         set share 0.0
@@ -201,7 +221,7 @@ for {set pass 0} {$pass < $cts_balance_passes} {incr pass} {
             keep $branch
         }
     }
-    puts [format "trunk balance: pass %d, means %.1f / %.1f ps, %d buffers added, %d removed in all" \
+    puts [format "trunk balance: pass %d, aims %.1f / %.1f ps, %d buffers added, %d removed in all" \
               $pass [dict get $targets slow] [dict get $targets fast] $added $removed]
     if {$added + $removed == $changes} break
 }
