@@ -133,7 +133,10 @@ set eco_hold_margin 15
 # passes that take swaps back
 set vt_recovery_margin 20
 set vt_recovery_rounds {SL 150 R SL 90 L SL 60 L SL 40 L}
-set vt_recovery_routed_rounds {L 80 R L 40 R}
+# SLVT cells with slack go to LVT after routing as well: on the layout of
+# the level-step mend the repairs after the last round at global route left
+# 6.2% SLVT against the 6% aim (runs/021).
+set vt_recovery_routed_rounds {SL 40 L SL 20 L L 80 R L 40 R}
 set vt_recovery_passes 8
 # the slowest edge a swapped cell may leave: Liberty's 320 ps less a tenth,
 # as the repair before it keeps
