@@ -274,5 +274,5 @@ review of release 1.1.
    * - H5
      - The largest transition at a clock-tree pin was 195.3 ps at SS, 194.5 ps at TT and 197.7 ps at FF on the release 1.1 base.  Being the same at every corner, it is the RC of a long trunk or feed net with too few repeaters, not a weak cell.  The constraints set no clock-path transition limit, so only the library's 320 ps held the tree.
      - medium
-     - Fixed.  The constraints limit the clock-path transition to 100 ps on both clocks in both modes, the tree is built to meet the limit at SS, and the clock figures fail on any tree pin over it.  The trunk halves now carry only their columns, the register gates hang on drivers of their own at the split with their balance buffers spread along the way, and the feed's repeater stands at 0.65 of the way (0.55 up to release 1.2), so that the trunk's middle net, which ends in four buffer inputs at the split, stays short.  The largest tree-pin transition is 86.9 / 86.6 / 89.8 ps at SS / TT / FF on the release 1.2 base (runs/016) and 86.7 / 76.9 / 79.8 ps on the release 1.3 base (runs/020), on the sign-off's parasitics.
+     - Fixed.  The constraints limit the clock-path transition to 100 ps on both clocks in both modes, the tree is built to meet the limit at SS, and the clock figures fail on any tree pin over it.  The trunk halves now carry only their columns, the register gates hang on drivers of their own at the split with their balance buffers spread along the way, and the feed's repeater stands at 0.65 of the way (0.55 up to release 1.2), so that the trunk's middle net, which ends in four buffer inputs at the split, stays short.  The largest tree-pin transition is 86.9 / 86.6 / 89.8 ps at SS / TT / FF on the release 1.2 base (runs/016), 86.7 / 76.9 / 79.8 ps on the release 1.3 base (runs/020) and 73.9 / 72.9 / 75.4 ps on the release 1.4 candidate's base (runs/021), on the sign-off's parasitics.
      - the sign-off's electrical check against the constraints' limit; ``make clock-figures`` and its bad case

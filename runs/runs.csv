@@ -58,6 +58,6 @@ run,stage,lanes,wns_ps,tns_ps,hold_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,c
 020_clock_repeater,final,1,15.0,0.0,23.6,9.3,0,0,13486.6,93445,4.6,944d9e3
 020_clock_repeater,ECO final,1,16.8,0.0,35.7,12.8,0,0,13571.5,94416,5.6,944d9e3
 020_clock_repeater,metal final,1,16.8,0.0,35.7,12.8,0,0,13571.5,94416,5.6,944d9e3
-021_split_budget_level_step,final,1,-2.4,-2.4,25.8,8.7,0,0,13647.1,94874,6.2,b3f6e4b
-021_split_budget_level_step,ECO final,1,-2.4,-2.4,34.2,9.5,0,0,13747.6,95971,7.4,b3f6e4b
-021_split_budget_level_step,metal final,1,-2.4,-2.4,34.2,9.5,0,0,13747.6,95971,7.4,b3f6e4b
+021_split_budget_level_step,final,1,1.0,0.0,25.9,8.7,0,0,13647.1,94874,4.8,227a5a2
+021_split_budget_level_step,ECO final,1,0.9,0.0,34.2,9.5,0,0,13777.7,96353,6.1,227a5a2
+021_split_budget_level_step,metal final,1,0.9,0.0,34.2,9.5,0,0,13777.7,96353,6.1,227a5a2
