@@ -10,9 +10,10 @@ base revision's routed database.  The metal-only revision makes that flag
 write-one-to-clear by rewiring spare cells of the ECO revision in the metal
 layers alone.  Figures below name the run that made them: release 1.0's
 come from runs 009 and 010, release 1.1's from runs/014, release 1.2's from
-runs/017 (whose base layout equals that of runs/016), and those of the
-release 1.3, which mends allocation detection and was laid out
-again, from runs/020.  Power and drop are estimates, because
+runs/017 (whose base layout equals that of runs/016), those of release
+1.3, which mends allocation detection and was laid out again, from
+runs/020, and those of the release 1.4 candidate, which bounds the split
+search and mends the level step and was laid out again, from runs/021.  Power and drop are estimates, because
 the macros have typical-only views and stated power.
 
 Clocks
@@ -22,7 +23,7 @@ Both clocks enter at their ports and are balanced inside the block.  The
 element, report and APB budgets below are taken from the mean arrival of
 each clock at its registers, so the front end and the report processor must
 launch and capture against a clock delayed by that mean arrival at the same
-corner.  Releases 1.2 and 1.3 are drop-in
+corner.  Releases 1.2 and 1.3 and the release 1.4 candidate are drop-in
 replacements for release 1.0: the mean arrivals of each of their revisions
 are within 5 ps of release 1.0's at every corner.
 
@@ -31,50 +32,49 @@ are within 5 ps of release 1.0's at every corner.
 
    * - clock, mean arrival SS / TT / FF
      - release 1.0 (run 009)
-     - release 1.2 base (runs/017)
      - release 1.3 base (runs/020)
-     - release 1.3 ECO (runs/020)
-     - release 1.3 metal (runs/020)
+     - release 1.4 candidate base (runs/021)
+     - release 1.4 candidate ECO (runs/021)
+     - release 1.4 candidate metal (runs/021)
    * - ``clk`` (port ``clk``, 943 ps)
      - 322.2 / 261.8 / 230.3 ps
-     - 326.6 / 262.2 / 228.4 ps
      - 324.3 / 259.9 / 225.8 ps
-     - 324.5 / 260.1 / 225.9 ps
-     - 324.5 / 260.1 / 225.9 ps
+     - 326.3 / 261.9 / 227.9 ps
+     - 326.6 / 262.1 / 228.0 ps
+     - 326.6 / 262.1 / 228.0 ps
    * - ``pclk`` (port ``apb_pclk``, 10 ns)
      - 90.2 / 68.1 / 56.2 ps
-     - 87.3 / 66.3 / 55.1 ps
      - 89.2 / 68.3 / 57.0 ps
-     - 89.5 / 68.5 / 57.2 ps
-     - 89.6 / 68.5 / 57.2 ps
+     - 88.5 / 67.6 / 56.5 ps
+     - 88.5 / 67.7 / 56.5 ps
+     - 88.7 / 67.8 / 56.6 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - clock, release 1.3 base (runs/020)
+   * - clock, release 1.4 candidate base (runs/021)
      - insertion delay SS / TT / FF
      - clock-pin slew SS / TT / FF
      - largest tree-pin transition SS / TT / FF
    * - ``clk``
-     - 346.3 / 274.0 / 239.9 ps
-     - 53.5 / 38.4 / 30.8 ps
-     - 86.7 / 76.9 / 79.8 ps
+     - 341.7 / 274.6 / 242.5 ps
+     - 45.8 / 33.6 / 28.0 ps
+     - 73.9 / 72.9 / 75.4 ps
    * - ``pclk``
-     - 92.7 / 71.8 / 60.8 ps
-     - 42.9 / 34.2 / 30.8 ps
-     - 42.9 / 34.2 / 32.2 ps
+     - 89.9 / 69.2 / 58.3 ps
+     - 37.4 / 28.7 / 24.9 ps
+     - 37.4 / 31.1 / 30.0 ps
 
-The ECO and metal-only revisions of release 1.3 have their latest
-register at 347.0 and 347.1 ps at SS and their largest tree-pin
-transition at 86.9 / 76.9 / 79.8 ps, and their macro pins arrive earlier
-than those of release 1.0's ECO revision by at least 17.4 ps at SS and
-11.6 ps at FF.
+The ECO and metal-only revisions of the release 1.4 candidate have their
+latest register at 342.7 ps at SS and their largest tree-pin
+transition at 73.9 / 72.9 / 75.4 ps, and their macro pins arrive earlier than
+those of release 1.0's ECO revision by at least 2.1 ps at SS and 0.6 ps at FF.
 
 The arrivals and transitions are the project's clock figures on the
 sign-off's parasitics.  The insertion delays are the largest arrival at a
 register, midway between early and late.  Every macro clock pin of the base
-revision arrives earlier than in release 1.0, by at least 17.4 ps at SS and
-11.5 ps at FF.  The constraints limit every clock-tree pin to a 100 ps
+revision arrives earlier than in release 1.0, by at least 2.6 ps at SS and
+0.9 ps at FF.  The constraints limit every clock-tree pin to a 100 ps
 transition.  The block was closed with a clock
 uncertainty of 28 ps for setup and 8 ps for hold on both clocks, and with
 derates of 5% on cells and wires (10% on the macros).  The two clocks are
@@ -174,17 +174,14 @@ from spare flops, which stay on their chains on ``clk``.
    :header-rows: 1
 
    * - chain
-     - flops, base (runs/020)
-     - flops, ECO and metal-only (runs/020)
-   * - 0, 1, 4, 5
-     - 1,933 each
-     - 1,933 each
-   * - 2
-     - 1,933
-     - 1,934
-   * - 3, 6
-     - 1,934 each
-     - 1,934 each
+     - flops, base (runs/021)
+     - flops, ECO and metal-only (runs/021)
+   * - 0, 3
+     - 1,938 each
+     - 1,938 and 1,939
+   * - 1, 2, 4, 5, 6
+     - 1,939 each
+     - 1,939 each
    * - 7
      - 336
      - 338
@@ -195,14 +192,14 @@ revision's chains, and a spare flop that it uses keeps its place in them.
 
 Release 1.1 stitches the chains on ``clk`` again in the clock tree's order,
 so the order of flops in chains 0 to 6 differs from release 1.0's.  The
-chain file of each build lists it.  The ECO's flag flop is on chain 2.  No
+chain file of each build lists it.  The ECO's flag flop is on chain 3.  No
 chain ends on a synchronizer's first stage.
 
 Spare cells
 -----------
 
-The base revision holds 85 groups of spare cells, 1,105 cells in all (1.18%
-of the 93,445 placed cells), which the ECO revision leaves unused and in
+The base revision holds 85 groups of spare cells, 1,105 cells in all (1.16%
+of the 94,874 placed cells), which the ECO revision leaves unused and in
 place.  A change after tapeout can use them in the metal layers alone, as
 the metal-only revision does.  Each group holds one ``TIELOx1``, two
 ``INVx2``, one each of ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
@@ -212,9 +209,9 @@ RVT.  Group ``NN``'s cells are named ``spare_NN_*`` and its tie net
 outputs are open.  The flops sit in the scan chains of their clock on
 ungated leaves of its tree.  Every standard-cell site lies within 29.1 um
 (Manhattan) of a group's centre, and the six groups nearest the APB
-registers (22.8 to 54.6 um from their centre) have one flop on ``pclk``.
+registers (7.4 to 54.6 um from their centre) have one flop on ``pclk``.
 
-.. generated by scripts/spare_map from the final DEF of runs/020 (base revision, the same in the ECO and metal revisions)
+.. generated by scripts/spare_map from the final DEF of runs/021 (base revision, the same in the ECO and metal revisions)
 
 .. csv-table::
    :header: "group", "centre x (um)", "centre y (um)", "flop_0", "flop_1"
@@ -252,7 +249,7 @@ registers (22.8 to 54.6 um from their centre) have one flop on ``pclk``.
    spare_30, 72.2, 156.1, clk, clk
    spare_31, 100.2, 156.1, clk, clk
    spare_32, 240.2, 156.1, clk, clk
-   spare_33, 324.2, 156.1, clk, clk
+   spare_33, 324.2, 156.1, clk, pclk
    spare_34, 16.2, 184.1, clk, clk
    spare_35, 44.2, 184.1, clk, clk
    spare_36, 72.2, 184.1, clk, clk
@@ -262,17 +259,17 @@ registers (22.8 to 54.6 um from their centre) have one flop on ``pclk``.
    spare_40, 184.2, 184.1, clk, clk
    spare_41, 212.2, 184.1, clk, clk
    spare_42, 240.2, 184.1, clk, clk
-   spare_43, 268.2, 184.1, clk, pclk
+   spare_43, 268.2, 184.1, clk, clk
    spare_44, 296.2, 184.1, clk, pclk
    spare_45, 324.2, 184.1, clk, pclk
    spare_46, 16.2, 211.9, clk, clk
    spare_47, 72.2, 211.9, clk, clk
-   spare_48, 268.2, 211.9, clk, pclk
+   spare_48, 268.2, 211.9, clk, clk
    spare_49, 324.2, 211.9, clk, pclk
    spare_50, 16.2, 240.0, clk, clk
    spare_51, 72.2, 240.0, clk, clk
    spare_52, 268.2, 240.0, clk, clk
-   spare_53, 324.2, 240.0, clk, clk
+   spare_53, 324.2, 240.0, clk, pclk
    spare_54, 16.2, 268.1, clk, clk
    spare_55, 72.2, 268.1, clk, clk
    spare_56, 268.2, 268.1, clk, clk
@@ -305,14 +302,14 @@ registers (22.8 to 54.6 um from their centre) have one flop on ``pclk``.
    spare_83, 83.7, 231.7, clk, clk
    spare_84, 347.7, 260.5, clk, clk
 
-The metal-only revision uses 28 of the spares: 4 ``SDFHx1`` (one on
-``pclk``), 12 ``NOR2x1``, 7 ``NAND2x1``, 3 ``INVx2``, 1 ``AO21x1`` and 1
-``OA21x2``, in groups spare_32, spare_43, spare_44, spare_45, spare_49,
-spare_52, spare_53, spare_57, spare_68, spare_75, spare_81 and spare_84
-around the APB unit and the flag (runs/020).  A used
+The metal-only revision uses 25 of the spares: 4 ``SDFHx1`` (one on
+``pclk``), 9 ``NOR2x1``, 7 ``NAND2x1``, 3 ``INVx2``, 1 ``AOI21x1`` and 1
+``OA21x2``, in groups spare_43, spare_44, spare_45, spare_49, spare_53,
+spare_57, spare_68, spare_75 and spare_84 around the APB unit and the flag
+(runs/021).  A used
 flop keeps its instance name; its ``QN`` net carries the register's name
 with ``_n`` (``u_apb.clear_request_n``, ``u_clear_sync.stage_n``,
-``u_clear_sync.q_n``, ``u_metric.clear_seen_n``).  The other 1,077 spares
+``u_clear_sync.q_n``, ``u_metric.clear_seen_n``).  The other 1,080 spares
 stay free for a later change.
 
 Revisions
